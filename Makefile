@@ -6,7 +6,7 @@ export FLOW_HOME NUM_CORES PLACE_DENSITY
 
 OPENROAD = openroad -threads $(NUM_CORES) -exit -no_init
 
-.PHONY: all flow ci ci-flow model slice top slice-views check-flow test-flow-checks pictures clean-flow FORCE
+.PHONY: all flow ci ci-flow model slice top slice-views check-flow test-flow-checks reset-sim pictures clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -76,7 +76,7 @@ build/rtu_slice/reports/place_timing.rpt: build/rtu_slice/place.odb flow/timing.
 	@echo "rtu_slice: timing"
 	@LEVEL=rtu_slice $(OPENROAD) flow/timing.tcl > build/rtu_slice/logs/timing.log 2>&1 || \
 	    { tail -20 build/rtu_slice/logs/timing.log; exit 1; }
-	@cat $@ build/rtu_slice/logs/timing.log | grep -E "^(worst slack|tns|stall endpoints)"
+	@cat $@ build/rtu_slice/logs/timing.log | grep -E "^(worst slack|tns)"
 
 slice: build/rtu_slice/reports/place_timing.rpt
 
@@ -122,6 +122,8 @@ check-flow-%: build/%/place.odb
 	    status=$$?; grep -E "^(FAIL|CHECK|[a-z ]+:)" build/$*/logs/check_floorplan.log; exit $$status
 	@LEVEL=$* ODB=$< $(OPENROAD) scripts/slvt_share.tcl > build/$*/logs/slvt_share.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|CHECK|SLVT)" build/$*/logs/slvt_share.log; exit $$status
+	$(if $(filter rtu_slice,$*),@LEVEL=$* ODB=$< REPORT=build/$*/reports/place_stall.rpt $(OPENROAD) scripts/check_stall.tcl \
+	    > build/$*/logs/check_stall.log 2>&1; status=$$?; grep -E "^(FAIL|CHECK)" build/$*/logs/check_stall.log; exit $$status)
 
 check-flow: check-flow-rtu_slice check-flow-shama_rtu
 
@@ -150,6 +152,17 @@ test-flow-checks: build/rtu_slice/place.odb
 	    $(OPENROAD) scripts/check_placed.tcl,\
 	    "constraint matches nothing" "check_setup" "overlap" "off the tracks" "supply pins are not on")
 	$(call expect_failure,slvt_share,ODB=$(CASES)/slvt.odb $(OPENROAD) scripts/slvt_share.tcl,"more than 28%")
+	$(call expect_failure,check_stall,LEVEL=rtu_slice ODB=$< EXTRA_SDC=$(FLOW_CASES)/slow_stall.sdc \
+	    $(OPENROAD) scripts/check_stall.tcl,"below 150")
+
+# FOUR-STATE RESET CHECK
+# Icarus runs the cluster's RTL with unknown start values. It must pass with the resets applied, and must fail
+# when no reset is applied.
+reset-sim:
+	@scripts/reset_x_sim.sh build/reset_x
+	@if scripts/reset_x_sim.sh build/reset_x_fault +no_reset > /dev/null; then \
+	    echo "reset-sim: passed with no reset applied"; exit 1; fi
+	@echo "reset-sim: fails as expected with no reset applied"
 
 # MODEL CHECKING
 # The Murphi models run outside CI (apt package rumur).
@@ -165,7 +178,7 @@ ci-flow: slice check-flow-rtu_slice test-flow-checks
 # early on its synthesized netlist, since CI places only the slice.
 CI = build/ci
 CI_JOBS ?= 8
-CI_STEPS = function-slice function-top place-slice checks-slice check-tests early-slice synth-top early-top
+CI_STEPS = function-slice function-top place-slice checks-slice check-tests early-slice synth-top early-top reset-x
 FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 # $(call signoff_step,ARGUMENTS)
@@ -196,6 +209,9 @@ $(CI)/checks-slice.pass: check-flow-rtu_slice
 	$(pass_step)
 
 $(CI)/check-tests.pass: test-flow-checks
+	$(pass_step)
+
+$(CI)/reset-x.pass: reset-sim
 	$(pass_step)
 
 $(CI)/early-slice.pass: build/rtu_slice/place.odb

@@ -44,12 +44,12 @@ set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {test_mode scan_en}]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
 
-# The reset is asserted asynchronously and released through the synchronizers, so only its arrival at their
-# asynchronous pins is bounded, to one period, and it has no hold check.
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 937 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Both resets are asserted asynchronously and released through the synchronizers, so only their arrival at the
+# synchronizers' asynchronous pins is bounded, to one period, and they have no hold check.
+set_input_delay {*}$outside -max 0 [get_ports {rst_n gather_rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n gather_rst_n}]
+set_max_delay -ignore_clock_latency 937 -from [get_ports {rst_n gather_rst_n}]
+set_false_path -hold -from [get_ports {rst_n gather_rst_n}]
 
 # scan chains
 set shift [at_mean_arrival scan_clk]

@@ -32,12 +32,12 @@ set_output_delay {*}$outside -min 0 [get_ports {res_valid res_dest[*] res_data[*
 set_input_delay {*}$outside -max 420 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
-# The reset is asserted asynchronously and released through the synchronizers, so only its arrival at their
-# asynchronous pins is bounded, to one period, and it has no hold check.
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 937 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Both resets are asserted asynchronously and released through the synchronizers, so only their arrival at the
+# synchronizers' asynchronous pins is bounded, to one period, and they have no hold check.
+set_input_delay {*}$outside -max 0 [get_ports {rst_n gather_rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n gather_rst_n}]
+set_max_delay -ignore_clock_latency 937 -from [get_ports {rst_n gather_rst_n}]
+set_false_path -hold -from [get_ports {rst_n gather_rst_n}]
 
 # scan data, held still in func
 set_input_delay {*}$outside -max [expr {0.6 * 937}] [get_ports {scan_in[*]}]

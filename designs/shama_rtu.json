@@ -14,6 +14,7 @@
     "rtl/rtu_transform.v",
     "rtl/rtu_slice.v",
     "rtl/rtu_clock_mux.v",
+    "rtl/rtu_reset_join.v",
     "rtl/rtu_reset_sync.v",
     "rtl/shama_ingress.v",
     "rtl/shama_config.v",
@@ -59,6 +60,7 @@
       "+test=config",
       "+test=protocol",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=gather +verilator+rand+reset+2 +verilator+seed+8",
       "+test=corner +verilator+rand+reset+2 +verilator+seed+7",
       "+test=extreme"
     ]
@@ -83,5 +85,12 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "more_resets": [
+    {
+      "port": "gather_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
 }

@@ -47,8 +47,8 @@ by their make target.
        5, or, if stalled, blocks the close of 5 behind it for ever.
      - serious
      - A slot table at the distributor. Only a closed, waiting slot stalls. A packet for a slot open under
-       another index, and a close of a destination never opened, are dropped with the credit returned and
-       set ``ing_error``.
+       another index is dropped with the credit returned and sets ``ing_error``. (A close of a free slot
+       was dropped too, until DR-17.)
      - bench run ``test=protocol``; link model (deadlock freedom)
    * - DR-6
      - The cluster alone is reset while the sender holds eight credits. After release the cluster grants
@@ -71,8 +71,8 @@ by their make target.
      - serious
      - The bank scheduler's issue is registered, and every endpoint of the stall keeps 150 ps at SS in the
        base revision.
-     - stall endpoint slack report of the placed slice (``make place-slice``); the ECO trial placement
-       (full pass)
+     - stall reserve check of the placed slice (``make check-flow-rtu_slice``, endpoints as in DR-16); the
+       ECO trial placement (full pass)
    * - DR-9
      - A slice sized to 52% at synthesis reads 53 to 56% after taps, the tree, repair and scan.
      - serious
@@ -112,3 +112,39 @@ by their make target.
      - Open. The ECO's scope must be reviewed again before it is made: free the capture register at
        issue and let only a window hit stall.
      - none yet; the ECO's bench runs with unsorted edges will cover it
+   * - DR-15
+     - Second review. The gather engine resets alone while the ingress FIFO is full behind a waiting slot.
+       ``ing_active`` stays high, so the engine either takes eight credits and overruns the FIFO, or waits
+       for a rise that never comes. With the FIFO empty no credit ever returns and the link hangs. Open
+       destinations keep their slots and sums.
+     - serious
+     - A new input ``gather_rst_n``, low while the gather engine is in reset, joins ``rst_n`` ahead of the
+       reset synchronizers, so either one resets the cluster and holds ``ing_active`` low until both are
+       high and the reset pipeline has cleared. We chose a full reset over a traffic-only one, because the
+       configuration comes in band from the same engine and the slice keeps one reset.
+     - bench run ``test=reset`` (gather reset alone, with the FIFO full and empty, together with
+       ``rst_n``); link model (``link_gather_reset`` fails without it)
+   * - DR-16
+     - Second review. With the issue registered, the stall ends at the issue registers' D and enable pins,
+       the combining-register enables and their clock gates, none of which the endpoint list named. The
+       base could keep 300 ps at ``ce_in`` and 5 ps at an issue register, and the patch would then fail there
+       after freeze.
+     - serious
+     - Every endpoint in the stall's fanout is found by query and held to 150 ps at SS (the plan's ECO
+       reserve), on the placed slice in CI and on the routed base database.
+     - ``scripts/check_stall.tcl`` in ``make check-flow-rtu_slice`` (243 endpoints, worst +220.3 ps on the
+       placed slice, 22:02 UTC run); routed figure in the full pass
+   * - DR-17
+     - Second review. A node with no neighbors is sent as a close alone. Its slot is free, so the close was
+       dropped with ``ing_error`` and the node store kept a stale value instead of 32 zeros.
+     - serious
+     - A close of a free slot opens and closes it at once and gives a zero result in close order. A close of
+       a closed slot waits and then does the same.
+     - bench run ``test=protocol`` (destination with no edges, among others and behind a closed slot)
+   * - DR-18
+     - Second review. The bench printed the mean interval with decimals, so at 16 MACs a mean of 128.94
+       (60 intervals of 129, four of 128) met the locked goal (dest_cycles - 1) x macs at most 2047.
+     - serious
+     - The bench rounds the mean up to a whole cycle before it prints ``FIGURE dest_cycles``, and fails when
+       that exceeds ceil(2048 / MACS).
+     - bench run ``test=workload``

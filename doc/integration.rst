@@ -24,7 +24,9 @@ Clocks, reset and test
 * ``test_mode`` and ``scan_en`` are static in ``func`` and must be 0 there. In ``shift`` both are 1.
 * ``rst_n`` may be asserted at any time without a clock, must stay low for at least eight ``clk`` cycles
   with ``clk`` running, and is released synchronously inside.
-* The credit count lives in the gather engine. A reset of the gather engine must also reset the cluster.
+* The credit count lives in the gather engine. Its reset, active low, goes to ``gather_rst_n``, which
+  resets the cluster as ``rst_n`` does and has the same timing rules. Tie it high only if the gather
+  engine is never reset without the cluster.
 * Four scan chains, ``scan_in[k]`` to ``scan_out[k]``, each through the top's segment k and the sixteen
   chains of slices 2k and 2k+1, shift at 100 MHz.
 

@@ -60,6 +60,10 @@ All wide ports are on the south edge, bit 0 at the west end of its group.
      - in
      - 1
      - reset, active low, asserted asynchronously, released synchronously inside
+   * - ``gather_rst_n``
+     - in
+     - 1
+     - low while the gather engine is in reset; resets the cluster as ``rst_n`` does
    * - ``test_mode``
      - in
      - 1
@@ -178,7 +182,8 @@ every packet behind it waits too.
      - Close
    * - free
      - slot opens under the packet's tag; edge forwarded
-     - dropped, credit returned, ``ing_error`` set (a destination never opened)
+     - slot opens and closes under the packet's tag; close forwarded to all slices; the index joins the
+       result order (a destination with no edges)
    * - open, same tag
      - edge forwarded
      - close forwarded to all slices; slot becomes closed; the index joins the result order
@@ -187,10 +192,13 @@ every packet behind it waits too.
      - dropped, credit returned, ``ing_error`` set
    * - closed (any tag)
      - waits until the slot is free, then as for a free slot (it opens a new destination)
-     - waits until the slot is free, then as for a free slot (dropped with ``ing_error``)
+     - waits until the slot is free, then as for a free slot (a destination with no edges)
 
 A slot becomes free when its result is taken (``res_valid`` and ``res_ready`` high). A packet waiting on
 the slot proceeds a few cycles later.
+
+A destination with no neighbors is sent as a close alone. Its result is 32 zeros, like that of any
+destination whose sums are all zero, and it takes its place in the result order like any other.
 
 Edges of one destination may interleave with its other relation types in any order. In this revision the
 edges of one destination arrive back to back: once an edge of another destination has arrived, no further
@@ -279,7 +287,8 @@ Results
 
 Each forwarded close gives exactly one result, with ``res_dest`` equal to the closed index. Results leave
 in the order of their closes. A destination whose edges all went to some slices, or that had only edges of
-one type slot in a slice, is computed with zeros for what it lacks.
+one type slot in a slice, is computed with zeros for what it lacks. A destination closed with no edges at
+all gives 32 zeros.
 
 ``res_valid`` stays high, with ``res_dest`` and ``res_data`` unchanged, until the result is taken.
 ``res_ready`` may be held low for any time. While results are not taken, the cluster fills its internal
@@ -296,8 +305,11 @@ of multipliers per slice (12 in this revision, so 171 cycles).
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a synchronizer. It must stay low for at least
-eight ``clk`` cycles. ``clk`` must run during reset.
+The cluster has two reset inputs, ``rst_n`` for the cluster itself and ``gather_rst_n``, which the gather
+engine holds low while it is in reset. Either one low resets the cluster, and the two act the same. Each is
+asserted asynchronously and released through the cluster's synchronizers. Each must stay low for at least
+eight ``clk`` cycles, and ``clk`` must run while either is low. They may fall and rise in any order and in
+any cycle, together or apart. A reset below means the time in which either input is low.
 
 A reset, at any time, including in the middle of traffic:
 
@@ -309,14 +321,18 @@ A reset, at any time, including in the middle of traffic:
   result was being offered when the reset came
 
 No port accepts a transfer while the logic behind it is in reset. ``ing_active``, ``ing_credit``,
-``ing_error`` and ``res_valid`` fall as soon as ``rst_n`` falls, through the synchronizer's asynchronous
-assertion, and no packet is accepted at any rising edge of ``clk`` while ``rst_n`` is low. ``ing_active``
-rises once every slice and the top are out of reset: when ``rst_n`` rises between two rising edges of
-``clk``, ``ing_active`` rises at the fifth rising edge after it. At that point the ingress
-FIFO is empty and the sender takes eight credits, so the credit count is correct after a reset of the
-cluster alone.
+``ing_error`` and ``res_valid`` fall as soon as either reset input falls, through the synchronizers'
+asynchronous assertion, and no packet is accepted at any rising edge of ``clk`` while either is low.
+``ing_active`` rises once every slice and the top are out of reset: when the later of the two inputs rises
+between two rising edges of ``clk``, ``ing_active`` rises at the fifth rising edge after it. At that point
+the ingress FIFO is empty, no destination is open or waiting, and the sender takes eight credits.
 
-The credit count lives in the sender. A reset of the gather engine must therefore also reset the cluster.
+The credit count lives in the sender, which holds none while ``ing_active`` is low. So the count is correct
+after a reset of the cluster alone, of the gather engine alone, or of both. A gather engine that is reset
+alone drops ``ing_valid`` and holds ``gather_rst_n`` low. The cluster then discards every packet and
+destination of the interrupted layer, and the gather engine starts again with eight credits when
+``ing_active`` rises. Because the shifts, the reducer shift and the type map return to their reset values,
+the gather engine sends its configuration writes again before the layer's edges. The weight rows are kept.
 
 Slice interface
 ---------------

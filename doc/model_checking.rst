@@ -31,7 +31,9 @@ Contents:
   queue and two beats a destination with one output credit
 * the reducer's join buffer (one place per slice), the reducer and a one-place result buffer, with
   ``res_ready`` free
-* a cluster reset at any time, at most twice in a run, which clears everything but the sender
+* a cluster reset at any time, and a reset of the gather engine at any time, which drops the sender's
+  credits and, through ``gather_rst_n``, resets the cluster too; at most two resets of either kind in a run
+* a close of a free slot, which opens and closes the slot at once (a destination with no edges)
 
 Every component moves on its own, so every order of independent events is explored. The one timing
 assumption is that a reset ends only after the sender has seen ``ing_active`` low and the packet it may
@@ -93,7 +95,8 @@ Checks:
 Runs
 ----
 
-Run times are wall-clock seconds on this machine with four threads (one thread for a run that must
+States and run times are from ``make model`` finished at 21:38 UTC on 2026-12-23, on the work tree of the commit that
+added the gather engine's reset, in wall-clock seconds with four threads (one thread for a run that must
 fail). The state search takes about a fifth of a passing run. The rest is the drain check, which rumur
 runs in one thread.
 
@@ -108,53 +111,58 @@ runs in one thread.
      - Result
    * - ``link``
      - design
-     - 5,720,128
-     - 73
+     - 5,907,724
+     - 101
      - pass
    * - ``link_dr4``
      - configuration write not held
-     - 7,242
+     - 739
      - 0
      - fails, as expected
    * - ``link_dr5``
      - edge for a slot open under another tag forwarded
-     - 1,612
+     - 2,517
      - 0
      - fails, as expected
    * - ``link_dr5_stall``
      - that edge stalled instead of dropped
-     - 81,782
+     - 92,867
      - 1
      - fails (deadlock), as expected
    * - ``link_dr6``
      - sender keeps its credits across a reset and the cluster grants a full FIFO
-     - 24
+     - 26
      - 0
      - fails, as expected
    * - ``link_early_active``
      - ``ing_active`` rises one cycle before the ingress accepts
-     - 559
+     - 520
+     - 0
+     - fails, as expected
+   * - ``link_gather_reset``
+     - the gather engine resets alone and the cluster is not told
+     - 42
      - 0
      - fails, as expected
    * - ``pipeline_base``
      - base revision
      - 1,623,081
-     - 34
+     - 46
      - pass
    * - ``pipeline_eco``
      - ECO revision, patch on all five stages
      - 3,614,265
-     - 96
+     - 125
      - pass
    * - ``pipeline_eco_two_tags``
      - ECO, patch on the issue register and P1
      - 4,029,669
-     - 109
+     - 150
      - pass
    * - ``pipeline_eco_one_tag``
      - ECO, patch on the issue register only
      - 130,777
-     - 1
+     - 2
      - fails (lost update), as expected
    * - ``pipeline_eco_nopatch``
      - ECO input, no patch
@@ -164,12 +172,12 @@ runs in one thread.
    * - ``pipeline_eco_nopatch_sum``
      - ECO input, no patch, ownership check off
      - 156,841
-     - 1
+     - 2
      - fails (lost update), as expected
    * - ``pipeline_base_unsorted``
      - ECO input, no patch, sums of unsorted destinations not checked
      - 3,277,869
-     - 72
+     - 99
      - pass
    * - ``pipeline_dr1``
      - close enters the transform queue from the issue register
@@ -182,7 +190,7 @@ runs in one thread.
      - 0
      - fails, as expected
 
-The whole script takes about seven minutes.
+The whole script takes about nine minutes.
 
 In ``pipeline_base_unsorted`` every value of a destination whose edges were not back to back is made BAD,
 so that any of it reaching another destination would fail the data check. The run confirms the statement
@@ -200,8 +208,7 @@ What the models leave out
   pipeline model counts edges with no saturation, rounding or lanes.
 * The link model has one relation type per slice and no type slots. Slice shifts and the reducer shift
   are not modelled apart from the weight row and the type map, which wait and apply in the same way.
-* The link model has no cycle timing and no reset pipeline latency. The reset of the gather engine alone
-  is not supported by the link and is not modelled.
+* The link model has no cycle timing and no reset pipeline latency.
 * The pipeline model has one slice and no reset after the start. Slots 0 and 1 would give every entry a
   bank of its own, so we use 0 and 2, which share banks and give more conflicts. The two SRAMs of a bank
   are one bank, and the weight SRAM, shifts, multipliers and output FIFO are left out.
@@ -308,6 +315,12 @@ stimulus given. Distinct features per edge make a lost or extra edge visible in 
      - Reset the cluster alone in mid-traffic with the sender holding credits and packets in the FIFO.
        After ``ing_active`` rises the sender takes eight credits. A burst of eight must be accepted with
        no overflow, and ``ing_credit`` must return exactly eight.
+   * - Gather engine reset alone (``link_gather_reset``)
+     - The sender resets while the ingress FIFO is full and sees ``ing_active`` high, so it takes eight
+       credits and overruns the FIFO.
+     - Hold ``gather_rst_n`` low alone in mid-traffic with the ingress FIFO full behind a waiting slot, and
+       again with it empty. No packet may be lost, the sender must take eight credits when ``ing_active``
+       rises, and no result of the interrupted layer may leave.
    * - Early ``ing_active`` (``link_early_active``)
      - ``ing_active`` rises one cycle before the ingress accepts. The first packet is discarded and its
        credit never returns.

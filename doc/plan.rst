@@ -152,8 +152,9 @@ it. The flow measures the skew that it gets and the hold buffers that remain.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through ``rtu_reset_sync``, a two-flop synchronizer
-with an asynchronous clear. A second synchronizer beside the result port clears ``res_valid`` at once. The
+``rst_n`` and ``gather_rst_n`` (low while the gather engine is in reset, DR-15) are joined by one AND gate
+(``rtu_reset_join``) and the result is asserted asynchronously and released through ``rtu_reset_sync``, a
+two-flop synchronizer with an asynchronous clear. A second synchronizer beside the result port clears ``res_valid`` at once. The
 synchronized reset then runs through two registers to the top's logic and to every slice's ``rst_n``, so
 that all eight slices leave reset on the same cycle. Inside a slice, ``rst_n`` enters a flop and is then
 distributed. Every other flop is a scan flop without an asynchronous reset (SDFH), so the logic resets
@@ -165,8 +166,8 @@ bits make every entry read as zero after reset, and the weight rows survive it.
 
 The minimum pulse of eight ``clk`` cycles covers the synchronizer (two cycles), the reset pipeline (two)
 and the slice's input flop (one) with three cycles to spare. ``ing_active`` rises at the fifth rising edge
-of ``clk`` after ``rst_n`` rises, when every slice and the top are out of reset, and the sender then takes
-its eight credits.
+of ``clk`` after the later of the two inputs rises, when every slice and the top are out of reset, and the
+sender then takes its eight credits.
 
 Scan
 ----
@@ -233,11 +234,20 @@ ECO reserve
 -----------
 
 The ECO compares each arriving edge with the (slot, type slot) tags held in the read-to-write window
-and folds a hit into the bank-conflict stall, about four gate levels (100 to 120 ps at SS). The stall's
-endpoints are the slice FIFO's ready path and the SRAMs' ``ce_in``, ``we_in`` and ``addr_in``. The SRAM
+and folds a hit into the bank-conflict stall, about four gate levels (100 to 120 ps at SS). The SRAM
 pins have about 75 ps less than a flop, from their 50 ps setup and their early clock. So the bank
 scheduler's issue decision is registered, every SRAM input comes from a flop, and every endpoint of the
-stall keeps 150 ps of setup slack at SS in the base revision (DR-8). The floorplan leaves free sites
+stall keeps 150 ps of setup slack at SS in the base revision (DR-8).
+
+Because the issue is registered, the stall ends mostly at flops and clock gates, not at the SRAM pins
+(DR-16). Its endpoints are the issue registers (``issue_*``, the bank enables and addresses), the capture,
+marker and transform-queue state, the slice FIFO's pointers, its credit and its place clock gates, the
+aggregator's head flags and the enables of the combining registers and their clock gates. The check
+(``scripts/check_stall.tcl``) finds them by query as every endpoint of a path from the registers the stall
+is computed from (the write slot's bank, the waiting runs, the capture flags) or through the FIFO pop, adds
+the SRAMs' ``ce_in``, ``we_in`` and ``addr_in``, and fails if any has less than 150 ps. This cone holds a
+few endpoints that the patch does not reach, so it is stricter than needed. CI runs it on the placed slice
+and the full pass runs it on the routed base database with extracted parasitics. The floorplan leaves free sites
 beside the bank scheduler for the patch's 60 gates and two flops.
 
 The slice as built changes the premise of the ECO, and the change needs the same review as the plan

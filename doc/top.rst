@@ -36,6 +36,10 @@ Units
    * - rtl/rtu_clock_mux.v
      - ``rtu_clock_mux``
      - ``AO22x2_ASAP7_75t_R`` u_mux and ``INVx2_ASAP7_75t_R`` u_select (the platform's Liberty has no mux cell)
+   * - rtl/rtu_reset_join.v
+     - ``rtu_reset_join``
+     - ``AND2x2_ASAP7_75t_R`` u_join of ``rst_n`` and ``gather_rst_n``, so that no restructured logic sits on
+       the asynchronous reset path
    * - rtl/rtu_reset_sync.v
      - ``rtu_reset_sync``
      - two ``DFFASRHQNx1_ASAP7_75t_R`` (u_first, u_second), the only asynchronous flop in the platform's Liberty
@@ -74,7 +78,7 @@ A packet offered with ``ing_valid`` in cycle n moves one register per cycle when
 
 So ``ing_valid`` to ``dist_valid`` is 6 cycles. The check register's decision (``go``) needs the slot not closed, the drain for a configuration write, and a credit in every slice the packet goes to. A packet that leaves the check register, forwarded or dropped, returns its link credit: ``ing_credit`` is high in the cycle after it leaves.
 
-The slot table is one gated 11-bit register per slot (tag, open, closed). The check register writes its slot while it holds an edge on a free slot or a close on its own open slot, without waiting for slice credits. That is safe because the next packet's lookup is used only once the check register goes, and an open slot has no result to free. A packet for the same slot as the check register takes the new state by forwarding. A configuration write leaves a one-cycle gap behind it so that the next packet sees the new type map. A slot is freed two cycles after its result is taken (result register, then the distributor's return register), and a packet waiting on it proceeds on the cycle after that.
+The slot table is one gated 11-bit register per slot (tag, open, closed). The check register writes its slot while it holds an edge on a free slot, a close on its own open slot or a close on a free slot (which opens and closes it at once, for a destination with no edges, DR-17), without waiting for slice credits. That is safe because the next packet's lookup is used only once the check register goes, and an open slot has no result to free. A packet for the same slot as the check register takes the new state by forwarding. A configuration write leaves a one-cycle gap behind it so that the next packet sees the new type map. A slot is freed two cycles after its result is taken (result register, then the distributor's return register), and a packet waiting on it proceeds on the cycle after that.
 
 Reducer pipeline
 ----------------
@@ -120,7 +124,7 @@ Reset
 
    * - event
      - cycle
-   * - ``rst_n`` falls
+   * - ``rst_n`` or ``gather_rst_n`` falls (``rtu_reset_join`` feeds both synchronizers)
      - ``ing_active``, ``ing_credit``, ``ing_error`` and ``res_valid`` fall at once, through the synchronizers' asynchronous clear
    * - edge 1 after the fall
      - ``reset_stage_n`` low
@@ -130,7 +134,7 @@ Reset
      - top control registers reset, slices' ``rst_n`` flops low
    * - edge 4
      - slice logic reset
-   * - edge 1 after ``rst_n`` rises
+   * - edge 1 after the later of the two rises
      - ``u_first``
    * - edge 2
      - ``reset_sync_n`` high

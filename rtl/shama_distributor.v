@@ -110,17 +110,20 @@ module shama_distributor (
   // DECISION
   wire [7:0] credit_available;
 
+  // A close that finds its slot free opens and closes it at once, so that a
+  // destination with no edges still gets its result of zeros.
   wire slot_packet = check_edge | check_close;
   wire slot_owned = check_open & check_match;
+  wire slot_free = ~check_open;
   wire slot_wait = slot_packet & check_closed;
   wire drain_wait = check_config & ~drained_here;
-  wire send = (check_edge & ~check_open) | (slot_packet & slot_owned) | check_forward;
+  wire send = (slot_packet & (slot_free | slot_owned)) | check_forward;
   wire credit_ok = &(credit_available | ~check_mask);
   wire go = check_valid & ~slot_wait & ~drain_wait & (credit_ok | ~send);
   wire dropped = ~send & ~check_type_map & ~check_reducer_shift;
 
-  wire opens = check_edge & ~check_open & ~check_closed;
-  wire closes = check_close & slot_owned;
+  wire opens = check_edge & slot_free & ~check_closed;
+  wire closes = check_close & (slot_free | slot_owned) & ~check_closed;
   assign close_write = go & closes;
 
   assign protocol_error = go & dropped;

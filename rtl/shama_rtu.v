@@ -3,6 +3,7 @@ module shama_rtu (
   input          clk,
   input          scan_clk,
   input          rst_n,
+  input          gather_rst_n,
   input          test_mode,
   input          scan_en,
   input  [3:0]   scan_in,
@@ -34,23 +35,32 @@ module shama_rtu (
   );
 
   // RESET PIPELINE
+  // A reset of the gather engine resets the cluster too, because the sender
+  // restarts with eight credits and no open destination.
   // One synchronizer feeds the pipeline and the ingress outputs. The second
   // sits beside the result port and clears res_valid at once, because the
   // two port groups are at opposite ends of the south edge.
+  wire cluster_rst_n;
   wire reset_sync_n;
   wire result_sync_n;
   reg  reset_stage_n;
   reg  reset_n;
 
+  rtu_reset_join u_reset_join (
+    .first_n  (rst_n),
+    .second_n (gather_rst_n),
+    .reset_n  (cluster_rst_n)
+  );
+
   rtu_reset_sync u_reset_sync (
     .clk         (core_clk),
-    .reset_in_n  (rst_n),
+    .reset_in_n  (cluster_rst_n),
     .reset_out_n (reset_sync_n)
   );
 
   rtu_reset_sync u_result_reset_sync (
     .clk         (core_clk),
-    .reset_in_n  (rst_n),
+    .reset_in_n  (cluster_rst_n),
     .reset_out_n (result_sync_n)
   );
 

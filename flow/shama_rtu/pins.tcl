@@ -10,7 +10,7 @@ set width [ord::dbu_to_microns [$die xMax]]
 # Every port is on the south edge, bit 0 first in each bus: the clocks, reset, test ports and the ingress link
 # centred on the west half, the result port on the east half.
 set west_groups {
-    clk scan_clk rst_n test_mode scan_en scan_in scan_out
+    clk scan_clk rst_n gather_rst_n test_mode scan_en scan_in scan_out
     ing_valid ing_kind ing_dest ing_type ing_data ing_credit ing_active ing_error
 }
 set east_groups {

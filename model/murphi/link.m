@@ -11,7 +11,8 @@ const
 
   -- 0 is the design. The run script sets another value to put back a known
   -- fault and see a check catch it: 4, 5, 55 and 6 are the design review
-  -- cases, 7 raises ing_active one cycle before the ingress accepts.
+  -- cases, 7 raises ing_active one cycle before the ingress accepts, and 8 lets
+  -- the gather engine reset alone without gather_rst_n.
   FAULT: 0;
 
 type
@@ -294,6 +295,18 @@ begin
   resets_left := resets_left - 1;
 end;
 
+-- The gather engine's reset holds gather_rst_n low, which resets the
+-- cluster as well. The packet on the wire in that cycle is lost with both.
+rule "gather engine reset" sender_active & resets_left > 0 ==>
+begin
+  sender_active := false;
+  sender_credits := 0;
+  if FAULT != 8 then
+    reset_cluster();
+  end;
+  resets_left := resets_left - 1;
+end;
+
 -- Release needs the sender to have seen ing_active low and the packet it
 -- may have sent in that cycle to be gone. The reset pulse is far longer.
 rule "cluster reset ends" !ing_active & (!sender_active | FAULT = 6) & !wire_valid ==>
@@ -350,11 +363,11 @@ begin
     case CLOSED:
       return false;
     case OPEN:
-      if slot_matches(p.index) then
-        return forall s: SliceT do dist_credits[s] > 0 end;
+      if !slot_matches(p.index) then
+        return true;
       end;
     end;
-    return true;
+    return forall s: SliceT do dist_credits[s] > 0 end;
   case CONFIG:
     if !drained() & FAULT != 4 then
       return false;
@@ -386,8 +399,11 @@ begin
     end;
 
   case CLOSE:
-    if slot_table[p.index.slot].state = OPEN & slot_matches(p.index) then
+    -- A close of a free slot is a destination with no edges.
+    if (slot_table[p.index.slot].state = OPEN & slot_matches(p.index)) |
+       slot_table[p.index.slot].state = FREE then
       slot_table[p.index.slot].state := CLOSED;
+      slot_table[p.index.slot].tag := p.index.tag;
       q.kind := SLICE_CLOSE;
       q.index := p.index;
       for s: SliceT do

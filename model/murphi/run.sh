@@ -95,6 +95,7 @@ run link_dr5 link.m "edge added into another destination's sum" "FAULT=5"
 run link_dr5_stall link.m "deadlock" "FAULT=55"
 run link_dr6 link.m 'invariant "credits never exceed free ingress entries" failed' "FAULT=6"
 run link_early_active link.m 'invariant "no ingress credit is lost" failed' "FAULT=7"
+run link_gather_reset link.m 'invariant "credits never exceed free ingress entries" failed' "FAULT=8"
 
 # SLICE PIPELINE
 run pipeline_base pipeline.m pass ""

@@ -1,0 +1,91 @@
+# Usage: LEVEL=rtu_slice ODB=... [SPEF=...] [SDC=...] [EXTRA_SDC=...] openroad -exit -no_init scripts/check_stall.tcl
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+
+source flow/libraries.tcl
+read_db $::env(ODB)
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/rtu_slice.sdc"}]
+if {[info exists ::env(EXTRA_SDC)]} {
+    read_sdc $::env(EXTRA_SDC)
+}
+source $platform/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+# STALL SOURCES
+# The ECO's window hit joins the bank-conflict term of the read arbitration and, through it, the input stall. The
+# netlist keeps no name for those gates, so the stall's fanout is taken from the registers that it is computed from:
+# the write slot's bank (sum_merge, sum_tag[1:0]), the waiting runs (capture_pending), the capture flags
+# (capture_free) and the FIFO pop. This cone holds every endpoint of the stall and a few more, so the check is
+# stricter than the patch needs.
+set margin 150.0
+set scheduler u_scheduler
+set sources {}
+foreach {pattern name_pattern} [list $scheduler/sum_merge* {} $scheduler/sum_tag* {sum_tag\[[01]\]} \
+        $scheduler/capture_pending* {} $scheduler/capture_free* {}] {
+    set cells {}
+    foreach cell [get_cells -quiet $pattern] {
+        if {$name_pattern eq "" || [regexp $name_pattern [get_full_name $cell]]} {
+            lappend cells $cell
+        }
+    }
+    if {[llength $cells] == 0} {
+        fail "no register matches $pattern $name_pattern"
+    }
+    foreach cell $cells {
+        lappend sources {*}[get_pins -of_objects $cell -filter "direction == output"]
+    }
+}
+set pop [get_pins -quiet -of_objects [get_nets -quiet head_pop] -filter "direction == output"]
+if {[llength $pop] != 1} {
+    fail "the FIFO pop head_pop has [llength $pop] drivers"
+}
+
+# ENDPOINTS
+set endpoints [dict create]
+foreach pin [get_pins -quiet -hierarchical {*/ce_in */we_in */addr_in*}] {
+    dict set endpoints [get_full_name $pin] $pin
+}
+set sram_pins [dict size $endpoints]
+if {$sram_pins != 9 * (1 + 1 + 6)} {
+    fail "found $sram_pins SRAM control pins, expected [expr {9 * 8}]"
+}
+# Each search frees the path ends of the one before, so their pins are taken at once.
+foreach search [list [list -from $sources] [list -through $pop]] {
+    foreach path_end [find_timing_paths {*}$search -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint] {
+        set pin [$path_end pin]
+        dict set endpoints [get_full_name $pin] $pin
+    }
+}
+
+# RESERVE
+set short 0
+set worst 1e9
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "/dev/null"}]
+set out [open $report w]
+foreach name [lsort [dict keys $endpoints]] {
+    set slack [get_property [dict get $endpoints $name] slack_max]
+    if {$slack eq "INF" || ![string is double -strict $slack]} {
+        fail "stall endpoint $name is not timed"
+        continue
+    }
+    set worst [expr {min($worst, $slack)}]
+    puts $out [format "%-64s %8.1f" $name $slack]
+    if {$slack < $margin} {
+        fail [format "stall endpoint %s has %.1f ps, below %.0f" $name $slack $margin]
+        incr short
+    }
+}
+close $out
+puts [format "CHECK stall endpoints: %d (%d SRAM pins), worst %.1f ps, %d below %.0f ps" \
+    [dict size $endpoints] $sram_pins $worst $short $margin]
+exit [expr {$failures > 0}]
