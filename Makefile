@@ -6,7 +6,7 @@ export FLOW_HOME NUM_CORES PLACE_DENSITY
 
 OPENROAD = openroad -threads $(NUM_CORES) -exit -no_init
 
-.PHONY: all flow ci ci-flow model slice top slice-views check-flow test-flow-checks reset-sim pictures clean-flow FORCE
+.PHONY: all flow ci ci-flow model slice top slice-views check-flow test-flow-checks reset-sim eco-trial pictures clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -154,6 +154,23 @@ test-flow-checks: build/rtu_slice/place.odb
 	$(call expect_failure,slvt_share,ODB=$(CASES)/slvt.odb $(OPENROAD) scripts/slvt_share.tcl,"more than 28%")
 	$(call expect_failure,check_stall,LEVEL=rtu_slice ODB=$< EXTRA_SDC=$(FLOW_CASES)/slow_stall.sdc \
 	    $(OPENROAD) scripts/check_stall.tcl,"below 150")
+
+# ECO TRIAL
+# The ECO's window compare and two flops are placed once on a copy of the base database, with every base cell locked,
+# and the stall reserve is checked again with their loads. It must also fail for a patch that outgrows 150 cells.
+ECO_BASE ?= build/backend/cts.odb
+ECO_TRIAL = build/eco_trial
+
+eco-trial: $(ECO_BASE) flow/eco_trial.tcl
+	@mkdir -p $(ECO_TRIAL)
+	@LEVEL=rtu_slice ODB=$(ECO_BASE) OUT=$(ECO_TRIAL)/trial.odb $(OPENROAD) flow/eco_trial.tcl > $(ECO_TRIAL)/trial.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|CHECK)" $(ECO_TRIAL)/trial.log; exit $$status
+	@LEVEL=rtu_slice ODB=$(ECO_TRIAL)/trial.odb PROPAGATED=1 REPORT=$(ECO_TRIAL)/stall.rpt $(OPENROAD) scripts/check_stall.tcl \
+	    > $(ECO_TRIAL)/stall.log 2>&1; status=$$?; grep -E "^(FAIL|CHECK)" $(ECO_TRIAL)/stall.log; exit $$status
+	@if LEVEL=rtu_slice ODB=$(ECO_BASE) OUT=$(ECO_TRIAL)/oversized.odb COPIES=3 $(OPENROAD) flow/eco_trial.tcl \
+	    > $(ECO_TRIAL)/oversized.log 2>&1; then echo "eco-trial: passed a patch of three compare blocks"; exit 1; fi
+	@grep -q "more than 150" $(ECO_TRIAL)/oversized.log || { echo "eco-trial: no finding 'more than 150'"; exit 1; }
+	@echo "eco-trial: an oversized patch fails as expected"
 
 # FOUR-STATE RESET CHECK
 # Icarus runs the cluster's RTL with unknown start values. It must pass with the resets applied, and must fail

@@ -31,6 +31,7 @@
     "top": "shama_rtu_tb",
     "files": [
       "rtl/rtu_clock_mux.v",
+      "rtl/rtu_reset_join.v",
       "rtl/rtu_reset_sync.v",
       "rtl/shama_ingress.v",
       "rtl/shama_config.v",
@@ -52,7 +53,7 @@
       "+test=traffic",
       "+test=full",
       "+test=config",
-      "+test=protocol",
+      "+test=protocol +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+6",
       "+test=corner +verilator+rand+reset+2 +verilator+seed+7",
       "+test=extreme"

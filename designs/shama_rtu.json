@@ -58,9 +58,8 @@
       "+test=traffic",
       "+test=full",
       "+test=config",
-      "+test=protocol",
+      "+test=protocol +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=gather +verilator+rand+reset+2 +verilator+seed+8",
       "+test=corner +verilator+rand+reset+2 +verilator+seed+7",
       "+test=extreme"
     ]

@@ -140,11 +140,13 @@ by their make target.
      - serious
      - A close of a free slot opens and closes it at once and gives a zero result in close order. A close of
        a closed slot waits and then does the same.
-     - bench run ``test=protocol`` (destination with no edges, among others and behind a closed slot)
+     - bench runs ``test=protocol`` (a close alone, among others and behind a closed slot under either
+       tag), ``test=corner`` and ``test=traffic`` (closes alone among other destinations)
    * - DR-18
      - Second review. The bench printed the mean interval with decimals, so at 16 MACs a mean of 128.94
        (60 intervals of 129, four of 128) met the locked goal (dest_cycles - 1) x macs at most 2047.
      - serious
      - The bench rounds the mean up to a whole cycle before it prints ``FIGURE dest_cycles``, and fails when
        that exceeds ceil(2048 / MACS).
-     - bench run ``test=workload``
+     - bench run ``test=workload``; seen to fail on a workload case whose node store takes a result in only
+       a fifth of the cycles (mean 171.016, printed 172, BENCH FAIL), a case not kept

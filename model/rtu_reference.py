@@ -120,6 +120,7 @@ class Cluster:
 
     A packet that finds its slot closed waits in the hardware until that result has
     left, which is before any later result, so the model treats the slot as free.
+    Either reset input resets the cluster in the same way.
     """
 
     def __init__(self):
@@ -168,9 +169,10 @@ class Cluster:
         return None, False
 
     def _close(self, dest):
+        # A close of a free slot opens and closes it at once: a destination with no edges.
         slot, state = self._slot_state(dest)
         tag = dest >> 7
-        if state is None or state[1] != tag:
+        if state is not None and state[1] != tag:
             self.error = True
             return None, True
         self.slots[slot] = ("closed", tag)
@@ -318,6 +320,14 @@ def self_check():
     result, _ = cluster.packet(CLOSE, 9, 0, 0)
     if lanes_of(result[1]) != [127] * LANES:
         faults.append("extreme case does not saturate to 127")
+
+    # a close alone, also on a slot that was just closed under another tag
+    for dest in (0x1234, 0x1289, 0x0009):
+        result, error = cluster.packet(CLOSE, dest, 0, 0)
+        if error or result != (dest, 0):
+            faults.append(f"close alone of {dest:#06x} gives {result}, error {error}")
+    if cluster.error:
+        faults.append("a close alone set the error flag")
 
     for fault in faults:
         print(fault)

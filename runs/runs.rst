@@ -169,6 +169,40 @@ plus uncommitted changes that a later commit took in.
      - 6.9%
      - –
      - top_repair_after_legalization.rst
+   * - 21:18 ``make slice``, 447fc87 (rebuilt on a new machine, same RTL)
+     - slice
+     - placement
+     - +125.9
+     - 0
+     - -16.6
+     - –
+     - –
+     - 20,622
+     - 48.9%
+     - 44,020
+     - 19.3%
+     - +220.3, 0 of 243 (22:02 ``make check-flow-rtu_slice``)
+     - this table
+   * - 21:48 ``make top``, work tree of edb2894 (``gather_rst_n``, close of a free slot)
+     - top
+     - placement
+     - +8.3
+     - 0
+     - -4.3
+     - –
+     - –
+     - 357,704
+     - 82.5%
+     - 32,651
+     - 6.0%
+     - –
+     - this table
+
+The 21:18 slice run repeats the 19:23 one exactly (same RTL, settings and thread count). Its stall figure comes from
+the new check, which takes every endpoint in the stall's fanout (243) where the timing report took 111. The 21:48
+top run differs from the 19:33 one by the top's RTL change and by its slice views, which were written again from the
+21:18 slice. It has 57 max-slew violations (worst 404 ps against 320 ps, on a wire buffer), counted in a separate
+session on the same database; repair after the clock tree is to remove them.
 
 The 18:06 run's utilization is the timing report's rounded figure, since its checks were not run.
 

@@ -1,4 +1,4 @@
-# Usage: LEVEL=rtu_slice ODB=... [SPEF=...] [SDC=...] [EXTRA_SDC=...] openroad -exit -no_init scripts/check_stall.tcl
+# Usage: LEVEL=rtu_slice ODB=... [PROPAGATED=1] [SPEF=...] [SDC=...] [EXTRA_SDC=...] openroad -exit -no_init scripts/check_stall.tcl
 set failures 0
 proc fail {message} {
     global failures
@@ -13,6 +13,10 @@ if {[info exists ::env(EXTRA_SDC)]} {
     read_sdc $::env(EXTRA_SDC)
 }
 source $platform/setRC.tcl
+# A database with its clock tree is timed with the tree's own arrivals.
+if {[info exists ::env(PROPAGATED)]} {
+    set_propagated_clock [all_clocks]
+}
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
@@ -50,20 +54,25 @@ if {[llength $pop] != 1} {
 }
 
 # ENDPOINTS
+# An endpoint's figure is the slack of its worst path through the stall, which the patch lengthens. The SRAM controls
+# are held to the reserve on their worst path of any kind.
 set endpoints [dict create]
 foreach pin [get_pins -quiet -hierarchical {*/ce_in */we_in */addr_in*}] {
-    dict set endpoints [get_full_name $pin] $pin
+    dict set endpoints [get_full_name $pin] [get_property $pin slack_max]
 }
 set sram_pins [dict size $endpoints]
 if {$sram_pins != 9 * (1 + 1 + 6)} {
     fail "found $sram_pins SRAM control pins, expected [expr {9 * 8}]"
 }
-# Each search frees the path ends of the one before, so their pins are taken at once.
+# Each search frees the path ends of the one before, so their figures are taken at once.
 foreach search [list [list -from $sources] [list -through $pop]] {
     foreach path_end [find_timing_paths {*}$search -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
             -unique_paths_to_endpoint] {
-        set pin [$path_end pin]
-        dict set endpoints [get_full_name $pin] $pin
+        set name [get_full_name [$path_end pin]]
+        set slack [expr {1e12 * [$path_end slack]}]
+        if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
+            dict set endpoints $name $slack
+        }
     }
 }
 
@@ -73,8 +82,8 @@ set worst 1e9
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "/dev/null"}]
 set out [open $report w]
 foreach name [lsort [dict keys $endpoints]] {
-    set slack [get_property [dict get $endpoints $name] slack_max]
-    if {$slack eq "INF" || ![string is double -strict $slack]} {
+    set slack [dict get $endpoints $name]
+    if {![string is double -strict $slack] || $slack > 1e6} {
         fail "stall endpoint $name is not timed"
         continue
     }

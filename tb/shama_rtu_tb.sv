@@ -5,8 +5,8 @@ module shama_rtu_tb;
   localparam integer MACS = 12;
   localparam integer DEST_CYCLES = (2048 + MACS - 1) / MACS;
   localparam integer CREDITS = 8;
-  localparam integer RESET_CYCLES = 8;          // minimum rst_n low time
-  localparam integer ACTIVE_EDGE = 5;           // rising edge after rst_n rises at which ing_active rises
+  localparam integer RESET_CYCLES = 8;          // minimum low time of each reset input
+  localparam integer ACTIVE_EDGE = 5;           // rising edge after the later reset input rises at which ing_active rises
   localparam integer STALL_LIMIT = 4000;        // cycles without progress
   localparam integer SETTLE_CYCLES = 16;
   localparam integer QUIET_CYCLES = 64;
@@ -34,6 +34,7 @@ module shama_rtu_tb;
   reg          clk;
   reg          scan_clk;
   reg          rst_n;
+  reg          gather_rst_n;
   reg          test_mode;
   reg          scan_en;
   reg  [3:0]   scan_in;
@@ -52,25 +53,26 @@ module shama_rtu_tb;
   wire [255:0] res_data;
 
   shama_rtu dut (
-    .clk        (clk),
-    .scan_clk   (scan_clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out),
-    .ing_valid  (ing_valid),
-    .ing_kind   (ing_kind),
-    .ing_dest   (ing_dest),
-    .ing_type   (ing_type),
-    .ing_data   (ing_data),
-    .ing_credit (ing_credit),
-    .ing_active (ing_active),
-    .ing_error  (ing_error),
-    .res_valid  (res_valid),
-    .res_ready  (res_ready),
-    .res_dest   (res_dest),
-    .res_data   (res_data)
+    .clk          (clk),
+    .scan_clk     (scan_clk),
+    .rst_n        (rst_n),
+    .gather_rst_n (gather_rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .ing_valid    (ing_valid),
+    .ing_kind     (ing_kind),
+    .ing_dest     (ing_dest),
+    .ing_type     (ing_type),
+    .ing_data     (ing_data),
+    .ing_credit   (ing_credit),
+    .ing_active   (ing_active),
+    .ing_error    (ing_error),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_dest     (res_dest),
+    .res_data     (res_data)
   );
 
   // CLOCKS
@@ -118,12 +120,19 @@ module shama_rtu_tb;
   reg [31:0] random_state;
 
   // reset sequence
+  // A reset plan gives each input's fall and rise in half cycles after the rising edge where the
+  // sequence starts, whether that input is pulsed, and whether the gather engine keeps offering
+  // packets while its own reset is low.
   reg     reset_armed;
   integer reset_countdown;
-  integer reset_length;
+  reg [66:0] reset_plan;
+  reg [66:0] power_up_plan;
   reg     reset_skewed;
-  reg     reset_pending;                        // pulse started, rst_n not yet low
+  reg     reset_pending;                        // sequence started, no input low yet
+  reg     reset_low;
   reg     reset_low_seen;
+  reg [1:0] reset_sources;                      // inputs that were low in this reset
+  integer first_cycle_after [1:3];              // packets in the first cycle, by reset sources
   integer release_edges;
   reg     resetting;
   reg     sender_on;
@@ -143,7 +152,6 @@ module shama_rtu_tb;
   integer idle_left;
   integer settle_left;
   integer accepted;
-  integer first_cycle_packets;
   reg     error_allowed;
   reg     error_seen;
   reg     sent;
@@ -226,33 +234,50 @@ module shama_rtu_tb;
   endtask
 
   task automatic finish_run;
-    real ingress_pct;
-    real dest_cycles;
+    real    ingress_pct;
+    real    dest_mean;
+    integer dest_cycles;
+    reg     ingress_measured;
+    reg     dest_measured;
     begin
       ingress_pct = 0.0;
-      dest_cycles = 0.0;
+      ingress_measured = ingress_total > 0 && ingress_count == ingress_total;
       if (ingress_total > 0) begin
-        ingress_pct = 100.0 * ingress_count / (ingress_last - ingress_first + 1);
-        if (ingress_count < ingress_total) fail($sformatf("%0d of %0d packets in the ingress window", ingress_count, ingress_total));
-        else if (ingress_pct < 100.0) fail($sformatf("ingress took %0.2f packets per 100 cycles", ingress_pct));
+        if (!ingress_measured) fail($sformatf("%0d of %0d packets in the ingress window", ingress_count, ingress_total));
+        else ingress_pct = 100.0 * ingress_count / (ingress_last - ingress_first + 1);
+        if (ingress_measured && ingress_pct < 100.0) fail($sformatf("ingress took %0.2f packets per 100 cycles", ingress_pct));
       end
 
-      // The rate must be the one of the MACS printed, so that the figure stands for the RTL.
+      // The goal (dest_cycles - 1) x MACS <= 2047 holds exactly only for whole cycles, so the
+      // mean interval is rounded up before it is printed or checked. The lower bound keeps the
+      // figure tied to the MACS printed.
+      dest_cycles = 0;
+      dest_mean = 0.0;
+      dest_measured = dest_count > 1 && dest_last_cycle > dest_first_cycle;
       if (dest_count > 0) begin
-        dest_cycles = 1.0 * (dest_last_cycle - dest_first_cycle) / (dest_count - 1);
-        if (dest_cycles < DEST_CYCLES - 0.5 || dest_cycles > DEST_CYCLES + 0.5)
-          fail($sformatf("a destination every %0.2f cycles, expected %0d at MACS %0d", dest_cycles, DEST_CYCLES, MACS));
-      end
-
-      if (errors == 0) begin
-        if (ingress_total > 0) $display("FIGURE ingress_pct %0.2f", ingress_pct);
-        if (dest_count > 0) begin
-          $display("FIGURE dest_cycles %0.2f", dest_cycles);
-          $display("FIGURE macs %0d", MACS);
+        if (!dest_measured) begin
+          fail($sformatf("%0d destinations measured, the window needs %0d", result_index - dest_first, dest_count));
+        end
+        else begin
+          dest_mean = 1.0 * (dest_last_cycle - dest_first_cycle) / (dest_count - 1);
+          dest_cycles = (dest_last_cycle - dest_first_cycle + dest_count - 2) / (dest_count - 1);
+          if (dest_cycles > DEST_CYCLES)
+            fail($sformatf("a destination every %0.2f cycles, %0d rounded up, above ceil(2048 / %0d) = %0d", dest_mean, dest_cycles, MACS, DEST_CYCLES));
+          if (dest_mean < DEST_CYCLES - 0.5)
+            fail($sformatf("a destination every %0.2f cycles, faster than ceil(2048 / %0d) = %0d allows", dest_mean, MACS, DEST_CYCLES));
         end
       end
-      $display("%0d cycles, %0d packets, %0d results, %0d resets after power-up (%0d under test_mode), a packet in the first cycle after %0d",
-               cycle, accepted, result_index, resets_done - 1, test_mode_resets, first_cycle_packets);
+
+      if (ingress_measured) $display("FIGURE ingress_pct %0.2f", ingress_pct);
+      if (dest_measured) begin
+        $display("FIGURE dest_cycles %0d", dest_cycles);
+        $display("FIGURE macs %0d", MACS);
+        $display("mean interval %0.3f cycles over %0d destinations", dest_mean, dest_count);
+      end
+      $display("%0d cycles, %0d packets, %0d results, %0d resets after power-up (%0d under test_mode)",
+               cycle, accepted, result_index, resets_done - 1, test_mode_resets);
+      $display("a packet in the first cycle after %0d resets by rst_n alone, %0d by gather_rst_n alone, %0d by both",
+               first_cycle_after[1], first_cycle_after[2], first_cycle_after[3]);
       $display("at most %0d slots were busy", busy_peak);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL");
@@ -270,6 +295,7 @@ module shama_rtu_tb;
     random_state = 32'h2545_f491;
 
     rst_n = 1'b0;
+    gather_rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 4'd0;
@@ -282,10 +308,15 @@ module shama_rtu_tb;
 
     reset_armed = 1'b0;
     reset_countdown = 0;
-    reset_length = RESET_CYCLES;
+    reset_plan = 67'd0;
     reset_skewed = 1'b0;
     reset_pending = 1'b0;
+    reset_low = 1'b1;
     reset_low_seen = 1'b0;
+    reset_sources = 2'b00;
+    first_cycle_after[1] = 0;
+    first_cycle_after[2] = 0;
+    first_cycle_after[3] = 0;
     release_edges = 0;
     resetting = 1'b1;
     sender_on = 1'b0;
@@ -304,7 +335,6 @@ module shama_rtu_tb;
     idle_left = 0;
     settle_left = 0;
     accepted = 0;
-    first_cycle_packets = 0;
     error_allowed = 1'b0;
     error_seen = 1'b0;
 
@@ -337,13 +367,19 @@ module shama_rtu_tb;
     operations[0] = 320'd0;
     $readmemh({"tests/cases/", test_name, ".ops.hex"}, operations);
     $readmemh({"tests/cases/", test_name, ".results.hex"}, results);
-    result_count = operations[0][255:0];
+    result_count = operations[0][31:0];
+    power_up_plan = operations[0][128 +: 67];
     $display("test %s, MACS %0d assumed", test_name, MACS);
-    if (operations[0][319:312] != OP_WATCHDOG || results[result_count] != {272{1'b1}}) begin
+    if (operations[0][319:312] != OP_WATCHDOG || results[result_count] != {272{1'b1}} || power_up_plan[65:64] == 2'b00) begin
       $display("ERROR: case files of %s missing or incomplete", test_name);
       $display("BENCH FAIL");
       $finish;
     end
+
+    // power-up from the inputs that the plan pulses
+    rst_n = !power_up_plan[64];
+    gather_rst_n = !power_up_plan[65];
+    reset_sources = power_up_plan[65:64];
 
     // The bench starts after the first rising edge, because under a random start
     // clk may fall at time zero before the variables above are set.
@@ -388,9 +424,11 @@ module shama_rtu_tb;
         end
       end
 
-      if (!rst_n) begin
+      reset_low = !rst_n || !gather_rst_n;
+      if (reset_low) begin
         if (ing_active || ing_credit || ing_error || res_valid)
-          fail($sformatf("with rst_n low: ing_active %b ing_credit %b ing_error %b res_valid %b", ing_active, ing_credit, ing_error, res_valid));
+          fail($sformatf("with rst_n %b gather_rst_n %b: ing_active %b ing_credit %b ing_error %b res_valid %b",
+                         rst_n, gather_rst_n, ing_active, ing_credit, ing_error, res_valid));
         if (!reset_low_seen && sender_on) abandon_segment();
         reset_low_seen = 1'b1;
       end
@@ -401,7 +439,7 @@ module shama_rtu_tb;
           sender_on = 1'b1;
         end
         if (ing_active != (release_edges >= ACTIVE_EDGE))
-          fail($sformatf("ing_active %b after rising edge %0d since rst_n rose, expected to rise at edge %0d", ing_active, release_edges, ACTIVE_EDGE));
+          fail($sformatf("ing_active %b after rising edge %0d since the later reset input rose, expected to rise at edge %0d", ing_active, release_edges, ACTIVE_EDGE));
         if (!ing_active) begin
           if (ing_credit) fail("ing_credit high before ing_active rose");
           if (res_valid) fail("res_valid high before ing_active rose");
@@ -410,7 +448,7 @@ module shama_rtu_tb;
 
       // LINK STATE
       first_active = 1'b0;
-      if (sender_on && rst_n) begin
+      if (sender_on && !reset_low) begin
         if (resetting && active) begin
           if (ing_error) fail("ing_error high when ing_active rose after reset");
           resetting = 1'b0;
@@ -461,8 +499,9 @@ module shama_rtu_tb;
 
       // SENDER
       ing_valid = 1'b0;
-      if (sender_on && !active && (!rst_n || resetting)) begin
-        // No transfer may be taken in reset, so the bench offers rubbish there.
+      if (sender_on && !active && (reset_low || resetting) && (gather_rst_n || reset_plan[66])) begin
+        // No transfer may be taken in reset, so the bench offers rubbish there. The gather
+        // engine drops ing_valid in its own reset, unless the plan asks for rubbish then too.
         random_state = next_random(random_state);
         ing_valid = 1'b1;
         ing_kind = random_state[1:0];
@@ -473,8 +512,9 @@ module shama_rtu_tb;
       else if (sender_on && active) begin
         outstanding = CREDITS - credits;
         run_operations();
-        if (first_active && sent) first_cycle_packets = first_cycle_packets + 1;
+        if (first_active && sent) first_cycle_after[reset_sources] = first_cycle_after[reset_sources] + 1;
         else if (first_active && operations[pointer][319:312] != OP_END) fail("no packet in the first cycle of ing_active");
+        if (first_active) reset_sources = 2'b00;
         if (ing_credit) begin
           if (outstanding == 0) fail("ing_credit returned with no packet outstanding");
           credits = credits + 1;
@@ -493,7 +533,7 @@ module shama_rtu_tb;
       end
 
       // PROGRESS
-      if (sent || (sender_on && res_valid && take) || idle_started || reset_armed || reset_pending || !rst_n || resetting || (override_left > 0 && override_percent == 0))
+      if (sent || (sender_on && res_valid && take) || idle_started || reset_armed || reset_pending || reset_low || resetting || (override_left > 0 && override_percent == 0))
         stall_cycles = 0;
       else
         stall_cycles = stall_cycles + 1;
@@ -538,15 +578,18 @@ module shama_rtu_tb;
   endtask
 
   // RESET DRIVER
-  // rst_n is released a quarter period after a rising edge of clk, where the latency of
-  // ing_active is exact. It is asserted there too, or at a random later phase when skewed.
+  // Each input falls and rises a quarter or three quarters of a period after a rising edge of
+  // clk, where the latency of ing_active is exact. A skewed fall comes at a random phase.
 
   always @(posedge clk) release_edges = release_edges + 1;
 
   // Timed work stays in this process, so that step needs no coroutine.
   initial begin
     wait (running);
-    release_reset(RESET_CYCLES);
+    fork
+      if (power_up_plan[64]) release_at(0, power_up_plan[31:16]);
+      if (power_up_plan[65]) release_at(1, power_up_plan[63:48]);
+    join
     forever begin
       wait (pulse_wanted || test_mode_wanted);
       if (test_mode_wanted) begin
@@ -555,41 +598,62 @@ module shama_rtu_tb;
       end
       else begin
         pulse_wanted = 1'b0;
-        reset_pulse(reset_length, reset_skewed);
+        @(posedge clk);
+        fork
+          if (reset_plan[64]) pulse_input(0, reset_plan[15:0], reset_plan[31:16], reset_skewed);
+          if (reset_plan[65]) pulse_input(1, reset_plan[47:32], reset_plan[63:48], reset_skewed);
+        join
       end
     end
   end
 
-  task automatic release_reset(input integer length);
+  // Half steps count from the rising edge where the sequence starts.
+  task automatic release_at(input integer which, input integer half_steps);
     begin
-      repeat (length) @(posedge clk);
-      #(period_ns / 4.0);
-      rst_n = 1'b1;
-      release_edges = 0;
+      repeat (half_steps / 2) @(posedge clk);
+      #(period_ns / 4.0 + (half_steps % 2) * period_ns / 2.0);
+      release_input(which);
     end
   endtask
 
-  task automatic reset_pulse(input integer length, input reg skewed);
-    real skew;
+  task automatic pulse_input(input integer which, input integer fall, input integer rise, input reg skewed);
+    real phase;
     begin
       random_state = next_random(random_state);
-      skew = skewed ? (random_state % 1000) * period_ns / 2000.0 : 0.0;
-      @(posedge clk);
-      #(period_ns / 4.0 + skew);
-      assert_reset();
-      release_reset(skewed ? length + 1 : length);
+      if (skewed) phase = period_ns / 4.0 + (random_state % 1000) * period_ns / 2000.0;
+      else phase = period_ns / 4.0 + (fall % 2) * period_ns / 2.0;
+      repeat (fall / 2) @(posedge clk);
+      #(phase);
+      assert_input(which);
+      release_at(which, rise - 2 * (fall / 2));
     end
   endtask
 
-  task automatic assert_reset;
+  task automatic release_input(input integer which);
     begin
-      rst_n = 1'b0;
+      if (which == 0) rst_n = 1'b1;
+      else gather_rst_n = 1'b1;
+      if (rst_n && gather_rst_n) release_edges = 0;
+    end
+  endtask
+
+  task automatic assert_input(input integer which);
+    begin
+      if (which == 0) begin
+        rst_n = 1'b0;
+      end
+      else begin
+        gather_rst_n = 1'b0;
+        if (!reset_plan[66]) ing_valid = 1'b0;
+      end
+      reset_sources[which] = 1'b1;
       resetting = 1'b1;
       reset_pending = 1'b0;
       #(0.01);
       if (ing_active || ing_credit || ing_error || res_valid) begin
         timed_fault = 1'b1;
-        timed_message = $sformatf("rst_n fell but ing_active %b ing_credit %b ing_error %b res_valid %b", ing_active, ing_credit, ing_error, res_valid);
+        timed_message = $sformatf("%s fell but ing_active %b ing_credit %b ing_error %b res_valid %b",
+                                  which == 0 ? "rst_n" : "gather_rst_n", ing_active, ing_credit, ing_error, res_valid);
       end
     end
   endtask
@@ -605,7 +669,7 @@ module shama_rtu_tb;
       @(posedge clk);
       clk_running = 1'b0;
       #(period_ns / 4.0);
-      assert_reset();
+      assert_input(0);
       @(posedge scan_clk);
       scan_clk_running = 1'b0;
       #(2.0);
@@ -615,7 +679,7 @@ module shama_rtu_tb;
 
       repeat (RESET_CYCLES) @(posedge scan_clk);
       #(2.5);
-      rst_n = 1'b1;
+      release_input(0);
       for (edges = 1; edges <= ACTIVE_EDGE + 3; edges = edges + 1) begin
         @(posedge scan_clk);
         #(2.5);
@@ -631,7 +695,7 @@ module shama_rtu_tb;
       test_mode_resets = test_mode_resets + 1;
 
       // back to clk under reset
-      assert_reset();
+      assert_input(0);
       @(posedge scan_clk);
       scan_clk_running = 1'b0;
       #(2.0);
@@ -639,7 +703,7 @@ module shama_rtu_tb;
       #(12.0);
       clk_running = 1'b1;
       scan_clk_running = 1'b1;
-      release_reset(RESET_CYCLES);
+      release_at(0, 2 * RESET_CYCLES);
     end
   endtask
 
@@ -731,7 +795,7 @@ module shama_rtu_tb;
           OP_RESET: begin
             reset_armed = 1'b1;
             reset_countdown = argument[15:0];
-            reset_length = argument[30:16];
+            reset_plan = operation[66:0];
             reset_skewed = argument[31];
             pointer = pointer + 1;
           end
