@@ -181,6 +181,8 @@ reset-sim:
 	    echo "reset-sim: passed with no reset applied"; exit 1; fi
 	@echo "reset-sim: fails as expected with no reset applied"
 
+include flow/scan_sim.mk
+
 # MODEL CHECKING
 # The Murphi models run outside CI (apt package rumur).
 model:

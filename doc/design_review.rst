@@ -131,7 +131,10 @@ by their make target.
        after freeze.
      - serious
      - Every endpoint in the stall's fanout is found by query and held to 150 ps at SS (the plan's ECO
-       reserve), on the placed slice in CI and on the routed base database.
+       reserve), on the placed slice in CI and on the routed base database. After the clock tree the
+       check found the input FIFO's place clock gates at 103 to 170 ps, because a clock gate is clocked
+       about 160 ps before the flops that launch its enable. Their enable now comes from flops only (a
+       place also takes a packet that bypasses it), which takes them out of the stall's fanout.
      - ``scripts/check_stall.tcl`` in ``make check-flow-rtu_slice`` (243 endpoints, worst +220.3 ps on the
        placed slice, 22:02 UTC run); routed figure in the full pass
    * - DR-17

@@ -46,6 +46,12 @@ We register every port. ``rst_n`` enters ``reset_n``, and ``dist_*`` and ``red_c
 the port register straight through to the head. The head is freed when the aggregator pops it, and
 ``dist_credit`` is the registered pop, so exactly one credit leaves for every packet.
 
+A storage place is written with every packet that arrives while it is the write place, also one that goes
+straight to the head, and only a packet that stays in the store moves the write pointer. So each place's
+clock gate is enabled from the port and pointer flops alone and is not in the input stall's fanout, which
+the ECO lengthens (DR-16). The copy left in a free place is never read. It costs one place write a packet
+while the store is empty.
+
 .. list-table::
    :header-rows: 1
 

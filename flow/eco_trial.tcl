@@ -1,10 +1,5 @@
 # Usage: LEVEL=rtu_slice ODB=... OUT=... [SPEF=...] [COPIES=1] openroad -exit -no_init flow/eco_trial.tcl
-set failures 0
-proc fail {message} {
-    global failures
-    puts "FAIL $message"
-    incr failures
-}
+source scripts/fail.tcl
 
 source flow/libraries.tcl
 read_db $::env(ODB)

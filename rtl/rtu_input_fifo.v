@@ -93,6 +93,10 @@ module rtu_input_fifo #(
     end
   end
 
+  // A place takes every packet that arrives while it is the write place, even one that goes
+  // straight to the head, so that its clock gate is enabled from flops and not from the input
+  // stall, which the ECO lengthens. Only store_write moves the pointer, so such a copy stays
+  // in a free place and is never read.
   genvar place;
   generate
     for (place = 0; place < STORE_DEPTH; place = place + 1) begin : g_place
@@ -101,7 +105,7 @@ module rtu_input_fifo #(
 
       rtu_clock_gate u_gate (
         .clk_in      (clk),
-        .enable      (store_write && write_place[place]),
+        .enable      (port_valid && write_place[place]),
         .test_enable (test_mode),
         .clk_out     (place_clk)
       );

@@ -1,11 +1,6 @@
 # Usage: LEVEL=rtu_slice ODB=build/rtu_slice/place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 set level $::env(LEVEL)
-set failures 0
-proc fail {message} {
-    global failures
-    puts "FAIL $message"
-    incr failures
-}
+source scripts/fail.tcl
 proc microns {value} {
     return [ord::dbu_to_microns $value]
 }

@@ -1,11 +1,6 @@
 # Usage: LEVEL=rtu_slice ODB=build/rtu_slice/place.odb [SDC=...] openroad -exit -no_init scripts/check_placed.tcl
 set level $::env(LEVEL)
-set failures 0
-proc fail {message} {
-    global failures
-    puts "FAIL $message"
-    incr failures
-}
+source scripts/fail.tcl
 
 source flow/libraries.tcl
 read_db $::env(ODB)

@@ -1,10 +1,5 @@
 # Usage: LEVEL=rtu_slice ODB=... [PROPAGATED=1] [SPEF=...] [SDC=...] [EXTRA_SDC=...] openroad -exit -no_init scripts/check_stall.tcl
-set failures 0
-proc fail {message} {
-    global failures
-    puts "FAIL $message"
-    incr failures
-}
+source scripts/fail.tcl
 
 source flow/libraries.tcl
 read_db $::env(ODB)
