@@ -198,11 +198,30 @@ plus uncommitted changes that a later commit took in.
      - –
      - this table
 
+   * - 22:46 ``make slice``, work tree of 4b27125 (FIFO place gates), in a second checkout
+     - slice
+     - placement
+     - +111.9
+     - 0
+     - -16.7
+     - –
+     - –
+     - 20,620
+     - 48.9%
+     - 43,978
+     - 19.4%
+     - +366.3, 0 of 236
+     - this table
+
 The 21:18 slice run repeats the 19:23 one exactly (same RTL, settings and thread count). Its stall figure comes from
 the new check, which takes every endpoint in the stall's fanout (243) where the timing report took 111. The 21:48
 top run differs from the 19:33 one by the top's RTL change and by its slice views, which were written again from the
 21:18 slice. It has 57 max-slew violations (worst 404 ps against 320 ps, on a wire buffer), counted in a separate
 session on the same database; repair after the clock tree is to remove them.
+
+The 22:46 run carries the input FIFO change of DR-16. After its clock tree (22:53) the stall check with propagated
+clocks passes, 243 endpoints, worst +214.6 ps at the FIFO's head clock gate, where the tree of 21:59 on the earlier
+RTL gave +103.3 ps at a place clock gate.
 
 The 18:06 run's utilization is the timing report's rounded figure, since its checks were not run.
 
@@ -237,6 +256,13 @@ The first scan, clock tree and global route of the slice ran on a copy of the 18
      - –
      - 22,099, 53%
      - 48,976
+   * - 22:53 ``make slice-cts``, on the 22:46 slice, second checkout
+     - clock tree, hold repair
+     - +5.4 / 0
+     - FF +14.7, SS +26.3
+     - –
+     - –
+     - –
    * - 19:32 ``make slice-route``
      - global route
      - +11.9 / 0
