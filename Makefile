@@ -6,7 +6,7 @@ export FLOW_HOME NUM_CORES PLACE_DENSITY
 
 OPENROAD = openroad -threads $(NUM_CORES) -exit -no_init
 
-.PHONY: all flow ci ci-flow model slice top slice-views check-flow test-flow-checks reset-sim eco-trial pictures clean-flow FORCE
+.PHONY: all flow ci ci-flow model slice top slice-views check-flow test-flow-checks reset-sim eco-trial feed-points pictures clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -171,6 +171,13 @@ eco-trial: $(ECO_BASE) flow/eco_trial.tcl
 	    > $(ECO_TRIAL)/oversized.log 2>&1; then echo "eco-trial: passed a patch of three compare blocks"; exit 1; fi
 	@grep -q "more than 150" $(ECO_TRIAL)/oversized.log || { echo "eco-trial: no finding 'more than 150'"; exit 1; }
 	@echo "eco-trial: an oversized patch fails as expected"
+
+# SLICE FEED POINTS
+# The slice's IR run is fed where the placed top's M7 straps cross its M6 supply pins.
+feed-points: build/shama_rtu/power.odb build/rtu_slice/power.odb scripts/slice_feed_points.tcl
+	@OUT=signoff/rtu_slice.sources.toml $(OPENROAD) scripts/slice_feed_points.tcl > build/shama_rtu/logs/feed_points.log 2>&1 || \
+	    { tail -5 build/shama_rtu/logs/feed_points.log; exit 1; }
+	@grep "^#" signoff/rtu_slice.sources.toml
 
 # FOUR-STATE RESET CHECK
 # Icarus runs the cluster's RTL with unknown start values. It must pass with the resets applied, and must fail

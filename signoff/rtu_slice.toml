@@ -1,4 +1,4 @@
-include = "signoff/rtu_slice.limits.toml"
+include = ["signoff/rtu_slice.limits.toml", "signoff/rtu_slice.sources.toml"]
 design = "designs/rtu_slice.json"
 
 [files]
