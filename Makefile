@@ -6,7 +6,7 @@ export FLOW_HOME NUM_CORES PLACE_DENSITY
 
 OPENROAD = openroad -threads $(NUM_CORES) -exit -no_init
 
-.PHONY: all flow ci ci-flow model slice top slice-views check-flow test-flow-checks reset-sim eco-trial feed-points pictures clean-flow FORCE
+.PHONY: all flow ci ci-flow model slice top slice-views check-flow test-flow-checks reset-sim eco-trial feed-points ir-split pictures clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -154,6 +154,10 @@ test-flow-checks: build/rtu_slice/place.odb
 	$(call expect_failure,slvt_share,ODB=$(CASES)/slvt.odb $(OPENROAD) scripts/slvt_share.tcl,"more than 28%")
 	$(call expect_failure,check_stall,LEVEL=rtu_slice ODB=$< EXTRA_SDC=$(FLOW_CASES)/slow_stall.sdc \
 	    $(OPENROAD) scripts/check_stall.tcl,"below 150")
+	$(call expect_failure,ir_split,$(PYTHON) scripts/ir_split.py $(FLOW_CASES)/ir_split/slice.json \
+	    $(FLOW_CASES)/ir_split/top_over.json,"above its share" "together")
+	$(call expect_failure,ir_split_missing,$(PYTHON) scripts/ir_split.py $(FLOW_CASES)/ir_split/slice.json \
+	    $(FLOW_CASES)/ir_split/top_missing.json,"no ir_drop_pct")
 
 # ECO TRIAL
 # The ECO's window compare and two flops are placed once on a copy of the base database, with every base cell locked,
@@ -171,6 +175,11 @@ eco-trial: $(ECO_BASE) flow/eco_trial.tcl
 	    > $(ECO_TRIAL)/oversized.log 2>&1; then echo "eco-trial: passed a patch of three compare blocks"; exit 1; fi
 	@grep -q "more than 150" $(ECO_TRIAL)/oversized.log || { echo "eco-trial: no finding 'more than 150'"; exit 1; }
 	@echo "eco-trial: an oversized patch fails as expected"
+
+# IR SPLIT
+# The static drops of the slice's and the top's whole sign-off runs, added.
+ir-split:
+	@$(PYTHON) scripts/ir_split.py build/signoff/rtu_slice/report.json build/signoff/shama_rtu/report.json
 
 # SLICE FEED POINTS
 # The slice's IR run is fed where the placed top's M7 straps cross its M6 supply pins.
