@@ -6,7 +6,7 @@ export FLOW_HOME NUM_CORES PLACE_DENSITY
 
 OPENROAD = openroad -threads $(NUM_CORES) -exit -no_init
 
-.PHONY: all flow ci ci-flow model slice top slice-views check-flow test-flow-checks reset-sim eco-trial feed-points ir-split pictures clean-flow FORCE
+.PHONY: all flow ci ci-flow model slice top slice-views check-flow test-flow-checks reset-sim stall-final eco-trial feed-points ir-split pictures clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -159,10 +159,17 @@ test-flow-checks: build/rtu_slice/place.odb
 	$(call expect_failure,ir_split_missing,$(PYTHON) scripts/ir_split.py $(FLOW_CASES)/ir_split/slice.json \
 	    $(FLOW_CASES)/ir_split/top_missing.json,"no ir_drop_pct")
 
+# STALL RESERVE ON THE ROUTED SLICE
+stall-final: build/rtu_slice/6_final.odb
+	@mkdir -p build/final_checks
+	@LEVEL=rtu_slice ODB=$< SPEF=build/rtu_slice/6_final.spef PROPAGATED=1 REPORT=build/final_checks/stall.rpt \
+	    $(OPENROAD) scripts/check_stall.tcl > build/final_checks/stall.log 2>&1; status=$$?; \
+	    grep -E "^(FAIL|CHECK)" build/final_checks/stall.log; exit $$status
+
 # ECO TRIAL
 # The ECO's window compare and two flops are placed once on a copy of the base database, with every base cell locked,
 # and the stall reserve is checked again with their loads. It must also fail for a patch that outgrows 150 cells.
-ECO_BASE ?= build/backend/cts.odb
+ECO_BASE ?= build/rtu_slice/6_final.odb
 ECO_TRIAL = build/eco_trial
 
 eco-trial: $(ECO_BASE) flow/eco_trial.tcl

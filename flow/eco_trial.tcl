@@ -1,4 +1,4 @@
-# Usage: LEVEL=rtu_slice ODB=... OUT=... [SPEF=...] [COPIES=1] openroad -exit -no_init flow/eco_trial.tcl
+# Usage: LEVEL=rtu_slice ODB=... OUT=... [COPIES=1] openroad -exit -no_init flow/eco_trial.tcl
 source scripts/fail.tcl
 
 source flow/libraries.tcl
@@ -17,6 +17,9 @@ foreach name {XNOR2x1_ASAP7_75t_R AND4x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR5x1_AS
     }
     dict set master_of $name $master
 }
+
+# A routed base is filled, so its filler cells are taken out as the ECO itself would, and put back after it.
+remove_fillers
 
 # BASE
 # The tree and every placed cell are recorded, so that the trial can show that neither moved.
@@ -197,12 +200,12 @@ if {$spread > 20.0} { fail [format "a patch cell lands %.1f um from the schedule
 if {$moved > 0} { fail "$moved base cells moved" }
 if {$clock_after != $clock_cells} { fail "clock tree cells changed from $clock_cells to $clock_after" }
 
+# The SDC is read again with the tree's arrivals, so that port budgets count from their mean.
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-} else {
-    estimate_parasitics -placement
-}
+estimate_parasitics -placement
+read_sdc constraints/rtu_slice.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set hit_slack [get_property [get_pins eco_trial/hit_flop0/D] slack_max]
 if {![string is double -strict $hit_slack] || $hit_slack < 0} {
     fail "the window compare has $hit_slack ps at SS"

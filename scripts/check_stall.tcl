@@ -3,20 +3,36 @@ source scripts/fail.tcl
 
 source flow/libraries.tcl
 read_db $::env(ODB)
-read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/rtu_slice.sdc"}]
-if {[info exists ::env(EXTRA_SDC)]} {
-    read_sdc $::env(EXTRA_SDC)
+proc read_constraints {} {
+    read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/rtu_slice.sdc"}]
+    if {[info exists ::env(EXTRA_SDC)]} {
+        read_sdc $::env(EXTRA_SDC)
+    }
+    if {[info exists ::env(PROPAGATED)]} {
+        set_propagated_clock [all_clocks]
+    }
 }
+
+proc read_parasitics {} {
+    global corners
+    if {[info exists ::env(SPEF)]} {
+        foreach corner $corners {
+            read_spef -corner $corner $::env(SPEF)
+        }
+    } else {
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    }
+}
+
+# A database with its clock tree is timed with the tree's own arrivals. Port budgets count from the mean clock
+# arrival, which needs those arrivals and the parasitics, so the SDC and then the parasitics are read again.
+read_constraints
 source $platform/setRC.tcl
-# A database with its clock tree is timed with the tree's own arrivals.
+read_parasitics
 if {[info exists ::env(PROPAGATED)]} {
-    set_propagated_clock [all_clocks]
-}
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-} else {
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
+    read_constraints
+    read_parasitics
 }
 
 # STALL SOURCES
