@@ -28,8 +28,59 @@ $(eval $(call backend_stage,cts,flow/cts.tcl,scan,flow/slack.tcl))
 $(eval $(call backend_stage,route,flow/route.tcl,cts,flow/route_checks.tcl flow/slack.tcl))
 $(eval $(call backend_stage,detail,flow/detail.tcl,route))
 
-.PHONY: slice-scan slice-cts slice-route slice-detail
+# The ECO stage times the routed slice on its extracted parasitics and repairs what is left, if anything, by
+# incremental routing. With nothing to repair it passes the database on unchanged.
+$(BACKEND)/detail.spef: $(BACKEND)/detail.odb flow/extract.tcl
+	@LEVEL=rtu_slice BUILD=$(BACKEND) SOURCE=detail $(OPENROAD) flow/extract.tcl > $(BACKEND)/logs/extract.log 2>&1 || \
+	    { tail -20 $(BACKEND)/logs/extract.log; exit 1; }
+
+$(eval $(call backend_stage,eco,flow/eco.tcl,detail,flow/route_checks.tcl flow/slack.tcl))
+$(BACKEND)/eco.odb: | $(BACKEND)/detail.spef
+
+.PHONY: slice-scan slice-cts slice-route slice-detail slice-eco
 slice-scan: $(BACKEND)/scan.odb
 slice-cts: $(BACKEND)/cts.odb
 slice-route: $(BACKEND)/route.odb
 slice-detail: $(BACKEND)/detail.odb
+slice-eco: $(BACKEND)/eco.odb
+
+# FINAL DATABASE AND GDS
+# The final stage fills the routed slice and writes it where sign-off and the top read it, with its DEF, netlist and
+# SPEF. KLayout streams the DEF with a run-time copy of the platform's layer file, whose LEF paths count from the
+# DEF's folder. The SRAM has no layout, so its cell is left empty.
+# The final stage starts from detailed routing, since the ECO stage has not yet run clean. Once it has, set
+# FINAL_SOURCE to eco.
+FINAL = build/rtu_slice
+FINAL_SOURCE = detail
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+STREAM_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BACKEND)/final.key: $(BACKEND)/$(FINAL_SOURCE).key FORCE
+	$(call key,flow/final.tcl flow/slack.tcl $(BACKEND_INPUTS) $(BACKEND)/$(FINAL_SOURCE).key,$(FINAL_SOURCE))
+
+$(FINAL)/6_final.odb: $(BACKEND)/final.key | $(BACKEND)/$(FINAL_SOURCE).odb
+	@echo "rtu_slice: final"
+	@LEVEL=rtu_slice BUILD=$(BACKEND) SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/final.tcl > $(BACKEND)/logs/final.log 2>&1 || \
+	    { tail -20 $(BACKEND)/logs/final.log; exit 1; }
+	@grep -E "^(slow|fast):" $(BACKEND)/logs/final.log
+
+$(FINAL)/6_final.gds: $(FINAL)/6_final.odb
+	@echo "rtu_slice: gds"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FINAL)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FINAL)
+	@GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=rtu_slice -rd in_def=$(FINAL)/6_final.def \
+	    -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND)/logs/gds.log 2>&1 || \
+	    { tail -20 $(BACKEND)/logs/gds.log; exit 1; }
+
+.PHONY: slice-final slice-gds
+slice-final: $(FINAL)/6_final.odb
+slice-gds: $(FINAL)/6_final.gds
+
+# SLICE VIEWS
+# flow/abstract.tcl writes the views from the final database once it exists, so they follow it from then on.
+$(SLICE_VIEWS)/rtu_slice.lef $(SLICE_VIEWS)/rtu_slice_SS.lib $(SLICE_VIEWS)/rtu_slice_TT.lib \
+    $(SLICE_VIEWS)/rtu_slice_FF.lib: $(wildcard $(FINAL)/6_final.odb)

@@ -18,8 +18,12 @@ set block [ord::get_db_block]
 # They are taken off before the tree is built, since the builder would give them a macro tree of their own. After
 # it, each SRAM gets a buffer beside its clock pin, because the pin's 25 fF at the end of a long tree wire arrived
 # over 150 ps late. The buffer is fed from the tree net nearest the leaves at which the pin still leads the earliest
-# of its drivers by the lead below at the fast corner, measured level by level.
+# of its drivers by the lead below at the fast corner, measured level by level. A net is taken only while the slew
+# at every SRAM buffer on it stays within the limit below at the slow corner, because six SRAM buffers on the root
+# net put 66 fF of wire on it (274 ps at the farthest buffer, 363 ps at global route, and 140 ps at the tree's own
+# first level).
 set lead 30.0
+set input_slew 150.0
 report_worst_slack -max -digits 1
 set srams {}
 foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] {
@@ -42,6 +46,11 @@ foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] {
 # TREE
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable
 set_propagated_clock [all_clocks]
+
+# The tree is built on M5's resistance, but timed from here on M4's wire, whose higher capacitance matches the
+# routed clock. Against global-route parasitics, M5 put the sinks 13 ps early at FF on average (3 to 25 ps, 3.7 ps
+# standard deviation), and M4 0.3 ps (-8 to 11 ps, 2.5 ps). Hold repaired on M5 then missed by 14 ps at global route.
+set_wire_rc -clock -layer M4
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
@@ -69,6 +78,18 @@ proc tree_parents {net} {
         }
     }
     return $parents
+}
+
+proc worst_buffer_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *_clock_buffer [$inst getName]] && [$iterm isInputSignal]} {
+            set pin [get_pins [$inst getName]/A]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $worst
 }
 
 proc arrivals {pins} {
@@ -113,8 +134,11 @@ foreach entry $srams {
         estimate_parasitics -placement
         lassign [arrivals $drivers] early late
         set lead_early [expr {[tcl::mathfunc::min {*}$early] - [get_property $clock_pin arrival_min_rise]}]
-        puts [format "%s on %s: lead %.1f ps at FF" $name [$net getName] $lead_early]
+        set slew [worst_buffer_slew $net]
+        puts [format "%s on %s: lead %.1f ps at FF, SRAM buffer slew %.1f ps at SS" $name [$net getName] \
+            $lead_early $slew]
         [$buffer findITerm A] disconnect
+        if {$slew > $input_slew} break
         if {$lead_early > $best_lead} {
             set best $net
             set best_lead $lead_early
@@ -167,9 +191,12 @@ report_sram_skew $sram_skew $reports/cts_sram_skew.rpt
 set before [llength [$block getInsts]]
 repair_timing -setup
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 set after_hold [llength [$block getInsts]]
-puts "cells added by setup repair: [expr {$after_setup - $before}], by hold repair: [expr {$after_hold - $after_setup}]"
+repair_design
+set after_design [llength [$block getInsts]]
+puts "cells added by setup repair: [expr {$after_setup - $before}], by hold repair: [expr {$after_hold - $after_setup}],\
+    by design repair: [expr {$after_design - $after_hold}]"
 
 detailed_placement
 check_placement -verbose

@@ -5,15 +5,40 @@ file mkdir $reports
 
 source flow/libraries.tcl
 read_db $build/route.odb
-read_guides $build/route.guide
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M6 -clock M4-M6
-detailed_route -output_drc $reports/detail_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+set route_args [list -output_drc $reports/detail_drc.rpt -verbose 1]
+detailed_route {*}$route_args
 
-# FILL
-# Fillers only, since decap cells placed after routing can break spacing to the wires.
-filler_placement FILLERxp5_ASAP7_75t_R
-global_connect
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so the check is expected to find nothing. It still runs, and
+# any violation it finds gets diodes and another detailed route, at most three times.
+set antennas [check_antennas -report_file $reports/detail_antennas.rpt]
+set round 0
+while {$antennas > 0 && $round < 3} {
+    incr round
+    repair_antennas
+    detailed_route {*}$route_args
+    set antennas [check_antennas -report_file $reports/detail_antennas.rpt]
+}
+puts "antenna violations: $antennas after $round repair rounds"
+
+# ROUTER VIOLATIONS
+# The router's own report is counted, one marker a violation, so that the stage shows what is left for the ECO.
+set markers 0
+if {[file exists $reports/detail_drc.rpt]} {
+    set file [open $reports/detail_drc.rpt]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $file
+}
+puts "router violations: $markers"
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
 
 write_db $build/detail.odb

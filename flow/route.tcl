@@ -8,7 +8,7 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M4
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set block [ord::get_db_block]
@@ -34,7 +34,67 @@ tee -file $reports/route_congestion.log -quiet [list global_route -congestion_it
 # Detailed routing starts only from a global route with no overflow on any layer. The router's final congestion
 # table is read back, and a table that is missing or has an unreadable layer row stops the flow too.
 source flow/route_checks.tcl
+source flow/slack.tcl
 set overflow [read_overflow $reports/route_congestion.log {M1 M2 M3 M4 M5 M6}]
+
+# TIMING ON THE ROUTED CLOCK
+# The SDC is read again on global-route parasitics, so that the port budgets count from the mean arrival on these
+# routes.
+proc global_route_timing {} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    read_sdc constraints/$::level.sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+}
+global_route_timing
+set summary $reports/route_timing.rpt
+tee -file $summary -quiet {report_design_area}
+report_corner_slack $summary
+
+# REPAIR
+# Hold is repaired after the tree with a margin for the clock's routes, so a repair is needed here only for what
+# that margin missed. Repair on global-route parasitics reroutes every net it touches and is slow (no progress in
+# 12 minutes on 4,144 endpoints), so it runs only on a miss. The clock buffers, clock gates and every cell with a
+# clock pin are held while the new cells are legalized, so that the incremental route leaves the clock nets as they
+# are. That route is verbose for its congestion table and runs without -allow_congestion, so any overflow stops it.
+proc worst_slack {side} {
+    return [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] $side], \
+        [sta::worst_slack_scene [sta::find_scene fast] $side])}]
+}
+
+if {[worst_slack min] < 0 || [worst_slack max] < 0} {
+    set before [llength [$block getInsts]]
+    repair_timing -setup -setup_margin 5
+    repair_timing -hold -hold_margin 5
+    repair_design
+    puts "repair at global route: [expr {[llength [$block getInsts]] - $before}] cells added"
+
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+                break
+            }
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    tee -file $reports/route_incremental.log -quiet {global_route -end_incremental -verbose}
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    puts "[llength $held] cells with clock pins held"
+    incr overflow [read_overflow $reports/route_incremental.log {M1 M2 M3 M4 M5 M6}]
+    global_route_timing
+    report_corner_slack $summary
+}
+global_connect
 
 # GUIDES OVER MACROS
 # No guide may run over an SRAM on a layer that the SRAM blocks (M1 to M4), apart from the gcells at its edge where
@@ -42,18 +102,16 @@ set overflow [read_overflow $reports/route_congestion.log {M1 M2 M3 M4 M5 M6}]
 set crossings [guides_over_macros $block fakeram7_64x256 {M1 M2 M3 M4} $reports/route_guides.rpt]
 
 # TIMING AT GLOBAL ROUTE
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-set summary $reports/route_timing.rpt
-tee -file $summary -quiet {report_design_area}
-source flow/slack.tcl
-report_corner_slack $summary
+tee -file $summary -append -quiet {report_design_area}
 tee -file $summary -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
 tee -file $reports/route_paths.rpt -quiet {
     report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1
 }
 tee -file $reports/route_paths.rpt -append -quiet {
     report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 1
+}
+tee -file $reports/route_paths.rpt -append -quiet {
+    report_checks -path_delay min -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1
 }
 
 # A route that detailed routing must not start from is kept under another name for diagnosis.

@@ -56,6 +56,9 @@ puts "swapped [llength $scan_flops] flops"
 # taken one clock domain at a time (the clock net that each flop has before the tree, so one domain a clock gate),
 # because a shift between domains meets the skew between gated and free branches and needs hold buffers. A domain
 # is walked in bands of four rows, alternately west and east, and the domains follow their mean height from south.
+# A chain runs north through the west half of its stripe and back south through the east half, so that it ends near
+# the south edge. Its last flop drives scan_out in func too, and a chain that ended under the weight SRAM missed
+# that port's budget by 68 ps at global route.
 set chain_count 8
 set band 1.08
 proc by_bands {flops band} {
@@ -109,8 +112,11 @@ set share [expr {int(ceil([llength $located] / double($chain_count)))}]
 set chains {}
 for {set k 0} {$k < $chain_count} {incr k} {
     set stripe [lrange $located [expr {$k * $share}] [expr {($k + 1) * $share - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    set west [lrange $stripe 0 [expr {$half - 1}]]
+    set east [lrange $stripe $half end]
     set chain {}
-    foreach flop [by_domains $stripe $band] {
+    foreach flop [concat [by_domains $west $band] [lreverse [by_domains $east $band]]] {
         lappend chain [lindex $flop 2]
     }
 
@@ -183,8 +189,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
             incr crossings
         }
     }
-    puts [format "chain %d: %d flops, %d domain changes, %s to %s" $k [llength $chain] $crossings \
-        [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    set last [[lindex $chain end] getLocation]
+    puts [format "chain %d: %d flops, %d domain changes, %s to %s at (%.1f, %.1f)" $k [llength $chain] $crossings \
+        [[lindex $chain 0] getName] [[lindex $chain end] getName] \
+        [ord::dbu_to_microns [lindex $last 0]] [ord::dbu_to_microns [lindex $last 1]]]
 }
 
 # The tie cell that held scan_out low now drives nothing.

@@ -60,9 +60,10 @@ if {[llength $utilization_range]} {
 }
 
 # MACROS
-# Slice: partial-sum banks in two columns flush with the core's west and east edges, bank 0 in the south, pins facing
-# the centre channel; the weight SRAM flush with the north edge in the middle. Top: two rows of four slices, all R0.
+# Slice: partial-sum banks in two columns flush with the core's west and east edges, bank 0 in the south, one row
+# apart, pins facing the centre channel; the weight SRAM flush with the north edge in the middle. Top: two rows of four slices, all R0.
 set tolerance [ord::microns_to_dbu 0.05]
+set stack_gap [ord::microns_to_dbu 0.27]
 set macros 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -74,7 +75,7 @@ foreach inst [$block getInsts] {
     if {[regexp {u_bank([0-3])_(lo|hi)/} $name -> bank half]} {
         set expected [expr {$half eq "lo" ? "MY" : "R0"}]
         set edge [expr {$half eq "lo" ? abs([$box xMin] - [$core xMin]) : abs([$box xMax] - [$core xMax])}]
-        set level_top [expr {[$core yMax] - (3 - $bank) * [$master getHeight]}]
+        set level_top [expr {[$core yMax] - (3 - $bank) * ([$master getHeight] + $stack_gap)}]
         if {$edge > $tolerance} {
             fail "$name is not flush with the core's [expr {$half eq "lo" ? "west" : "east"}] edge"
         }

@@ -12,6 +12,9 @@ set centre [expr {($core_left + $core_right) / 2}]
 # SRAMS
 # Partial-sum banks fill the west (lanes 0-15) and east (lanes 16-31) columns from bank 0 in the south, flush with the
 # north edge. The pins are on the master's left edge, so the west column is mirrored to face the centre channel.
+# Stacked SRAMs stand one row apart, because an SRAM's lowest read pin (rd_out[0]) breaks the M4 spacing rule
+# against the M4 obstruction of an SRAM that abuts it from below.
+set stack_gap 0.27
 set srams [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
 foreach sram $srams {
     set name [get_full_name $sram]
@@ -20,11 +23,11 @@ foreach sram $srams {
     set height [ord::dbu_to_microns [$master getHeight]]
     if {[regexp {u_bank([0-3])_lo/} $name -> bank]} {
         set x $core_left
-        set y [expr {$core_top - (4 - $bank) * $height}]
+        set y [expr {$core_top - $height - (3 - $bank) * ($height + $stack_gap)}]
         set orientation MY
     } elseif {[regexp {u_bank([0-3])_hi/} $name -> bank]} {
         set x [expr {$core_right - $width}]
-        set y [expr {$core_top - (4 - $bank) * $height}]
+        set y [expr {$core_top - $height - (3 - $bank) * ($height + $stack_gap)}]
         set orientation R0
     } elseif {[regexp {u_weights/} $name]} {
         set x [expr {$centre - $width / 2}]
