@@ -271,10 +271,65 @@ The first scan, clock tree and global route of the slice ran on a copy of the 18
      - 22,099, 53%
      - 48,976
 
+The second pass of the slice back end (record ``slice_backend_route.rst``) ran on the 22:46 placement of commit
+4b27125 at six threads. Times after midnight are on 2026-12-24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS / TNS at SS (ps)
+     - hold WNS / TNS (ps)
+     - overflow
+     - DRC (router markers)
+     - cells, utilization
+   * - 22:39 ``make slice-detail``, scan and tree
+     - clock tree, hold repair (15 ps, M4 clock wire)
+     - +5.4 / 0
+     - FF +14.7, SS +26.3
+     - –
+     - –
+     - 7,727 hold buffers
+   * - same run, global route
+     - global route, one repair
+     - +29.9 / 0
+     - FF +5.0, SS +22.6
+     - 0 on every layer
+     - –
+     - –
+   * - same run, detailed route
+     - detailed route
+     - –
+     - –
+     - –
+     - 6 (M4 spacing at abutting SRAMs)
+     - –
+   * - 00:27 ``make slice-final``, ``slice-gds``, ``slice-views``
+     - final database, GDS, views
+     - +53.1 / 0 (extracted)
+     - FF -13.3 / -34.9, SS +8.9
+     - –
+     - 6
+     - 54,489 cells, 53.4%
+   * - 00:33 whole ``signoff run`` of the slice
+     - sign-off
+     - +53.6 (func SS)
+     - FF -13.3 (func and shift)
+     - –
+     - 6 (routing check), no DRC beyond the stock block's
+     - IR 0.77%, 74.3 mW
+
+The whole run failed on hold at FF, one slew (320.1 ps against 320) and the six markers. Every other check passed,
+or failed only on a pending row that the run showed to be stale. A slice with one row between stacked SRAMs is
+being rebuilt from its floorplan.
+
 Pictures
 --------
 
-``rtu_slice_place.png`` and ``shama_rtu_place.png`` show the placed slice and top of the 19:23 and 19:33 runs,
+``rtu_slice_final.png`` shows the routed slice of 00:27 (cells by unit, drawn from 6_final.def by
+``scripts/picture.py``). ``rtu_slice_place.png`` and ``shama_rtu_place.png`` show the placed slice and top of the 19:23
+and 19:33 runs,
 with cells coloured by unit and the macros in grey. They were made by ``make pictures``
 (``scripts/write_def.tcl`` and ``scripts/picture.py``) and copied here.
 

@@ -8,33 +8,38 @@ applied once per destination, and the slices' outputs are added and requantized 
 per destination. It is built in ASAP7 for 1.067 GHz at the SS corner (0.63 V, 100 C), with 72
 `fakeram7_64x256` SRAMs.
 
-![placed slice](runs/rtu_slice_place.png)
+![routed slice](runs/rtu_slice_final.png)
 
-**Not signed off.** This is the trial netlist: both levels are synthesized at full size and placed at
-1.067 GHz, the bench passes at both levels, and the slice has had a first scan swap, clock tree and global
-route. No level is detail-routed, so there is no GDS and no whole `signoff run` yet. Every open item is
-in `signoff/pending`. RTL freeze has not been declared. Figures come from commit 5cdb5d5 and the runs
-named in `runs/runs.rst`. Timing through an SRAM rests on its typical-only view, so it is an estimate.
+The routed slice of 00:27 UTC on 2026-12-24 (`make slice-gds`), cells coloured by unit, SRAMs in grey.
+
+**Not signed off.** The slice is routed to GDS with its views and has had a whole `signoff run`, which fails on
+three misses: hold at FF by 13.3 ps on nine endpoints, one slew 0.05 ps over its limit, and six M4 spacing
+markers where stacked SRAMs abut. The floorplan now leaves one row between stacked SRAMs, and that slice has not
+been routed yet. The top is placed, and its scan and clock tree are in progress, so it has no routed database, GDS
+or whole run. Every open item is in `signoff/pending`. RTL freeze has not been declared. Figures come from the runs
+named in `runs/runs.rst` and the records beside it, at the UTC times given (2026-12-23 up to midnight, 2026-12-24
+after it). Timing through an SRAM rests on its typical-only view, so it is
+an estimate.
 
 Targets
 -------
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | placed WNS: slice +125.9 ps, top -37.7 ps (within 5% of the period); not routed | 19:23 `make slice`, 19:33 `make top` |
-| hold at FF, 8 ps uncertainty | slice at global route: -23.4 ps at FF (open) | 19:32 `make slice-route` |
-| a destination every 2048 / MACS cycles | 171 cycles at MACS 12: (171 - 1) x 12 = 2040, goal 2047 | bench run `test=workload` |
+| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice routed and extracted: +53.1 ps; top placed: +8.3 ps | 00:27 `make slice-final`; 21:48 `make top` |
+| hold at FF, 8 ps uncertainty | slice routed: -13.3 ps at FF on 9 endpoints (open), +8.9 ps at SS | 00:33 whole `signoff run` of the slice |
+| a destination every 2048 / MACS cycles | 171 cycles at MACS 12, rounded up from the mean: (171 - 1) x 12 = 2040, goal 2047 | bench run `test=workload` |
 | one edge per cycle | 100% of cycles accept a packet | bench run `test=workload` |
-| 27,000 cells a slice, 17,000 at the top (estimates) | 44,030 and 32,713 cells; the plan corrects both | 19:23 `make slice`, 19:33 `make top` |
-| SLVT at most 28% of cells | slice 19.3%, top 6.9% | as above |
-| slices near-square at 52%, M1-M6 | 209.74 x 209.52 um, 48.9% placed, 53% after the tree | 19:23 `make slice`, 19:10 `make slice-cts` |
-| top twice as wide as tall, channels at most 12 um, M1-M7 | 937.44 x 468.72 um (2.000), 10.8 um channels | 19:33 `make top` |
-| zero overflow on every layer before detailed routing | slice: 0 on M1 to M6, no guide over an SRAM | 19:32 `make slice-route` |
-| at most 8 chains a slice, 4 at the top | slice: 8 chains of about 1,417 flops; top: not inserted | 18:59 `make slice-scan` |
-| stall endpoints keep 150 ps at SS (review DR-8) | worst +354.3 ps, none below 150 ps (placed) | 19:23 `make slice` |
-| static IR drop 2.5% per rail | not measured | |
-| every wide port on the south edge in bit order | held by `scripts/check_floorplan.tcl` on the placed slice | `make ci` |
-| scan shift at 100 MHz | not simulated yet | |
+| 27,000 cells a slice, 17,000 at the top (estimates) | 44,032 and 32,651 synthesized; the plan corrects both | 00:33 slice run; 21:48 `make top` |
+| SLVT at most 28% of cells | slice 16.6% routed, top 6.0% placed | 00:27 `make slice-final`; 21:48 `make top` |
+| slices near-square at 52%, M1-M6 | 209.74 x 209.52 um, 53.4% routed with the SRAMs | 00:33 slice run |
+| top twice as wide as tall, channels at most 12 um, M1-M7 | 937.44 x 468.72 um (2.000), 10.8 um channels | 21:48 `make top` |
+| zero overflow on every layer before detailed routing | slice: 0 on M1 to M6, no guide over an SRAM | 22:39 `make slice-detail` |
+| at most 8 chains a slice, 4 at the top | slice: 8 chains (7 of 1,417 and 1 of 1,412 flops), shifted at 100 MHz; top: not inserted | 00:52 `make scan-sim-slice` on the final slice |
+| stall endpoints keep 150 ps at SS (review DR-8, DR-16) | 243 endpoints, worst +215.8 ps on the routed slice's extraction; ECO trial of 58 cells fits with no base cell moved | 00:47 `scripts/check_stall.tcl` (now `make stall-final`), 00:48 `make eco-trial` |
+| static IR drop 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.77%, fed at the top's M7 strap crossings; top not measured | 00:33 slice run |
+| every wide port on the south edge in bit order | held by `scripts/check_floorplan.tcl` on both placed levels | `make ci`, `make check-flow` |
+| no control output unknown after reset | four-state RTL run passes after each reset input | `make reset-sim` in `make ci` |
 
 Layout of the repository
 ------------------------
@@ -47,7 +52,7 @@ Layout of the repository
 | `model/` | reference model, case generator, Murphi models |
 | `constraints/` | SDC of each level: the flow's, and sign-off's `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the flow's own Tcl stages |
-| `scripts/` | our own checks of the placed design (floorplan, pins, scan, SLVT share) |
+| `scripts/` | our own checks: floorplan, pins, scan chains and shift simulation, SLVT share, stall reserve, IR split, four-state reset run |
 | `signoff/` | sign-off configurations, the specification's limits, `pending` |
 | `doc/` | interface specification, plan, design review, model checking, integration notes |
 | `runs/` | the run table, run records and layout pictures |
@@ -56,7 +61,7 @@ Tools
 -----
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
-`$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 and, for
+`$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys, KLayout, Verilator, Icarus Verilog, Python 3 and, for
 `make model` only, the Debian package `rumur`.
 
 Commands
@@ -64,10 +69,13 @@ Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the slice through placement with its checks, and early sign-off of both levels |
+| `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the slice through placement with its checks and their failure cases, the four-state reset run, and early sign-off of both levels |
 | `make slice`, `make top` | synthesis, floorplan, macros, pins, power grid and placement of each level, with the timing report |
-| `make slice-views` | the slice's abstract LEF and Liberty views, one corner a session |
-| `make check-flow` | floorplan, pin, scan and SLVT checks on both placed levels |
+| `make slice-gds`, `make slice-views` | the slice's scan, clock tree, global and detailed route, final database and GDS; its abstract LEF and Liberty views, one corner a session |
+| `make top-route` | the top's scan, clock tree and global route (in progress) |
+| `make signoff` | every level from a clean checkout, the sign-off command on the slice and the top, and our own checks |
+| `make check-flow` | floorplan, pin, scan, SLVT and stall-reserve checks on both placed levels |
+| `make scan-sim-slice`, `make reset-sim`, `make stall-final`, `make eco-trial`, `make ir-split` | our own checks: scan shift simulation, four-state reset run, stall reserve on the routed slice, ECO trial placement, IR split |
 | `make pictures` | layout pictures of the placed levels |
 | `make model` | Murphi models of the link and the slice pipeline (outside CI) |
 
