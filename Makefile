@@ -276,6 +276,34 @@ ci:
 	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"; \
 	test $$failed -eq 0
 
+# SIGN-OFF
+# Every level from a clean checkout, then the sign-off command on the slice and on the top, then our own checks.
+# Each step runs even when one before it failed, and the last line counts the steps that failed. The top has no
+# routed database yet, so its run judges what the top back end has reached.
+SIGNOFF_OUT = build/signoff
+SIGNOFF_STEPS = slice-gds slice-views signoff-slice top-route signoff-top stall-final eco-trial scan-sim-final \
+    reset-sim ir-split
+
+.PHONY: signoff signoff-slice signoff-top scan-sim-final
+signoff-slice:
+	@signoff run signoff/rtu_slice.toml --out $(SIGNOFF_OUT)/rtu_slice > $(SIGNOFF_OUT)/rtu_slice.log 2>&1; \
+	    status=$$?; tail -1 $(SIGNOFF_OUT)/rtu_slice.log; exit $$status
+
+signoff-top:
+	@signoff run signoff/shama_rtu.toml --out $(SIGNOFF_OUT)/shama_rtu > $(SIGNOFF_OUT)/shama_rtu.log 2>&1; \
+	    status=$$?; tail -1 $(SIGNOFF_OUT)/shama_rtu.log; exit $$status
+
+scan-sim-final:
+	@$(MAKE) --no-print-directory scan-sim-slice SCAN_SIM_ODB=build/rtu_slice/6_final.odb
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then echo "SIGNOFF STEP PASS $$step"; \
+	    else echo "SIGNOFF STEP FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
+
 # PICTURES
 # KLayout draws each placed level from a DEF, with cells coloured by unit.
 PYTHON_EXE ?= python3
@@ -299,3 +327,4 @@ clean-flow:
 FORCE:
 
 include flow/backend.mk
+include flow/top_backend.mk

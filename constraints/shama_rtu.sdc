@@ -45,9 +45,10 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports {test_mode scan_en}]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
 
 # Both resets are asserted asynchronously and released through the synchronizers, so only their arrival at the
-# synchronizers' asynchronous pins is bounded, to one period, and they have no hold check.
-set_input_delay {*}$outside -max 0 [get_ports {rst_n gather_rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n gather_rst_n}]
+# synchronizers' asynchronous pins is bounded, to one period, and they have no hold check. Their delay counts from
+# the clock's source, not from the registers' mean arrival, since the bound leaves the tree's latency out.
+set_input_delay -clock clk -max 0 [get_ports {rst_n gather_rst_n}]
+set_input_delay -clock clk -min 0 [get_ports {rst_n gather_rst_n}]
 set_max_delay -ignore_clock_latency 937 -from [get_ports {rst_n gather_rst_n}]
 set_false_path -hold -from [get_ports {rst_n gather_rst_n}]
 

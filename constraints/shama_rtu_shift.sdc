@@ -33,8 +33,9 @@ set_output_delay {*}$outside -max 6000 [get_ports {ing_credit ing_active ing_err
 set_output_delay {*}$outside -min 0 [get_ports {ing_credit ing_active ing_error res_valid res_dest[*] res_data[*]}]
 
 # Both resets are asserted asynchronously and released through the synchronizers, so only their arrival at the
-# synchronizers' asynchronous pins is bounded, to one period of clk, and they have no hold check.
-set_input_delay {*}$outside -max 0 [get_ports {rst_n gather_rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n gather_rst_n}]
+# synchronizers' asynchronous pins is bounded, to one period of clk, and they have no hold check. Their delay counts
+# from the clock's source, not from the registers' mean arrival, since the bound leaves the tree's latency out.
+set_input_delay -clock scan_clk -max 0 [get_ports {rst_n gather_rst_n}]
+set_input_delay -clock scan_clk -min 0 [get_ports {rst_n gather_rst_n}]
 set_max_delay -ignore_clock_latency 937 -from [get_ports {rst_n gather_rst_n}]
 set_false_path -hold -from [get_ports {rst_n gather_rst_n}]

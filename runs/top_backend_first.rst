@@ -3,8 +3,9 @@ Top back end, first scan, clock tree and global route
 
 Input: a copy of build/shama_rtu/place.odb (21:48 UTC build, 53,195 instances, WNS +8.3 ps at SS by its timing
 report) into build/top_backend/, timed with the slice views in build/rtu_slice/views that were written at 21:43
-from the placed slice. Every run was at ``openroad -threads 4`` with LEVEL=shama_rtu BUILD=build/top_backend, the
-command line of the make fragment flow/top_backend.mk, but started by hand and not through make. Scripts:
+from the placed slice, and in run F with the views written at 00:30 from the routed slice. Every run was at
+``openroad -threads 4`` with LEVEL=shama_rtu BUILD=build/top_backend, the command line of the make fragment
+flow/top_backend.mk, started by hand except run F. Scripts:
 flow/top_scan.tcl, top_cts.tcl, top_route.tcl and top_checks.tcl, with flow/slack.tcl and flow/route_checks.tcl
 from the slice's back end. The slice arcs come from views of a slice without a clock tree, so every timing figure
 below is an estimate, and the figures at the slice pins say more about those views than about the top.
@@ -62,6 +63,8 @@ and the stage stops unless it finds exactly the expected order. The run that mad
 
 
 Setup with ideal clocks went from +8.3 to -27.4 ps (TNS -151.1 ps) and hold read +1.1 ps, on 83% utilization.
+Run F below (01:10, through make, on the slice views with a tree) built the same four chains and read -91.0 ps
+(TNS -871.7 ps) with 498 repair buffers; that is the scan.odb now in build/top_backend.
 Chain 1 changes domain 241 times, because its stripe holds the slot table and the ingress store, which have a
 clock gate per place. Slices 2k and 2k+1 lie side by side in one row (macros.tcl puts slices 0 to 3 in the south
 row), not one above the other as the top's notes assume, so chains 2 and 3 reach the north row from the strip.
@@ -101,19 +104,43 @@ zero min it treats the views as ideal. The runs, in order:
      - as C, clock estimated on M7, BUFx24 root, BUFx12 and BUFx16f, ``-no_obstruction_aware``
      - 1,022 to 1,815 ps (mean 1,124)
      - hold -698.5 ps at scan_lockup_0_top/D, and repair stopped at 11,272 buffers (RSZ-0060); the slice
-       buffers hung on the upper levels put up to 500 um of wire on them, which we take to be the cause
+       buffers hung on the upper levels loaded them with long wires, and their sinks arrived up to 175 ps
+       later than in E
    * - E (00:24, 3 min 41 s)
      - as D, each slice's BUFx24 fed from the leaf of the nearest ungated flop, hold not repaired on ideal views
      - 1,016 to 1,640 ps (mean 1,090)
      - the stage's database
 
 
+The slice views with a tree arrived at 00:30 (written from build/rtu_slice/6_final.odb): clk pin 14.9 fF, clock
+tree path min 164 / 174 and max 355 / 377 ps at SS, 109 / 116 and 226 / 241 ps at FF. Run F (01:10,
+``make -f Makefile -f flow/top_backend.mk -o build/shama_rtu/place.key -o build/shama_rtu/place.odb NUM_CORES=4
+top-cts``, so on the placed top of 21:48, which was synthesized and placed with the old views) reran scan and the
+tree on them. The stage read the views as having a tree, left the slices on the tree and let the builder balance
+them with its insertion delay (320-sink macro tree of slices and clock gates, 1,853-sink register tree behind 188
+delay buffers)::
+
+    slice view SS: clock tree path min 163.71848, 174.14714, max 355.13986, 376.67862 (rise, fall) ps
+    slow (max): top flops mean 1780.9, earliest 1425.3, latest 2284.8 ps; slice latency 365.9 ps
+      u_slice0    1454.4    365.9   1820.3     +39.4
+      u_slice3    1300.6    365.9   1666.5    -114.5
+    fast (min): top flops mean 844.9, earliest 667.3, latest 1216.3 ps; slice latency 233.7 ps
+      u_slice0     843.1    233.7   1076.8    +231.9
+      u_slice4     843.5    233.7   1077.3    +232.3
+
+So the builder brings each slice's pin plus its view's latency to within -115 to +40 ps of the flops' mean at SS
+(-12 to +232 ps at FF, where slices 0 and 4 lag), but it does so by delaying the register tree, and the flops
+spread over 860 ps. Setup repair left -1,029.3 ps on the reset bound (315 endpoints failing), and hold repair found
+7,767 endpoints, the worst at ``scan_lockup_0_top/D`` (-785.4 ps). We take the spread of the tree to be the cause
+(the latch hangs on the register tree, and the clock of segment 0's last flop was not looked at). That repair could
+not converge at those figures, and run F was stopped in it at 01:21, so its cts.odb was not written. The cts.odb in
+build/top_backend is still run E's, and its key no longer matches, so make will rebuild it.
+
 A tree without the slices, on the settings of D, read 966 to 1,755 ps with the builder's obstruction-aware default
 and 1,060 to 1,412 ps without it (one flop in seven sampled, before legalization), which is why D and E route the
 tree over the slices and let the legalizer move the buffers into the channels.
 
-Run E, latency at the slice pins (build/top_backend/reports/cts_latency.rpt, after repair; the views add no latency
-inside)::
+Run E, latency at the slice pins (its cts_latency.rpt after repair; the views add no latency inside)::
 
     slow (max): top flops mean 1089.9, earliest 1016.1, latest 1639.5 ps; slice latency 0.0 ps
       u_slice0    2003.4      0.0   2003.4    +913.6
@@ -128,7 +155,7 @@ inside)::
 
 The slices arrive 300 to 900 ps after the top's flops, because each BUFx24 drives the 672 fF of its pin. Hold
 repair would pad every top-to-slice path by that much (6,985 endpoints, worst -813.5 ps at
-``u_slice0/dist_data[91]`` in run E before it was stopped), and views with a tree have a small clk pin, so on ideal
+``u_slice0/dist_data[91]`` on the same tree, in the run before E), and views with a tree have a small clk pin, so on ideal
 views the stage repairs setup only and the route stage does the same. The worst setup path is the reset's bound,
 not a register path::
 
@@ -225,11 +252,25 @@ Not run and not checked
 -----------------------
 
 - Detailed routing, antennas, fill and the final database and GDS (task 4): not started.
-- Hold at both corners and setup at the slice pins rest on views without a tree. The stage has not run on the
-  final slice views, so the builder's own insertion-delay balancing of the slices is untested here.
-- The clock slew miss at ``clkbuf_leaf_110_core_clk_regs/A`` (968 ps) and the 600 ps late tail of the tree.
-- No make target of the fragment has been run, and no ``signoff`` check on these databases.
+- Run E's hold and its setup at the slice pins rest on views without a tree. On the views with a tree (run F) the
+  tree was built and measured, but hold repair, the database and the global route were not completed.
+- The clock slew miss at ``clkbuf_leaf_110_core_clk_regs/A`` (968 ps in run E) and the late tail of the tree.
+- Of the fragment's targets only ``top-scan`` and ``top-cts`` ran through make (run F, stopped in hold repair).
+  No ``signoff`` check ran on these databases.
+- reports/cts_latency.rpt and logs/cts.log now hold run F (before repair); run E's figures are the ones quoted
+  above, and its log is logs/cts_leaf_hookup.log only up to its hold repair.
 - No scan shift simulation.
 - scan.odb and cts.odb were written by the scripts as they stood then. Since then only comments changed, the view
   parser moved into flow/top_checks.tcl, and the scan stage's clock estimate follows the later stages (M7 in place
   of M5, on a clock that is still ideal there).
+
+After these runs
+----------------
+
+Two findings of this record changed the design inputs, so none of its databases stands for the present flow:
+
+* The top placed u_slice0 to u_slice3 in the south row, while the column repeaters and the cluster chains pair
+  slice 2c with slice 2c + 1. ``flow/shama_rtu/macros.tcl`` now puts slice 2c in the south row of column c and
+  slice 2c + 1 above it, and ``scripts/check_floorplan.tcl`` checks that order.
+* The resets' bound (``set_max_delay -ignore_clock_latency 937``) failed on any deep tree, because their input
+  delay counted from the registers' mean clock arrival. Their input delay now counts from the clock's source.

@@ -63,6 +63,7 @@ if {[llength $utilization_range]} {
 # Slice: partial-sum banks in two columns flush with the core's west and east edges, bank 0 in the south, one row
 # apart, pins facing the centre channel; the weight SRAM flush with the north edge in the middle. Top: two rows of four slices, all R0.
 set tolerance [ord::microns_to_dbu 0.05]
+set slice_places {}
 set stack_gap [ord::microns_to_dbu 0.27]
 set macros 0
 foreach inst [$block getInsts] {
@@ -93,6 +94,7 @@ foreach inst [$block getInsts] {
         }
     } elseif {[regexp {^u_slice([0-7])$} $name -> index]} {
         set expected R0
+        lappend slice_places [list $index [$box xMin] [$box yMin]]
     } else {
         fail "macro $name has no planned place"
         continue
@@ -102,6 +104,18 @@ foreach inst [$block getInsts] {
     }
 }
 puts "macros: $macros checked"
+
+# Column c of the top holds slice 2c in the south row and slice 2c + 1 above it.
+if {$level eq "shama_rtu"} {
+    set columns [lsort -integer -unique [lmap place $slice_places {lindex $place 1}]]
+    set rows [lsort -integer -unique [lmap place $slice_places {lindex $place 2}]]
+    foreach place $slice_places {
+        lassign $place index x y
+        if {[lsearch -exact $columns $x] != $index / 2 || [lsearch -exact $rows $y] != $index % 2} {
+            fail "u_slice$index is not in column [expr {$index / 2}], row [expr {$index % 2}]"
+        }
+    }
+}
 if {$level eq "rtu_slice" && $macros != 9 || $level eq "shama_rtu" && $macros != 8} {
     fail "$macros macros"
 }
