@@ -138,7 +138,8 @@ foreach entry $srams {
         puts [format "%s on %s: lead %.1f ps at FF, SRAM buffer slew %.1f ps at SS" $name [$net getName] \
             $lead_early $slew]
         [$buffer findITerm A] disconnect
-        if {$slew > $input_slew} break
+        # The drivers' own leaf is kept even when its slew is over the limit, since no net below it can serve.
+        if {$slew > $input_slew && $best ne ""} break
         if {$lead_early > $best_lead} {
             set best $net
             set best_lead $lead_early

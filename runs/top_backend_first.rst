@@ -274,3 +274,7 @@ Two findings of this record changed the design inputs, so none of its databases 
   slice 2c + 1 above it, and ``scripts/check_floorplan.tcl`` checks that order.
 * The resets' bound (``set_max_delay -ignore_clock_latency 937``) failed on any deep tree, because their input
   delay counted from the registers' mean clock arrival. Their input delay now counts from the clock's source.
+
+The new slice order check was seen to fail on the placed top of 21:48 (the copy in build/top_backend/place.odb),
+which has the old order: six of the eight slices were reported out of their column or row, slices 0 and 7 being in
+the same place in both orders.
