@@ -47,7 +47,7 @@ bank scheduler in ``doc/slice.rst``, the transform in ``doc/transform.rst``, and
      - the last two FIFO places (next and check), 128-entry slot table, the configuration hold, eight
        slice credit counters, dispatch register
    * - ``u_column0`` to ``u_column3`` (top)
-     - registered repeaters of column c, which holds slice 2c in the south row and slice 2c+1 above it
+     - registered repeaters of group c, which serves slices 2c and 2c+1, neighbours in one row
    * - ``u_reducer`` (top)
      - four-place join buffer per slice, carry-save 25-bit tree, requantization, result register, close
        order of 128 slots

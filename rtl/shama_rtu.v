@@ -232,8 +232,8 @@ module shama_rtu (
   );
 
   // COLUMNS
-  // Column c holds slice 2c in the south row and slice 2c+1 above it, so a
-  // cluster scan chain stays within one column.
+  // Repeater group c serves slices 2c and 2c+1, which are neighbours in one
+  // row, so a cluster scan chain stays within one group.
   wire [3:0]    column_rst_n;
   wire [7:0]    column_kind;
   wire [3:0]    column_slot;

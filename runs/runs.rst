@@ -213,6 +213,35 @@ plus uncommitted changes that a later commit took in.
      - +366.3, 0 of 236
      - this table
 
+   * - 01:30 ``make top``, work tree of f35aebf, slices stacked in column pairs, second checkout
+     - top
+     - placement
+     - -83.3
+     - -329.0
+     - -4.8
+     - –
+     - –
+     - 357,505
+     - 82.5%
+     - 31,408
+     - 6.4%
+     - –
+     - top_backend_first.rst
+   * - 01:39 ``make top``, the same with slices in rows (the committed floorplan), second checkout
+     - top
+     - placement
+     - -16.4
+     - -16.4
+     - -4.4
+     - –
+     - –
+     - 357,641
+     - 83%
+     - 31,965
+     - 6.2%
+     - –
+     - top_backend_first.rst
+
 The 21:18 slice run repeats the 19:23 one exactly (same RTL, settings and thread count). Its stall figure comes from
 the new check, which takes every endpoint in the stall's fanout (243) where the timing report took 111. The 21:48
 top run differs from the 19:33 one by the top's RTL change and by its slice views, which were written again from the
@@ -222,6 +251,11 @@ session on the same database; repair after the clock tree is to remove them.
 The 22:46 run carries the input FIFO change of DR-16. After its clock tree (22:53) the stall check with propagated
 clocks passes, 243 endpoints, worst +214.6 ps at the FIFO's head clock gate, where the tree of 21:59 on the earlier
 RTL gave +103.3 ps at a place clock gate.
+
+Both top runs of 01:30 and 01:39 (2026-12-24) used the views of the routed slice of 00:27 and the top's RTL with
+``gather_rst_n``. Their worst paths are the reducer's first adder stage, whose operands cross the strip from the
+join buffers through about 200 ps of wire buffers. The 01:39 placement passes ``scripts/check_placed.tcl`` (the
+routed slice's views have arcs for scan_out) and has 115 max-slew violations, counted in a separate session.
 
 The 18:06 run's utilization is the timing report's rounded figure, since its checks were not run.
 

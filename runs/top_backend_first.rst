@@ -267,14 +267,13 @@ Not run and not checked
 After these runs
 ----------------
 
-Two findings of this record changed the design inputs, so none of its databases stands for the present flow:
+Two findings of this record led to changes:
 
-* The top placed u_slice0 to u_slice3 in the south row, while the column repeaters and the cluster chains pair
-  slice 2c with slice 2c + 1. ``flow/shama_rtu/macros.tcl`` now puts slice 2c in the south row of column c and
-  slice 2c + 1 above it, and ``scripts/check_floorplan.tcl`` checks that order.
+* The top placed u_slice0 to u_slice3 in the south row, while doc/top.rst assumed that slice 2c + 1 sits above
+  slice 2c. We placed the top both ways, with the routed slice's views of 00:30, in second checkouts at 01:30
+  (pairs stacked in columns) and 01:39 (rows, as before). Stacked pairs gave -83.3 ps (TNS -329.0) and rows
+  -16.4 ps (TNS -16.4), both on the reducer's first adder stage, whose operands cross the strip from the join
+  buffers. The rows stay, the documents now describe them, and ``scripts/check_floorplan.tcl`` checks that order.
+  The check passed on the 01:39 top and was seen to fail on the 01:30 one.
 * The resets' bound (``set_max_delay -ignore_clock_latency 937``) failed on any deep tree, because their input
   delay counted from the registers' mean clock arrival. Their input delay now counts from the clock's source.
-
-The new slice order check was seen to fail on the placed top of 21:48 (the copy in build/top_backend/place.odb),
-which has the old order: six of the eight slices were reported out of their column or row, slices 0 and 7 being in
-the same place in both orders.

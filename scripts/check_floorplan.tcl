@@ -105,14 +105,14 @@ foreach inst [$block getInsts] {
 }
 puts "macros: $macros checked"
 
-# Column c of the top holds slice 2c in the south row and slice 2c + 1 above it.
+# Slices 0 to 3 form the top's south row from west to east, and slices 4 to 7 the north row.
 if {$level eq "shama_rtu"} {
     set columns [lsort -integer -unique [lmap place $slice_places {lindex $place 1}]]
     set rows [lsort -integer -unique [lmap place $slice_places {lindex $place 2}]]
     foreach place $slice_places {
         lassign $place index x y
-        if {[lsearch -exact $columns $x] != $index / 2 || [lsearch -exact $rows $y] != $index % 2} {
-            fail "u_slice$index is not in column [expr {$index / 2}], row [expr {$index % 2}]"
+        if {[lsearch -exact $columns $x] != $index % 4 || [lsearch -exact $rows $y] != $index / 4} {
+            fail "u_slice$index is not in column [expr {$index % 4}], row [expr {$index / 4}]"
         }
     }
 }
