@@ -354,14 +354,38 @@ The second pass of the slice back end (record ``slice_backend_route.rst``) ran o
      - 6 (routing check), no DRC beyond the stock block's
      - IR 0.77%, 74.3 mW
 
-The whole run failed on hold at FF, one slew (320.1 ps against 320) and the six markers. Every other check passed,
-or failed only on a pending row that the run showed to be stale. A slice with one row between stacked SRAMs is
-being rebuilt from its floorplan.
+   * - 01:13 ``make slice-gds slice-views``, floorplan with one row between stacked SRAMs (5660e65, a565923)
+     - tree, global route
+     - +29.0 / 0 (global route, after one repair)
+     - FF +5.1, SS +18.6
+     - 0 on every layer, no guide over an SRAM
+     - –
+     - –
+   * - same run, detailed route (44 min) and final (02:17)
+     - final database, GDS, views
+     - +62.9 / 0 (extracted)
+     - FF -8.2 / -8.2 (one endpoint), SS +13.5
+     - –
+     - 0
+     - 22,423 um2 of cells, 53%
+
+The 00:33 run failed on hold at FF, one slew (320.1 ps against 320) and the six markers. Every other check passed,
+or failed only on a pending row that the run showed to be stale. With one row between stacked SRAMs (the 01:13
+run, whose first tree stopped on the weight SRAM's clock buffer and ran again from the tree at 01:25), detailed
+routing ended with no marker. The final database of 02:17 misses hold at FF on one endpoint by 8.2 ps and has one
+slew of 322.4 ps against 320 (a scan input of an aggregator capture register). On it the stall check gives
++228.9 ps over 243 endpoints, the scan shift simulation passes on all eight chains, and the ECO trial fits
+(58 cells, no base cell moved, stall +213.0 ps with their loads).
+
+The whole ``signoff run`` of 02:21 on that database (``build/signoff/rtu_slice``) passed every check but slack (hold
+at FF -8.2 ps on one endpoint, setup +65.4 ps), electrical (the slew above) and record (no runs/signoff.csv row),
+and failed routing only on the pending row for the markers, which has since been removed. IR drop 0.77%, 74.3 mW,
+53.2% utilization, 53,233 placed cells.
 
 Pictures
 --------
 
-``rtu_slice_final.png`` shows the routed slice of 00:27 (cells by unit, drawn from 6_final.def by
+``rtu_slice_final.png`` shows the routed slice of 02:17 (cells by unit, drawn from 6_final.def by
 ``scripts/picture.py``). ``rtu_slice_place.png`` and ``shama_rtu_place.png`` show the placed slice and top of the 19:23
 and 19:33 runs,
 with cells coloured by unit and the macros in grey. They were made by ``make pictures``

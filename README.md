@@ -10,12 +10,11 @@ per destination. It is built in ASAP7 for 1.067 GHz at the SS corner (0.63 V, 10
 
 ![routed slice](runs/rtu_slice_final.png)
 
-The routed slice of 00:27 UTC on 2026-12-24 (`make slice-gds`), cells coloured by unit, SRAMs in grey.
+The routed slice of 02:17 UTC on 2026-12-24 (`make slice-gds`), cells coloured by unit, SRAMs in grey.
 
-**Not signed off.** The slice is routed to GDS with its views and has had a whole `signoff run`, which fails on
-three misses: hold at FF by 13.3 ps on nine endpoints, one slew 0.05 ps over its limit, and six M4 spacing
-markers where stacked SRAMs abut. The floorplan now leaves one row between stacked SRAMs, and that slice has not
-been routed yet. The top is placed (16.4 ps short of setup on the reducer's first adder stage) and its scan chains are
+**Not signed off.** The slice is routed to GDS with its views, with no router marker, and its whole `signoff
+run` of 02:21 passes every check but two: hold at FF misses by 8.2 ps on one endpoint, and one scan input has a
+slew of 322.4 ps against 320. Both are in `signoff/pending`. The top is placed (16.4 ps short of setup on the reducer's first adder stage) and its scan chains are
 inserted, but its clock tree is not closed, so it has no routed database, GDS or whole run. Every open item is in `signoff/pending`. RTL freeze has not been declared. Figures come from the runs
 named in `runs/runs.rst` and the records beside it, at the UTC times given (2026-12-23 up to midnight, 2026-12-24
 after it). Timing through an SRAM rests on its typical-only view, so it is
@@ -26,18 +25,18 @@ Targets
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice routed and extracted: +53.1 ps; top placed on the routed slice's views: -16.4 ps (open) | 00:27 `make slice-final`; 01:39 `make top` (second checkout) |
-| hold at FF, 8 ps uncertainty | slice routed: -13.3 ps at FF on 9 endpoints (open), +8.9 ps at SS | 00:33 whole `signoff run` of the slice |
+| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice routed: +65.4 ps at SS; top placed on the routed slice's views: -16.4 ps (open) | 02:21 whole `signoff run` of the slice; 01:39 `make top` (second checkout) |
+| hold at FF, 8 ps uncertainty | slice routed: -8.2 ps at FF on one endpoint (open) | 02:21 whole `signoff run` of the slice |
 | a destination every 2048 / MACS cycles | 171 cycles at MACS 12, rounded up from the mean: (171 - 1) x 12 = 2040, goal 2047 | bench run `test=workload` |
 | one edge per cycle | 100% of cycles accept a packet | bench run `test=workload` |
-| 27,000 cells a slice, 17,000 at the top (estimates) | slice 44,032 synthesized, top 31,965 placed; the plan corrects both | 00:33 slice run; 01:39 `make top` |
-| SLVT at most 28% of cells | slice 16.6% routed, top 6.2% placed | 00:27 `make slice-final`; 01:39 `make top` |
-| slices near-square at 52%, M1-M6 | 209.74 x 209.52 um, 53.4% routed with the SRAMs | 00:33 slice run |
+| 27,000 cells a slice, 17,000 at the top (estimates) | slice 44,032 synthesized, top 31,965 placed; the plan corrects both | 02:21 slice run; 01:39 `make top` |
+| SLVT at most 28% of cells | slice 16.6% routed, top 6.2% placed | 00:27 `make slice-final` (not measured on the 02:17 slice); 01:39 `make top` |
+| slices near-square at 52%, M1-M6 | 209.74 x 209.52 um, 53.2% routed with the SRAMs | 02:21 slice run |
 | top twice as wide as tall, channels at most 12 um, M1-M7 | 937.44 x 468.72 um (2.000), 10.8 um channels | 01:39 `make top` |
-| zero overflow on every layer before detailed routing | slice: 0 on M1 to M6, no guide over an SRAM | 22:39 `make slice-detail` |
-| at most 8 chains a slice, 4 at the top | slice: 8 chains (7 of 1,417 and 1 of 1,412 flops), shifted at 100 MHz; top: not inserted | 00:52 `make scan-sim-slice` on the final slice |
-| stall endpoints keep 150 ps at SS (review DR-8, DR-16) | 243 endpoints, worst +215.8 ps on the routed slice's extraction; ECO trial of 58 cells fits with no base cell moved | 00:47 `scripts/check_stall.tcl` (now `make stall-final`), 00:48 `make eco-trial` |
-| static IR drop 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.77%, fed at the top's M7 strap crossings; top not measured | 00:33 slice run |
+| zero overflow on every layer before detailed routing | slice: 0 on M1 to M6, no guide over an SRAM; detailed route ends with no marker | 01:13 `make slice-gds` |
+| at most 8 chains a slice, 4 at the top | slice: 8 chains (7 of 1,417 and 1 of 1,412 flops), shifted at 100 MHz; top: not inserted | 02:25 `make scan-sim-final` |
+| stall endpoints keep 150 ps at SS (review DR-8, DR-16) | 243 endpoints, worst +228.9 ps on the routed slice's extraction; ECO trial of 58 cells fits with no base cell moved | 02:22 `make stall-final`, 02:27 `make eco-trial` |
+| static IR drop 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.77%, fed at the top's M7 strap crossings; top not measured | 02:21 slice run |
 | every wide port on the south edge in bit order | held by `scripts/check_floorplan.tcl` on both placed levels | `make ci`, `make check-flow` |
 | no control output unknown after reset | four-state RTL run passes after each reset input | `make reset-sim` in `make ci` |
 
