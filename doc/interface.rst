@@ -201,10 +201,13 @@ A destination with no neighbors is sent as a close alone. Its result is 32 zeros
 destination whose sums are all zero, and it takes its place in the result order like any other.
 
 Edges of one destination may interleave with its other relation types in any order. In this revision the
-edges of one destination arrive back to back: once an edge of another destination has arrived, no further
-edge of the first destination may arrive before its close. A sender that breaks this rule gets undefined
-sums for the destinations concerned, but results still leave one per close, in close order, and no state
-outside those destinations is disturbed.
+edges of one destination arrive back to back (grouped input): once an edge of another destination has
+arrived, no further edge of the first destination may arrive before its close. A sender that breaks this
+rule can lose updates. An edge of a destination whose earlier run of the same relation type is still in
+the slice's read-to-write window adds to the stored sum without that run (the slice pipeline, grouped
+input), so the destination's result misses those edges. Results still leave one per close, in close
+order, and no state outside those destinations is disturbed. The ECO revision drops this rule and keeps
+every update.
 
 Configuration
 -------------
@@ -411,8 +414,8 @@ Inside a slice, the outcome where requests meet on one resource is:
    * - Requests
      - Outcome
    * - merge read and merge write on one bank in one cycle
-     - the write takes its fixed slot; the read waits a cycle (bank-conflict stall), and the packet that
-       needs it waits at the slice FIFO head
+     - the write takes its fixed slot; the read waits a cycle in its capture register (bank-conflict
+       stall), and a packet that ends the next run of that type slot waits at the slice FIFO head
    * - transform read and merge write on one bank
      - the write goes first; the transform read waits
    * - transform read and merge read in one cycle
@@ -422,7 +425,8 @@ Inside a slice, the outcome where requests meet on one resource is:
    * - transform read of a slot and a merge of the same slot
      - cannot meet: a close enters the transform queue only from the write stage of its last merge
    * - merge of an entry still in the read-to-write window
-     - cannot meet in this revision, since every entry receives one run
+     - cannot meet with grouped input, since every entry receives one run; with ungrouped input the
+       later merge reads the sum without the earlier run, which is lost
    * - an entry that was never merged since its last transform read or reset
      - reads as zero
    * - beat b from some slices but not all

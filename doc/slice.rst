@@ -81,7 +81,11 @@ Merge pipeline
 
 A run ends when an edge of another destination arrives for its type slot, or at the close of its
 destination. The run then moves to ``capture0`` or ``capture1`` at the edge that pops the packet (edge A).
-A close that ends runs in both type slots fills both capture registers at once.
+A close that ends runs in both type slots fills both capture registers at once. The run leaves its
+capture register at the edge at which its merge issues and travels with the merge in the run data
+registers (``issue_run``, ``read_run``, ``data_run``, 512 bits each) to the merge adder. A new run of the
+same type slot can therefore be captured at the edge at which the previous one issues, and merges of one
+type slot can issue on consecutive cycles.
 
 .. list-table::
    :header-rows: 1
@@ -90,33 +94,48 @@ A close that ends runs in both type slots fills both capture registers at once.
      - register loaded
      - action
    * - A
-     - capture register, ``capture_pending``
+     - capture register, ``capture_pending``, ``merge_ready``
      - run captured, packet popped
    * - A+1 = R-1
-     - issue register, bank control registers
-     - merge issued (earliest)
+     - issue register, bank control registers, ``issue_run``
+     - merge issued (earliest), capture register free for the next run
    * - R
-     - read stage, ``read_select``
+     - read stage, ``read_select``, ``read_run``
      - SRAM samples the read; entry valid bit looked up
    * - R+1
-     - read data register
+     - read data register, ``data_run``
      - column mux output, zero for an entry that is not valid
    * - R+2
      - ``sum_data``
-     - 16-bit saturating add of read data and the captured run
+     - 16-bit saturating add of read data and the run (add stage)
    * - R+3
      - write data registers, bank control registers
-     - write set up beside the column
+     - write set up beside the column (write stage)
    * - R+4
      - SRAM, ``entry_valid``
      - write sampled, valid bit set
 
 
-The capture register of a type slot is free again in the cycle whose end takes the add, so a second
-run of the same type slot can be captured at R+2. Its read then comes no earlier than R+4, and because
-a bank written at an edge takes no read at that edge, a read of the same entry comes at R+5 or later.
-The valid bit is looked up from the issue register in the cycle before the read, not at the issue
-decision, so such a read sees the bit that the write at R+4 has set.
+The read-to-write window of an entry is R to R+4. The valid bit is looked up from the issue register in
+the cycle before the read, not at the issue decision, so a read issued while a merge of the same entry
+is in the write stage sees the bit that the write at R+4 sets.
+
+Grouped input
+-------------
+
+The base revision relies on grouped input, in which the edges of one destination arrive back to back
+(see the link rules in the interface specification). Each entry then receives exactly one run and one
+merge before its close, and its slot is reused only after the transform has read it, so no entry can
+enter the read-to-write window twice. The base revision compares no tags.
+
+With ungrouped input the base revision loses updates. Runs of entries 0, 2 and 0 of one type slot,
+ending on consecutive cycles, issue three merges on consecutive cycles. The second merge of entry 0 has
+its read at R+2 of the first one, before the first one's write at R+4, so it adds its run to the old
+sum and the first run of entry 0 is lost. The case ``eco_lost_update`` in ``tests/cases`` is this
+sequence. The ECO revision compares each merge about to issue with the tags in the issue, read, read
+data and add stages and holds it on a hit, exactly as a bank conflict holds it. The write stage needs no
+compare, because a merge that issues while the other is in the write stage reads after that write
+(DR-19).
 
 Close markers and transform reads
 ---------------------------------
@@ -136,7 +155,7 @@ decision.
 For a one-edge destination whose close is popped at edge A with an idle transform, the merge read is
 at A+2, the write at A+6, the marker enters the queue at A+7, the transform reads are at A+9 and A+10,
 and ``load_valid`` is high in the cycles after A+10 and A+11. With short destinations arriving faster than
-the transform, that unit testbench saw results exactly 171, 128 and 103 cycles apart at MACS 12, 16 and 20.
+the transform, results leave exactly ceil(2048 / MACS) cycles apart (171 at MACS 12).
 
 Arbitration
 -----------
@@ -148,10 +167,14 @@ Every cycle the scheduler picks at most one op for the issue register, in this o
 3. marker, when no captured run waits for issue
 4. transform read, when its bank is not written at the next edge
 
-A bank that takes a write at an edge takes no read then (the bank-conflict rule). A merge that meets a
-write on its bank waits a cycle in its capture register. Merges always win over transform reads, and
-transform reads only need two cycles in every ceil(2048 / MACS), so the transform is never starved by
-the merge traffic of grouped input.
+A bank that takes a write at an edge takes no read then (the bank-conflict rule), so a merge does not
+issue in a cycle in which a merge of its bank is in the add stage. It waits in its capture register.
+The merge decisions are made one cycle ahead: in each cycle ``u_scheduler`` works out, from the capture
+state of the next cycle and the merge now in the read data stage (the add stage of the next cycle),
+whether each capture register's merge can issue in the next cycle, and registers that in
+``merge_ready``. The picks, the issue register and the bank control registers therefore start from flops.
+Merges always win over transform reads, and transform reads only need two cycles in every
+ceil(2048 / MACS), so the transform is never starved by the merge traffic of grouped input.
 
 Stalls
 ------
@@ -165,7 +188,7 @@ is ``head_pop = head_valid & ~input_stall``) when:
    * - head packet
      - stalls while
    * - edge that ends the run of type slot t
-     - ``capture_free[t]`` is low (the previous merge of t has not reached its add)
+     - ``capture_free[t]`` is low (the previous run of t is captured and its merge does not issue this cycle)
    * - close that ends runs
      - ``capture_free[t]`` is low for one of those type slots
    * - any close
@@ -174,12 +197,55 @@ is ``head_pop = head_valid & ~input_stall``) when:
      - never
 
 
-``capture_free`` and ``close_room`` are flops in ``u_scheduler``. A transform queue place freed in a cycle
-counts for ``close_room`` from the next cycle, so that the flag does not wait for the read arbitration.
-A bank conflict reaches the stall through ``capture_free``, because the delayed merge keeps its capture
-register busy for longer. Grouped destinations never stall. The input stalls only when runs of one type
-slot end less than 4 cycles apart (destinations of very few edges back to back, or interleaved edges),
-or when closes outrun the transform by 4 destinations.
+``capture_free`` and ``close_room`` are flops in ``u_scheduler``. ``capture_free[t]`` is set when capture
+register t will be empty in the next cycle or its merge will issue then, from the same decision as
+``merge_ready``. A transform queue place freed in a cycle counts for ``close_room`` from the next cycle,
+so that the flag does not wait for the read arbitration. A bank conflict reaches the input only through
+``capture_free``, when the next run of the delayed merge's type slot ends in the cycle in which the merge
+waits. This is the base revision's only hazard stall, and the ECO's window hit joins it through
+``merge_ready`` and ``capture_free``.
+
+One-edge destinations
+---------------------
+
+Grouped traffic of one-edge destinations, all of one type slot, is the worst case for the merge
+pipeline (DR-20). We take destinations in slots 0, 1, 2, 3 and on, each an edge and then its close, one
+packet a cycle, into an idle slice at MACS 12. Cycle 0 is the cycle in which the first edge is popped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - what happens
+   * - 0 to 7
+     - edges and closes of slots 0 to 3 popped, one a cycle, with no stall
+   * - 6, 8
+     - merges of slots 2 and 3 find a merge of their bank (slots 0 and 1) in the add stage and wait a
+       cycle each. The next run of type slot 0 is captured only by the next close, so the input does
+       not stall.
+   * - 6 to 9
+     - a captured run is pending in every cycle, so the markers of slots 2 and 3 wait and the marker
+       queue is full from cycle 8
+   * - 8 to 14
+     - the edge of slot 4 is popped at 8, and its close waits for ``close_room``: the transform queue
+       holds the 4 closes of slots 0 to 3 until the second transform read of slot 0 (cycle 13)
+   * - 15
+     - close of slot 4 popped
+   * - 16 to 20
+     - the edge of slot 5 is popped at 16, and its close waits for the second read of slot 1, which
+       ``u_transform`` takes into its input registers behind slot 0
+   * - 21
+     - close of slot 5 popped
+   * - from 22
+     - one destination every ceil(2048 / MACS) cycles (171): each close waits for the transform to
+       take the destination closed four before it
+
+
+So the closes of the first six destinations are popped at cycles 1, 3, 5, 7, 15 and 21, and from the
+seventh destination on the closes are popped exactly ceil(2048 / MACS) cycles apart. Bank conflicts cost
+this traffic no input cycle. The marker queue and the transform queue decide the rate, and in steady
+state the transform alone does. The credit that ``dist_credit`` returns for each popped packet follows it
+by one cycle, so the same spacing is seen at the slice ports.
 
 Queue depths
 ------------
@@ -196,6 +262,9 @@ Queue depths
    * - capture registers
      - 1 per type slot
      - 512 bits each
+   * - run data registers
+     - 3 stages
+     - 512 bits each, issue to add
    * - marker queue
      - 2
      - one close a cycle when markers issue at once
@@ -207,16 +276,16 @@ Queue depths
 Stall signal and window tags
 ----------------------------
 
-A tag is {slot[6:0], type slot}. Each stage also has a ``*_merge`` bit, which is the one an arriving edge
-must be compared against.
+A tag is {slot[6:0], type slot}. Each stage also has a ``*_merge`` bit, which is the one a merge about to
+issue must be compared against in the ECO revision.
 
 .. list-table::
    :header-rows: 1
 
    * - register (in ``u_scheduler``)
      - stage
-   * - ``capture_entry0``, ``capture_entry1`` with ``capture_pending``, ``capture_busy``
-     - captured run, type slot 0 and 1, from capture until the add
+   * - ``capture_entry0``, ``capture_entry1`` with ``capture_pending``, ``merge_ready``
+     - captured run, type slot 0 and 1, from capture until the merge issues
    * - ``issue_tag``, ``issue_merge``
      - issue register, R-1 to R
    * - ``read_tag``, ``read_merge``
@@ -230,8 +299,10 @@ must be compared against.
 
 
 The head's tag is ``u_input.head_entry`` with the type slot given by ``u_aggregator.head_edge[1:0]``
-(one-hot, set only for an edge). An ECO hit ORs into ``input_stall``. Every term of ``input_stall`` comes
-from a flop through at most two gates.
+(one-hot, set only for an edge). Every term of ``input_stall`` comes from a flop through at most two
+gates. The issue decision for the next cycle (``merge_ready`` and ``capture_free``) is computed from the
+capture loads, the capture entries and the read data stage's tag, and the ECO's compare joins it there,
+so the patch lengthens no path into the input FIFO.
 
 Reset
 -----

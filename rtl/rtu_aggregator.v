@@ -20,8 +20,11 @@ module rtu_aggregator (
   output reg [6:0]   run_entry1,
   output             close_accept,
 
+  input              issue_load,
+  input              issue_select,
+  input              run_read_load,
+  input              run_data_load,
   input              sum_load,
-  input      [1:0]   sum_select,
   input      [511:0] read_data,
   output     [511:0] sum_data
 );
@@ -109,10 +112,6 @@ module rtu_aggregator (
   wire [511:0] run_next;
   wire [511:0] merge_operand;
   wire [511:0] merge_next;
-  wire [511:0] capture0;
-  wire [511:0] capture1;
-
-  assign merge_operand = ({512{sum_select[1]}} & capture1) | ({512{sum_select[0]}} & capture0);
 
   genvar lane;
   generate
@@ -137,6 +136,8 @@ module rtu_aggregator (
 
   // GATED REGISTERS
   // Lanes 0 to 15 sit by the west column and lanes 16 to 31 by the east, so each half has its own gates.
+  // A captured run leaves its capture register when its merge issues and moves with the merge through
+  // the issue, read and read data stages to the merge adder.
   genvar half;
   generate
     for (half = 0; half < 2; half = half + 1) begin : g_half
@@ -144,11 +145,17 @@ module rtu_aggregator (
       wire run1_clk;
       wire capture0_clk;
       wire capture1_clk;
+      wire issue_clk;
+      wire read_clk;
+      wire data_clk;
       wire sum_clk;
       reg  [255:0] run0;
       reg  [255:0] run1;
       reg  [255:0] run0_capture;
       reg  [255:0] run1_capture;
+      reg  [255:0] issue_run;
+      reg  [255:0] read_run;
+      reg  [255:0] data_run;
       reg  [255:0] sum;
 
       rtu_clock_gate u_run0_gate (
@@ -179,6 +186,27 @@ module rtu_aggregator (
         .clk_out     (capture1_clk)
       );
 
+      rtu_clock_gate u_issue_gate (
+        .clk_in      (clk),
+        .enable      (issue_load),
+        .test_enable (test_mode),
+        .clk_out     (issue_clk)
+      );
+
+      rtu_clock_gate u_read_gate (
+        .clk_in      (clk),
+        .enable      (run_read_load),
+        .test_enable (test_mode),
+        .clk_out     (read_clk)
+      );
+
+      rtu_clock_gate u_data_gate (
+        .clk_in      (clk),
+        .enable      (run_data_load),
+        .test_enable (test_mode),
+        .clk_out     (data_clk)
+      );
+
       rtu_clock_gate u_sum_gate (
         .clk_in      (clk),
         .enable      (sum_load),
@@ -202,14 +230,25 @@ module rtu_aggregator (
         run1_capture <= run1;
       end
 
+      always @(posedge issue_clk) begin
+        issue_run <= issue_select ? run1_capture : run0_capture;
+      end
+
+      always @(posedge read_clk) begin
+        read_run <= issue_run;
+      end
+
+      always @(posedge data_clk) begin
+        data_run <= read_run;
+      end
+
       always @(posedge sum_clk) begin
         sum <= merge_next[256*half+255:256*half];
       end
 
       assign run_sum0[256*half+255:256*half] = run0;
       assign run_sum1[256*half+255:256*half] = run1;
-      assign capture0[256*half+255:256*half] = run0_capture;
-      assign capture1[256*half+255:256*half] = run1_capture;
+      assign merge_operand[256*half+255:256*half] = data_run;
       assign sum_data[256*half+255:256*half] = sum;
     end
   endgenerate

@@ -11,8 +11,11 @@ module rtu_bank_scheduler (
   output reg [1:0]  capture_free,
   output reg        close_room,
 
+  output            issue_load,
+  output            issue_select,
+  output            run_read_load,
+  output            run_data_load,
   output            sum_load,
-  output reg [1:0]  sum_select,
 
   output reg [3:0]  bank_chip_enable,
   output reg [3:0]  bank_write_enable,
@@ -53,7 +56,7 @@ module rtu_bank_scheduler (
 
   // CAPTURED RUNS
   reg [1:0] capture_pending;
-  reg [1:0] capture_busy;
+  reg [1:0] merge_ready;     // merge of that capture register issues this cycle unless the other goes first
   reg [6:0] capture_entry0;
   reg [6:0] capture_entry1;
 
@@ -78,21 +81,18 @@ module rtu_bank_scheduler (
   // ISSUE ARBITRATION
   // A bank written at the next edge takes no read then. Merges go first, then markers once no
   // captured run is waiting, so a marker always follows the merges of its own destination.
+  // The merges' bank check was made a cycle ahead (merge_ready), so their picks come from flops.
   wire [1:0] write_bank = sum_tag[1:0];
-  wire [1:0] merge0_bank = {capture_entry0[0], 1'b0};
-  wire [1:0] merge1_bank = {capture_entry1[0], 1'b1};
   wire [1:0] load_bank = {transform_head[0], load_second};
 
-  wire merge0_ready = capture_pending[0] && !(sum_merge && write_bank == merge0_bank);
-  wire merge1_ready = capture_pending[1] && !(sum_merge && write_bank == merge1_bank);
   wire marker_ready = marker_count != 2'd0 && capture_pending == 2'b00;
   wire load_wanted = transform_count != 3'd0 && (load_second || (load_ready && load_holdoff == 2'd0));
   wire load_clear = load_wanted && !(sum_merge && write_bank == load_bank);
 
-  wire pick_merge0 = merge0_ready;
-  wire pick_merge1 = !merge0_ready && merge1_ready;
+  wire pick_merge0 = merge_ready[0];
+  wire pick_merge1 = !merge_ready[0] && merge_ready[1];
   wire pick_marker = marker_ready;
-  wire pick_load = !merge0_ready && !merge1_ready && !marker_ready && load_clear;
+  wire pick_load = merge_ready == 2'b00 && !marker_ready && load_clear;
   wire pick_read = pick_merge0 || pick_merge1 || pick_load;
 
   wire [7:0] next_tag = ({8{pick_merge0}} & {capture_entry0, 1'b0})
@@ -128,8 +128,6 @@ module rtu_bank_scheduler (
   endgenerate
 
   // STAGE CONTROL
-  wire [1:0] read_merge_type = {read_merge && read_tag[0], read_merge && !read_tag[0]};
-
   always @(posedge clk) begin
     if (!reset_n) begin
       issue_merge <= 1'b0;
@@ -140,7 +138,6 @@ module rtu_bank_scheduler (
       read_marker <= 1'b0;
       data_merge <= 1'b0;
       data_marker <= 1'b0;
-      sum_select <= 2'b00;
       load_valid <= 1'b0;
       sum_merge <= 1'b0;
       sum_marker <= 1'b0;
@@ -156,7 +153,6 @@ module rtu_bank_scheduler (
       read_marker <= issue_marker;
       data_merge <= read_merge;
       data_marker <= read_marker;
-      sum_select <= read_merge_type;
       load_valid <= read_transform;
       sum_merge <= data_merge;
       sum_marker <= data_marker;
@@ -176,6 +172,10 @@ module rtu_bank_scheduler (
   end
 
   assign read_load = read_merge || read_transform;
+  assign issue_load = pick_merge0 || pick_merge1;
+  assign issue_select = pick_merge1;
+  assign run_read_load = issue_merge;
+  assign run_data_load = read_merge;
   assign sum_load = data_merge;
   assign write_load = sum_merge;
 
@@ -207,20 +207,28 @@ module rtu_bank_scheduler (
   end
 
   // CAPTURE STATE
-  // A capture register is free again in the cycle in which its merge is in the data stage
-  // (sum_select set), because the adder takes the run at the end of that cycle.
-  wire [1:0] capture_busy_next = capture_load | (capture_busy & ~sum_select);
+  // A capture register is released at the edge at which its merge issues, since the run then moves on
+  // with the merge. Whether a merge can issue next cycle is worked out now, from the capture state that
+  // it will then hold and from the merge that will then be in the add stage (now in the data stage).
+  // capture_free, which the input stall reads, comes from the same decision.
+  wire [1:0] pending_next = capture_load | (capture_pending & ~{pick_merge1, pick_merge0});
+  wire       bank0_next = capture_load[0] ? run_entry0[0] : capture_entry0[0];
+  wire       bank1_next = capture_load[1] ? run_entry1[0] : capture_entry1[0];
+  wire       blocked0_next = data_merge && data_tag[1:0] == {bank0_next, 1'b0};
+  wire       blocked1_next = data_merge && data_tag[1:0] == {bank1_next, 1'b1};
+  wire [1:0] ready_next = pending_next & ~{blocked1_next, blocked0_next};
+  wire [1:0] issue_next = {ready_next[1] && !ready_next[0], ready_next[0]};
 
   always @(posedge clk) begin
     if (!reset_n) begin
       capture_pending <= 2'b00;
-      capture_busy <= 2'b00;
+      merge_ready <= 2'b00;
       capture_free <= 2'b11;
     end
     else begin
-      capture_pending <= capture_load | (capture_pending & ~{pick_merge1, pick_merge0});
-      capture_busy <= capture_busy_next;
-      capture_free <= ~capture_busy_next | read_merge_type;
+      capture_pending <= pending_next;
+      merge_ready <= ready_next;
+      capture_free <= ~pending_next | issue_next;
     end
   end
 

@@ -81,8 +81,11 @@ module rtu_slice #(
   wire [6:0]   run_entry0;
   wire [6:0]   run_entry1;
   wire         close_accept;
+  wire         issue_load;
+  wire         issue_select;
+  wire         run_read_load;
+  wire         run_data_load;
   wire         sum_load;
-  wire [1:0]   sum_select;
   wire [511:0] read_data;
   wire [511:0] sum_data;
 
@@ -104,8 +107,11 @@ module rtu_slice #(
     .run_entry0     (run_entry0),
     .run_entry1     (run_entry1),
     .close_accept   (close_accept),
+    .issue_load     (issue_load),
+    .issue_select   (issue_select),
+    .run_read_load  (run_read_load),
+    .run_data_load  (run_data_load),
     .sum_load       (sum_load),
-    .sum_select     (sum_select),
     .read_data      (read_data),
     .sum_data       (sum_data)
   );
@@ -131,8 +137,11 @@ module rtu_slice #(
     .close_entry       (head_entry),
     .capture_free      (capture_free),
     .close_room        (close_room),
+    .issue_load        (issue_load),
+    .issue_select      (issue_select),
+    .run_read_load     (run_read_load),
+    .run_data_load     (run_data_load),
     .sum_load          (sum_load),
-    .sum_select        (sum_select),
     .bank_chip_enable  (bank_chip_enable),
     .bank_write_enable (bank_write_enable),
     .bank_address      (bank_address),

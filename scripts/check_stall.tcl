@@ -38,14 +38,16 @@ if {[info exists ::env(PROPAGATED)]} {
 # STALL SOURCES
 # The ECO's window hit joins the bank-conflict term of the read arbitration and, through it, the input stall. The
 # netlist keeps no name for those gates, so the stall's fanout is taken from the registers that it is computed from:
-# the write slot's bank (sum_merge, sum_tag[1:0]), the waiting runs (capture_pending), the capture flags
-# (capture_free) and the FIFO pop. This cone holds every endpoint of the stall and a few more, so the check is
-# stricter than the patch needs.
+# the bank of the merge in the read data stage, which the next cycle's issue decision reads (data_merge,
+# data_tag[1:0]), the write slot's bank (sum_merge, sum_tag[1:0]), the waiting runs (capture_pending,
+# merge_ready), the capture flags (capture_free) and the FIFO pop. This cone holds every endpoint of the stall
+# and a few more, so the check is stricter than the patch needs.
 set margin 150.0
 set scheduler u_scheduler
 set sources {}
-foreach {pattern name_pattern} [list $scheduler/sum_merge* {} $scheduler/sum_tag* {sum_tag\[[01]\]} \
-        $scheduler/capture_pending* {} $scheduler/capture_free* {}] {
+foreach {pattern name_pattern} [list $scheduler/data_merge* {} $scheduler/data_tag* {data_tag\[[01]\]} \
+        $scheduler/sum_merge* {} $scheduler/sum_tag* {sum_tag\[[01]\]} $scheduler/capture_pending* {} \
+        $scheduler/merge_ready* {} $scheduler/capture_free* {}] {
     set cells {}
     foreach cell [get_cells -quiet $pattern] {
         if {$name_pattern eq "" || [regexp $name_pattern [get_full_name $cell]]} {

@@ -1,3 +1,3 @@
-# Frozen from the first placed slice (209.74 x 209.52 um die).
-set core_width 205.416
-set core_height 205.200
+# Frozen from the first placement of the revised merge pipeline (210.82 x 211.68 um die).
+set core_width 206.496
+set core_height 207.360
