@@ -65,7 +65,9 @@ bank scheduler in ``doc/slice.rst``, the transform in ``doc/transform.rst``, and
 We kept two deviations from the first plan. The result port is one result register, filled beat by beat
 and reserved by a destination's first beat, in place of a two-entry skid buffer; ``res_*`` come straight
 from registers and the throughput is unchanged. Each type slot has a capture register that holds a
-finished run until its add stage, which keeps one packet a cycle when every edge goes to one slice.
+finished run until its merge issues. The run then travels with the merge in run data registers to the
+add (DR-14), so merges of one type slot can issue on consecutive cycles and the bank-conflict stall is
+the base revision's only hazard stall.
 
 Sizes
 -----
@@ -90,6 +92,10 @@ destination every ceil(2048 / 12) = 171 cycles as the specification allows.
      - 27,000
      - 44,030
      - 11,331
+   * - ``rtu_slice``, MACS 12, merge pipeline revised (DR-14)
+     - 27,000
+     - 47,399
+     - 12,865
    * - ``shama_rtu`` (slices as black boxes)
      - 17,000
      - about 38,000 (first flow run), 26,922 in a flat Yosys count
@@ -102,8 +108,9 @@ and the store's data registers (1,024). ASAP7's scan-ready flop has only an inve
 flops bring an inverter, 8,037 of them in the slice. The top's 11,118 flops are the join buffers (3,072),
 the ingress store (1,946), the column repeaters (1,864), the slot table (1,408) and the close order (896).
 We therefore plan 45,000 cells a slice and 27,000 at the top, both below the specification's limits of
-54,000 and 34,000 cells. The cluster is then about 390,000 placed cells with its 72 SRAMs, against the
-230,000 first estimated.
+54,000 and 34,000 cells. The revised merge pipeline adds 1,534 run data flops and their inverters and
+select gates, 3,369 cells in the flow's synthesis, so the slice's planned size becomes 48,500 cells. The
+cluster is then about 415,000 placed cells with its 72 SRAMs, against the 230,000 first estimated.
 
 Memories
 --------
@@ -191,12 +198,31 @@ utilization with the macros counted (DR-9). The SRAM columns set a floor. Four S
 4 x 46.8 = 187.2 um tall, so the core is at least 190 um high, and the two columns take 2 x 33.25 =
 66.5 um of the width.
 
-.. SLICEFLOOR
+For the revised merge pipeline the flow's synthesis gives S = 7,064 um2, so A = 42,555 um2. The core is
+206.50 x 207.36 um (42,820 um2, on the 2.16 um grid of rows and M4 tracks) and the die 210.82 x 211.68 um.
+That outline is frozen (``flow/rtu_slice/outline.tcl``), and the top's outline follows from it.
+
+* West column: banks 0 to 3 (lanes 0 to 15) from south to north, mirrored (MY) so that their pins face
+  east. East column: banks 0 to 3 (lanes 16 to 31), R0, pins facing west. Both columns are flush with the
+  core's north edge. Stacked SRAMs stand one row (0.27 um) apart, because an SRAM's lowest read pin
+  breaks the M4 spacing rule against the obstruction of an SRAM that abuts it from below.
+* Weight SRAM at the north end of the centre channel, flush with the north edge, R0 (pins facing west),
+  with the transform array against its pin edge.
+* A 6 um strip of half density along every SRAM pin edge, so that the read muxes and the SRAM inputs'
+  hold buffers find room, and a 20 um square at 40% density beside the bank scheduler for the ECO.
+* Ports on the south edge on M5 in the order of the interface specification, input and output FIFOs next
+  to them.
 
 Top floorplan
 -------------
 
-.. TOPFLOOR
+The top is two rows of four slices, all R0, above a strip along the south edge for the ingress,
+distributor, reducer and result logic. Slices 0 to 3 form the south row and 4 to 7 the north row, west to
+east, and column register group c serves slices 2c and 2c+1 of one row. Its outline follows the slice's:
+four slice widths and three channels of at most 12 um wide, twice as wide as tall, with the strip taking
+what the two rows leave of the height. The south row's ports face the strip. The north row's ports face
+the middle channel, where its column registers stand, and their buses run on M7 over the south row,
+which ends at M6. The channels between slices carry the clock branches and power only.
 
 Power grid and IR drop
 ----------------------
@@ -250,13 +276,14 @@ few endpoints that the patch does not reach, so it is stricter than needed. CI r
 and the full pass runs it on the routed base database with extracted parasitics. The floorplan leaves free sites
 beside the bank scheduler for the patch's 60 gates and two flops.
 
-The slice as built changes the premise of the ECO, and the change needs the same review as the plan
-before the ECO is made. Each type slot's capture register holds a finished run until its add stage, so
-the merges of one type slot follow one another: a second merge of an entry reads at R+5 at the earliest,
-after the first one's write at R+4. With unsorted edges the base slice therefore gives the right sums,
-and stalls the input at every merge instead of at every hit. The ECO would then compare the arriving edge
-with the window tags and free the capture register at issue, so that only a hit stalls. The Murphi
-pipeline model has no capture register and was not rerun on this structure.
+The first slice built held each type slot's capture register until its add stage, so a second merge of
+an entry always read after the first one's write, and the ECO's compare would never have hit (DR-14). The
+revised base releases the capture register when its merge issues. With ungrouped input it then loses
+updates (runs 0, 2, 0 of one type slot, one a cycle), which is the ECO's test case, and the ECO's compare
+holds a merge exactly as a bank conflict does. The issue decision for the next cycle (``merge_ready``
+and ``capture_free``) is registered, and the compare joins it there, so the patch lengthens the paths into
+those flops and no path into the input FIFO. The stall check's sources therefore include the read data
+stage's tag and ``merge_ready``.
 
 Verification
 ------------

@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 
 source flow/libraries.tcl
+source flow/scan_common.tcl
 read_db $build/place.odb
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
@@ -12,44 +13,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # SCAN SWAP
-# scan_replace crashes on ASAP7, so every DFFHQN becomes the SDFH of the same drive and threshold by hand. SDFH
-# has only QN, as DFFHQN, so the function is unchanged and the chains invert at every stage.
-set flops {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} continue
-    set name [$master getName]
-    if {[string match ICG* $name]} continue
-    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {
-        error "flop [$inst getName] is a $name, which has no scan twin"
-    }
-    lappend flops [list $inst SDFHx${drive}_ASAP7_75t_$vt]
-}
-
-set scan_flops {}
-foreach flop $flops {
-    lassign $flop inst twin
-    set name [$inst getName]
-    set location [$inst getLocation]
-    set orient [$inst getOrient]
-    set nets {}
-    foreach pin {D CLK QN} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-
-    set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
-    $scan setOrient $orient
-    $scan setLocation {*}$location
-    $scan setPlacementStatus PLACED
-    dict for {pin net} $nets {
-        if {$net ne "NULL"} {
-            [$scan findITerm $pin] connect $net
-        }
-    }
-    lappend scan_flops $scan
-}
-puts "swapped [llength $scan_flops] flops"
+set scan_flops [swap_scan_flops $block {}]
 
 # CHAINS
 # Eight chains, each a vertical stripe of the core with an equal share of the flops. Within a stripe the flops are
@@ -61,24 +25,6 @@ puts "swapped [llength $scan_flops] flops"
 # that port's budget by 68 ps at global route.
 set chain_count 8
 set band 1.08
-proc by_bands {flops band} {
-    set rows {}
-    foreach flop $flops {
-        dict lappend rows [expr {int(floor([lindex $flop 1] / $band))}] $flop
-    }
-    set walk {}
-    set eastward 1
-    foreach row [lsort -integer [dict keys $rows]] {
-        set sorted [lsort -real -index 0 [dict get $rows $row]]
-        if {!$eastward} {
-            set sorted [lreverse $sorted]
-        }
-        lappend walk {*}$sorted
-        set eastward [expr {!$eastward}]
-    }
-    return $walk
-}
-
 proc by_domains {flops band} {
     set domains {}
     foreach flop $flops {
@@ -99,14 +45,7 @@ proc by_domains {flops band} {
     return $walk
 }
 
-set located {}
-foreach flop $scan_flops {
-    set box [$flop getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    lappend located [list $x $y $flop [[[$flop findITerm CLK] getNet] getName]]
-}
-set located [lsort -real -index 0 $located]
+set located [locate_flops $scan_flops]
 set share [expr {int(ceil([llength $located] / double($chain_count)))}]
 
 set chains {}
@@ -132,19 +71,6 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 
 # STITCHING
-# Each port gets a buffer of its own beside its pin, the same as buffer_ports gives the functional inputs.
-proc port_buffer {block port load_name} {
-    set bterm [$block findBTerm $port]
-    set box [$bterm getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${load_name}_buffer]
-    $buffer setLocation [$box xMin] [expr {[$box yMax] + 2000}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$bterm getNet]
-    set net [odb::dbNet_create $block $load_name]
-    [$buffer findITerm Y] connect $net
-    return $net
-}
-
 set enable [port_buffer $block scan_en scan_enable]
 foreach flop $scan_flops {
     [$flop findITerm SE] connect $enable

@@ -4,6 +4,7 @@ set reports $build/reports
 file mkdir $reports
 
 source flow/libraries.tcl
+source flow/scan_common.tcl
 read_db $build/place.odb
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
@@ -14,53 +15,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # SCAN SWAP
-# Every DFFHQN becomes the SDFH of the same drive and threshold, as in the slice. The four synchronizer flops
-# (DFFASRHQN) have no scan twin and stay off the chains, so no chain can end on a synchronizer's first stage.
-set flops {}
-set synchronizers {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} continue
-    set name [$master getName]
-    if {[string match ICG* $name]} continue
-    if {[string match DFFASRHQN* $name]} {
-        if {![string match u_reset_sync.* [$inst getName]] && ![string match u_result_reset_sync.* [$inst getName]]} {
-            error "[$inst getName] is an asynchronous flop outside the synchronizers"
-        }
-        lappend synchronizers [$inst getName]
-        continue
-    }
-    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {
-        error "flop [$inst getName] is a $name, which has no scan twin"
-    }
-    lappend flops [list $inst SDFHx${drive}_ASAP7_75t_$vt]
-}
-puts "kept off the chains: [join [lsort $synchronizers] {, }]"
-
-set scan_flops {}
-foreach flop $flops {
-    lassign $flop inst twin
-    set name [$inst getName]
-    set location [$inst getLocation]
-    set orient [$inst getOrient]
-    set nets {}
-    foreach pin {D CLK QN} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-
-    set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
-    $scan setOrient $orient
-    $scan setLocation {*}$location
-    $scan setPlacementStatus PLACED
-    dict for {pin net} $nets {
-        if {$net ne "NULL"} {
-            [$scan findITerm $pin] connect $net
-        }
-    }
-    lappend scan_flops $scan
-}
-puts "swapped [llength $scan_flops] flops"
+# As in the slice. The four synchronizer flops stay off the chains, so no chain can end on a synchronizer's
+# first stage.
+set scan_flops [swap_scan_flops $block {u_reset_sync.* u_result_reset_sync.*}]
 
 # SEGMENTS
 # The top's flops are cut into four vertical stripes of equal count. The stripes go, west to east, to the chains
@@ -83,14 +40,7 @@ foreach target [lsort -real -index 1 [lsort -real -index 2 $targets]] {
     lappend order [lindex $target 0]
 }
 
-set located {}
-foreach flop $scan_flops {
-    set box [$flop getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    lappend located [list $x $y $flop [[[$flop findITerm CLK] getNet] getName]]
-}
-set located [lsort -real -index 0 $located]
+set located [locate_flops $scan_flops]
 set share [expr {int(ceil([llength $located] / double($chain_count)))}]
 
 # ORDER WITHIN A SEGMENT
@@ -98,28 +48,6 @@ set share [expr {int(ceil([llength $located] / double($chain_count)))}]
 # meets their skew and needs hold buffers, as it did in the slice. Domains go from the farthest to the nearest to
 # the slice pin, and each is walked in bands of four rows, alternately west and east, towards the pin's side.
 set band 1.08
-proc by_bands {flops band northward} {
-    set rows {}
-    foreach flop $flops {
-        dict lappend rows [expr {int(floor([lindex $flop 1] / $band))}] $flop
-    }
-    set keys [lsort -integer [dict keys $rows]]
-    if {!$northward} {
-        set keys [lreverse $keys]
-    }
-    set walk {}
-    set eastward 1
-    foreach row $keys {
-        set sorted [lsort -real -index 0 [dict get $rows $row]]
-        if {!$eastward} {
-            set sorted [lreverse $sorted]
-        }
-        lappend walk {*}$sorted
-        set eastward [expr {!$eastward}]
-    }
-    return $walk
-}
-
 proc toward_pin {flops band pin_x pin_y} {
     set domains {}
     foreach flop $flops {
@@ -158,19 +86,6 @@ for {set j 0} {$j < $chain_count} {incr j} {
 }
 
 # STITCHING
-# Each scan port gets a buffer of its own beside its pin, as the functional inputs have from buffer_ports.
-proc port_buffer {block port load_name} {
-    set bterm [$block findBTerm $port]
-    set box [$bterm getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${load_name}_buffer]
-    $buffer setLocation [$box xMin] [expr {[$box yMax] + 2000}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$bterm getNet]
-    set net [odb::dbNet_create $block $load_name]
-    [$buffer findITerm Y] connect $net
-    return $net
-}
-
 # The placement repaired the nets from scan_in[k] to slice 2k as plain wires. Their buffers are removed, and the
 # load pin is left unconnected, so that the chain can be built from the source net.
 proc strip_buffers {load} {
