@@ -61,7 +61,9 @@
       "+test=protocol +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+6",
       "+test=corner +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=extreme"
+      "+test=extreme",
+      "+test=one_edge",
+      "+test=conflicts"
     ]
   },
   "spec": "doc/interface.rst",

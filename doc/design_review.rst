@@ -6,6 +6,13 @@ finding was shown with a failing case. The table keeps the result, with the fix 
 test or run that covers it. Bench runs are named by their plusargs (``signoff/shama_rtu.toml``), flow runs
 by their make target.
 
+The second review (DR-15 to DR-18) took the plan with its reset, stall and protocol rules. The third took the
+revised merge pipeline of DR-14, the top's clock trunk and the north row's buses. Its cases that held were
+these: grouped input keeps every update with the capture register released at issue, markers never overtake
+their merges, bank holds, markers and transform reads cannot deadlock, ungrouped runs 0, 2, 0 of one type
+slot lose an update in the base and not with the compare, the run data flops fit the size limit, and the
+north row's buses fit on M7 over the south row. Its findings are DR-19 and DR-20.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 28 28
@@ -109,9 +116,13 @@ by their make target.
        no lost update, and the ECO as planned (a window compare joining the stall) would fix nothing while
        every merge stalls the input.
      - serious for the ECO
-     - Open. The ECO's scope must be reviewed again before it is made: free the capture register at
-       issue and let only a window hit stall.
-     - none yet; the ECO's bench runs with unsorted edges will cover it
+     - Decided after the third review. The capture register is released when its merge issues, and the
+       run travels with the merge in run data registers (1,536 flops) to the add, so merges of one type slot
+       issue on consecutive cycles and the bank-conflict stall is the base's only hazard stall. With
+       ungrouped input the base then loses updates, which the ECO's compare prevents.
+     - bench runs ``test=conflicts`` and ``test=one_edge`` on the base; the ungrouped case
+       ``eco_lost_update`` in ``tests/cases``, run once on the base (record ``ungrouped_base.rst``); the
+       pipeline model's base, ungrouped and ECO runs (``make model``)
    * - DR-15
      - Second review. The gather engine resets alone while the ingress FIFO is full behind a waiting slot.
        ``ing_active`` stays high, so the engine either takes eight credits and overruns the FIFO, or waits
@@ -153,3 +164,26 @@ by their make target.
        that exceeds ceil(2048 / MACS).
      - bench run ``test=workload``; seen to fail on a workload case whose node store takes a result in only
        a fifth of the cycles (mean 171.016, printed 172, BENCH FAIL), a case not kept
+   * - DR-19
+     - Third review. Comparing the held merge with the issue, read, read data, add and write stages for two
+       type slots takes ten 8-bit compares, about 115 to 120 cells, twice the requirements' 60 gates, and
+       leaves 30 of the 150 cells for repair.
+     - serious for the ECO
+     - The write stage is left out, since a merge decided while the other is in the write stage reads after
+       that write and sees its valid bit. One comparator a stage, with the capture tag chosen by the stage's
+       type slot, is about 70 to 75 cells. The pipeline model then showed that only the read and read data
+       stages can hit: two runs of one entry always have another entry's run between them, so the issue
+       stage never holds the waiting entry, and an add-stage hit is always a bank conflict too.
+     - the ECO's cell count against the base database; the ungrouped case ``eco_window`` on the ECO
+       revision at gaps of 0 to 5 cycles; the model's ECO runs with each stage's compare left out
+       (``make model``)
+   * - DR-20
+     - Third review. Grouped one-edge destinations of one type slot in slots 0, 1, 2, 3, each an edge and
+       then its close, one packet a cycle. Merges of slots 2 and 3 meet the writes of 0 and 1 and wait a
+       cycle each, markers wait behind them, the marker queue fills and the close of slot 4 stalls on
+       ``close_room``. The plan counted only bank-conflict stalls.
+     - minor
+     - The slice specification derives the rate with bank-conflict, marker-queue and transform-queue
+       stalls (section "One-edge destinations": closes of the first six destinations at cycles 1, 3, 5, 7,
+       15 and 21, then one each ceil(2048 / MACS) cycles).
+     - bench run ``test=one_edge``, which checks the spacing that follows at the cluster's ``ing_credit``

@@ -205,8 +205,10 @@ edges of one destination arrive back to back (grouped input): once an edge of an
 arrived, no further edge of the first destination may arrive before its close. A sender that breaks this
 rule can lose updates. An edge of a destination whose earlier run of the same relation type is still in
 the slice's read-to-write window adds to the stored sum without that run (the slice pipeline, grouped
-input), so the destination's result misses those edges. Results still leave one per close, in close
-order, and no state outside those destinations is disturbed. The ECO revision drops this rule and keeps
+input), so the destination's result misses those edges. A later run of a destination and relation
+type whose earlier run has left the window (a few cycles after it ended) adds to the stored sum, and
+nothing is lost. Results still leave one per close, in close order, and no state outside those
+destinations is disturbed. The ECO revision drops this rule and keeps
 every update.
 
 Configuration

@@ -1,17 +1,19 @@
 Model checking
 ==============
 
-The credit link and the slice's merge pipeline were checked in Murphi before their RTL was written. We
-keep two models in ``model/murphi``: ``link.m`` holds the messages of the link from the gather engine to
-the result port, and ``pipeline.m`` holds one slice's merge read-modify-write pipeline cycle by cycle.
-Both are cut to the smallest size at which requests meet on one slot, entry, bank or FIFO place.
+The credit link and the slice's merge pipeline are checked in Murphi. We keep two models in
+``model/murphi``: ``link.m`` holds the messages of the link from the gather engine to the result port,
+and ``pipeline.m`` holds one slice's merge read-modify-write pipeline cycle by cycle, in both revisions.
+Both are cut to the smallest size at which requests meet on one slot, entry, bank or queue place.
 
 ``make model`` runs ``model/murphi/run.sh``, which generates each verifier with rumur (Debian package
-``rumur``), compiles it with ``gcc -std=c11 -O2 -mcx16`` and runs it with four threads in
-``build/murphi``. It is not part of CI. Some runs must fail: they put back a known fault, and the script
-checks that the expected check catches it. A run that passes when it should fail, fails on another check,
-crashes or runs past five minutes makes the script exit non-zero. Its table is in
-``build/murphi/summary.txt``, and every run's trace is in ``build/murphi/NAME.log``.
+``rumur``), compiles it with ``gcc -std=c11 -O2 -mcx16`` and runs it in ``build/murphi`` with
+``MURPHI_THREADS`` threads (3 unless set). Names of runs given to the script select those runs. It is not
+part of CI. Some runs must fail: they put back a known fault or feed the base revision the input it
+does not accept, and the script checks that the expected check catches it. A run that passes when it
+should fail, fails on another check, crashes or runs past five minutes makes the script exit non-zero.
+Its table is in ``build/murphi/summary.txt``, and every run's log, with the full trace of a failing run,
+is in ``build/murphi/NAME.log``.
 
 Link model
 ----------
@@ -61,48 +63,92 @@ the power-up state. So the drain check holds without any reset.
 Pipeline model
 --------------
 
+The model follows the merge pipeline as the slice pipeline specification states it (sections Merge
+pipeline, Arbitration and Stalls), and its flags keep their names in ``u_scheduler`` (``merge_ready``,
+``capture_free``, ``close_room``, ``load_holdoff``). Cycle n is the cycle after clock edge n, as there.
+Every clock cycle is one rule, in which the input may also put one edge or close at the FIFO head for the
+next cycle.
+
 Contents:
 
-* the input FIFO head, which takes one edge or close a cycle when the previous one has left
-* the two combining registers, with runs as defined in the interface specification (section Arithmetic)
-* the issue register and the window stages P1 to P4, each with its tag (slot, type slot), the run or the
-  selected read data or the sum, and the close marker
-* four single-ported banks as in the plan: entry (s, t) in bank {s[0], t}, read at edge R, write at
-  R+4, a write on a bank blocks a read on it at that edge
-* the valid bits, set by the merge write and cleared by the transform read
-* the transform queue, the transform's two reads and an engine that takes one destination and finishes
-  at any later cycle, which stands for the transform, the reducer and the result port
-* the input of the slice: edges and closes of slots 0 and 2 (both in banks 0 and 1), at most two edges a
-  destination and type slot, and a slot reopened only after its destination has left the engine
+* the input FIFO head and the input stall. A packet that ends a run of type slot t waits while
+  ``capture_free[t]`` is low, and a close also waits while ``close_room`` is low.
+* the two combining registers and the two capture registers. A run moves to the capture register of its
+  type slot at the edge that pops the packet ending it, and leaves it at the edge at which its merge
+  issues. A close that ends runs in both type slots fills both capture registers at once.
+* the issue register and the read, read data, add and write stages, each holding a merge, a marker or a
+  transform read with its tag (slot, type slot). A merge carries its run in the run data registers up to
+  the read data stage and its read data from the read stage on. The add stage holds the sum that the
+  write stage writes.
+* ``merge_ready`` and ``capture_free``, registered at each edge from the capture registers and the stages
+  that the next cycle will have
+* the arbitration: merge of ``capture0``, merge of ``capture1``, a marker when no captured run waits, a
+  transform read. No merge or transform read issues in a cycle in which a merge of its bank is in the
+  add stage (the bank-conflict rule).
+* the banks, with entry (s, t) in bank {s[0], t}, read at edge R and written at R+4, and the valid bits,
+  set by the merge write and cleared by the transform read, and sampled with each read
+* the 2-place marker queue, the 4-place transform queue with a place reserved by the close and returned
+  by the second transform read, ``close_room``, the transform reads of type slot 0 and then 1, and the
+  3 cycles of ``load_holdoff``
+* the transform input registers (``loaded``), which the transform takes at any later cycle. The slot is
+  free for a new destination from then on. A later result would only delay a reuse that the sender may
+  delay anyway.
+* the input: edges and closes of two slots, at most two edges a destination and type slot, and a slot
+  reused only after the transform has taken its destination. Grouped input keeps the base revision's
+  rule (no edge of a destination once an edge of another has arrived). Ungrouped input interleaves
+  freely.
 
-Partial sums are counts of edges, with a value BAD for a stale or overflowed sum. Every entry starts as
-BAD with its valid bit clear, as after reset with unknown SRAM contents.
+Both slots are even (0 and 2 in the traces), so the two entries of one type slot share a bank and meet
+in every bank conflict. The slots are a scalarset, which halves the states. Partial sums are counts of
+edges, with a value BAD for a stale or overflowed sum. Every entry starts BAD with its valid bit clear,
+as after reset. A transform read leaves BAD behind, which the valid bit keeps from being read.
 
-The revision is set by constants. The base revision sends the edges of a destination back to back and has
-no patch. The ECO revision interleaves edges freely and compares the edge at the FIFO head with the tags
-of the first ``PATCH_STAGES`` stages (issue register first); a hit stalls the edge like a bank conflict.
+The ECO revision is the constant ``ECO`` with ``COMPARE_ISSUE`` to ``COMPARE_WRITE``. A merge is held in its
+capture register while a merge of its entry is in a compared stage, by one comparator a stage that
+compares the stage's tag with the capture tag of the stage's own type slot. The hold acts like a bank
+conflict, so it reaches the input through ``capture_free``.
 
 Checks:
 
-* ownership: an entry is in the issue register and window at most once
-* data: each transform read returns exactly the number of edges of that destination and type slot
-* DR-2: an entry never merged since its last transform read, or since reset, reads zero
-* DR-1: no merge of the entry is in the window or a combining register when the transform reads it
-* order: destinations reach the engine in close order
-* no two accesses to one bank at one edge, and a valid entry never holds BAD
-* the slice can always drain to idle
+* ownership: a merge never samples its read while an earlier merge of its entry is in the read, read
+  data, add or write stage (the lost update, caught where it starts). A capture register is loaded only
+  when it is empty or its merge issues at that edge. A bank takes one access at an edge.
+* data: each transform read returns exactly the edges of its destination and type slot, and a valid
+  entry never holds BAD
+* DR-2: an entry not merged since reset or its last transform read reads zero
+* DR-1: at a transform read no merge of the entry is in a stage, a capture register or a combining
+  register
+* order: destinations reach the transform in close order
+* queues: neither queue overflows, and the transform input is not loaded again before the transform has
+  taken it
+* the issue register never holds a merge of the entry that waits in the capture register of its type
+  slot
+* deadlock: the slice can always drain to idle (a liveness property)
+
+Every passing run must also reach these cases (rumur fails a cover that is never hit, so a case that a
+run cannot reach is written to hold there):
+
+* a bank conflict holds a merge, a held merge stalls the input (ungrouped input only), a close waits
+  for ``close_room`` (when the queues can fill), both capture registers wait, a marker waits behind a
+  captured run, and a transform read waits for a merge write
+* in the ECO revision, a compare holds a merge at the read stage, and one holds it at the read data
+  stage
+
+A fault is put back by the constant ``FAULT`` (the list is in ``pipeline.m``), and ``HOLDOFF`` sets
+``load_holdoff``.
 
 Runs
 ----
 
-States and run times are from ``make model`` finished at 21:38 UTC on 2026-12-23, on the work tree of the commit that
-added the gather engine's reset, in wall-clock seconds with four threads (one thread for a run that must
-fail). The state search takes about a fifth of a passing run. The rest is the drain check, which rumur
-runs in one thread.
+The figures are from ``make model`` started at 04:33 UTC on 2026-12-24 and finished at 04:42, on the work
+tree of the merge pipeline revision, in wall-clock seconds with three threads (one thread for a run that
+must fail, so that its trace is a shortest one). The machine was shared with other jobs. In the runs that
+pass, the state search takes between a seventh and a third of the time, and the rest is the drain check,
+which rumur runs in one thread.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 36 12 10 16
+   :widths: 30 40 12 8 10
 
    * - Run
      - Settings
@@ -112,7 +158,7 @@ runs in one thread.
    * - ``link``
      - design
      - 5,907,724
-     - 101
+     - 109
      - pass
    * - ``link_dr4``
      - configuration write not held
@@ -145,93 +191,259 @@ runs in one thread.
      - 0
      - fails, as expected
    * - ``pipeline_base``
-     - base revision
-     - 1,623,081
-     - 46
+     - base, grouped input, three slots
+     - 2,876,171
+     - 175
+     - pass
+   * - ``pipeline_base_short_queues``
+     - base, grouped input, both queues of one place
+     - 21,898
+     - 1
+     - pass
+   * - ``pipeline_base_ungrouped``
+     - base, ungrouped input
+     - 6,032
+     - 0
+     - fails (lost update), as expected
+   * - ``pipeline_base_ungrouped_sum``
+     - the same with the ownership check off
+     - 198,442
+     - 3
+     - fails (wrong sum), as expected
+   * - ``pipeline_base_ungrouped_others``
+     - the same, sums of ungrouped destinations not checked
+     - 487,088
+     - 26
      - pass
    * - ``pipeline_eco``
-     - ECO revision, patch on all five stages
-     - 3,614,265
-     - 125
+     - ECO, ungrouped input, compare at issue, read, read data and add
+     - 240,348
+     - 13
      - pass
-   * - ``pipeline_eco_two_tags``
-     - ECO, patch on the issue register and P1
-     - 4,029,669
-     - 150
+   * - ``pipeline_eco_short_queues``
+     - the same with both queues of one place
+     - 189,738
+     - 12
      - pass
-   * - ``pipeline_eco_one_tag``
-     - ECO, patch on the issue register only
-     - 130,777
-     - 2
-     - fails (lost update), as expected
-   * - ``pipeline_eco_nopatch``
-     - ECO input, no patch
-     - 890
+   * - ``pipeline_eco_no_read``
+     - ECO without the read stage compare
+     - 5,956
      - 0
-     - fails (ownership), as expected
-   * - ``pipeline_eco_nopatch_sum``
-     - ECO input, no patch, ownership check off
-     - 156,841
-     - 2
      - fails (lost update), as expected
-   * - ``pipeline_base_unsorted``
-     - ECO input, no patch, sums of unsorted destinations not checked
-     - 3,277,869
-     - 99
+   * - ``pipeline_eco_no_data``
+     - ECO without the read data stage compare
+     - 13,815
+     - 0
+     - fails (lost update), as expected
+   * - ``pipeline_eco_no_issue``
+     - ECO without the issue register compare
+     - 240,348
+     - 14
+     - pass
+   * - ``pipeline_eco_no_add``
+     - ECO without the add stage compare
+     - 240,348
+     - 14
+     - pass
+   * - ``pipeline_eco_read_data``
+     - ECO comparing the read and read data stages only
+     - 240,348
+     - 13
+     - pass
+   * - ``pipeline_eco_with_write``
+     - ECO comparing the write stage as well
+     - 244,965
+     - 15
      - pass
    * - ``pipeline_dr1``
-     - close enters the transform queue from the issue register
-     - 1,929
+     - marker enters the transform queue from the issue register
+     - 4,530
      - 0
      - fails, as expected
    * - ``pipeline_dr2``
-     - transform reads an entry without its valid bit
-     - 16,913
+     - transform read ignores the valid bit
+     - 12,876
+     - 0
+     - fails, as expected
+   * - ``pipeline_merge_valid``
+     - merge read ignores the valid bit
+     - 7,537
+     - 0
+     - fails, as expected
+   * - ``pipeline_bank_rule``
+     - merge ignores the bank-conflict rule
+     - 7,664
+     - 0
+     - fails, as expected
+   * - ``pipeline_capture_free``
+     - ECO, ``capture_free[1]`` ignores the priority of ``capture0``
+     - 29,178
+     - 0
+     - fails, as expected
+   * - ``pipeline_marker_room``
+     - ``close_room`` ignores a full marker queue of one place
+     - 180
+     - 0
+     - fails, as expected
+   * - ``pipeline_transform_room``
+     - ``close_room`` ignores a full transform queue of one place
+     - 89
+     - 0
+     - fails, as expected
+   * - ``pipeline_close_run``
+     - a close leaves its run in the combining register
+     - 176
+     - 0
+     - fails, as expected
+   * - ``pipeline_reserved``
+     - a transform queue place of one is never returned
+     - 21,164
+     - 2
+     - fails (drain), as expected
+   * - ``pipeline_marker_order``
+     - newest marker issued first
+     - 20,212
+     - 0
+     - fails, as expected
+   * - ``pipeline_holdoff``
+     - ``load_holdoff`` of 2 cycles
+     - 25,740
      - 0
      - fails, as expected
 
-The whole script takes about nine minutes.
+The whole script took nine minutes.
 
-In ``pipeline_base_unsorted`` every value of a destination whose edges were not back to back is made BAD,
-so that any of it reaching another destination would fail the data check. The run confirms the statement
-of the interface specification (section Destinations and slots) that such a sender gets wrong sums only
-for the destinations concerned, with results still in close order.
+Lost update in the base revision
+--------------------------------
+
+With ungrouped input the base revision loses an update, and the shortest case is the one that the plan
+predicts: runs of entries 0, 2 and 0 of one type slot ending on consecutive cycles. The trace of
+``pipeline_base_ungrouped`` is below, for type slot 0 from an idle slice. Each packet is at the slice
+FIFO head in its cycle and is popped at the next edge, and the stage columns give the slot of the merge
+in that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - FIFO head
+     - Combining register
+     - Capture register
+     - Issue
+     - Read
+     - Read data
+   * - 1
+     - edge (0, 0)
+     -
+     -
+     -
+     -
+     -
+   * - 2
+     - edge (2, 0)
+     - 0
+     -
+     -
+     -
+     -
+   * - 3
+     - edge (0, 0)
+     - 2
+     - 0
+     -
+     -
+     -
+   * - 4
+     - edge (2, 0)
+     - 0
+     - 2
+     - 0
+     -
+     -
+   * - 5
+     -
+     - 2
+     - 0
+     - 2
+     - 0
+     -
+   * - 6
+     -
+     - 2
+     -
+     - 0
+     - 2
+     - 0
+
+The SRAM samples the read of the first merge of entry (0, 0) at edge 5 (R) and its write at edge 9 (R+4).
+It samples the read of the second one at edge 7, which is R+2, while the first is in the read data stage.
+The valid bit is still clear, so the second merge adds its run to zero, and its write at edge 11 leaves 1
+in the entry where 2 edges arrived. The run stops at edge 7 on the ownership check. With that check off
+(``pipeline_base_ungrouped_sum``) the close of 0 follows at the head in cycle 5, and the transform read
+of (0, 0) at edge 14 returns 1. ``pipeline_base_ungrouped_others`` shows that with ungrouped input the
+base revision gets wrong sums only for the destinations whose edges were not back to back, with results
+still in close order, as the interface specification (section Destinations and slots) states.
+
+ECO compare
+-----------
+
+The ECO revision keeps every update with ungrouped input (``pipeline_eco``), and it reaches holds at the
+read stage and at the read data stage (in 1,769 and 5,117 of its states). Only those two comparators are
+needed:
+
+* Without the read stage compare, the lost-update case of the base fails in the same way
+  (``pipeline_eco_no_read``). Without the read data stage compare, the same runs with one idle cycle
+  before the second edge of 0 fail (``pipeline_eco_no_data``).
+* The issue register never holds a merge of the entry that waits in the capture register of its type
+  slot. Two runs of one entry always have a run of another entry of their type slot between them, and
+  each run holds the capture register for at least one edge, so the two merges issue at least two
+  cycles apart. The model checks this as an invariant in every run.
+* A hit in the add stage is always also a bank conflict, because an entry has one bank.
+* A merge decided while the other is in the write stage reads after that write and sees its valid bit.
+
+So ``pipeline_eco_no_issue``, ``pipeline_eco_no_add`` and ``pipeline_eco_read_data`` pass with exactly the
+states of ``pipeline_eco``, which shows that the issue and add comparators never change what the slice
+does. Comparing the write stage as well is also correct (``pipeline_eco_with_write``) and only adds
+stall cycles. The planned four comparators are therefore correct, and two would do.
 
 What the models leave out
 -------------------------
 
+Link model:
+
 * Sizes: 2 ingress places (8 in the design), 2 slices (8), one place in each slice FIFO (8) and join
   buffer (4), 2 beats a destination (8), 2 slots (128), 2 tags (512). Every wait in the link is on a
   credit or a slot that a later stage returns without waiting on an earlier one, so we expect the
-  results to hold at full size, but the models do not show it.
-* Data: every arithmetic value. The link model carries only the destination index as a check, and the
-  pipeline model counts edges with no saturation, rounding or lanes.
+  results to hold at full size, but the model does not show it.
+* Data: the link model carries only the destination index as a check.
 * The link model has one relation type per slice and no type slots. Slice shifts and the reducer shift
   are not modelled apart from the weight row and the type map, which wait and apply in the same way.
 * The link model has no cycle timing and no reset pipeline latency.
-* The pipeline model has one slice and no reset after the start. Slots 0 and 1 would give every entry a
-  bank of its own, so we use 0 and 2, which share banks and give more conflicts. The two SRAMs of a bank
-  are one bank, and the weight SRAM, shifts, multipliers and output FIFO are left out.
-* The pipeline model starts the transform reads of the next destination only when the engine is free.
-  With two slots the read-ahead adds no case, because both slots are then closed and no merge can run.
 
-Differences from the RTL
-------------------------
+Pipeline model:
 
-The models were written before the RTL, and the RTL settled two points differently. The models were not
-rerun with these choices, so they are not covered by model checking:
-
-* The RTL gives a merge read its bank ahead of a transform read (decision 6 below chose the opposite).
-  The interface specification follows the RTL.
-* The RTL holds a finished run in a capture register of its type slot until its add stage, and a close
-  marker always follows the merges of its own destination. The pipeline model has no capture register.
-  With it, a second merge of an entry reads after the first one's write, so the lost update of
-  ``eco_nopatch`` does not occur in the base RTL (the design review's DR-14).
+* Slots: two (128 in the design), and three in ``pipeline_base``. All are even, so the model has no
+  alternating bank pairs and every entry of a type slot meets the others in one bank. An ECO run with
+  three slots did not finish in ten minutes, and one with three edges a destination and type slot took
+  about five and a half minutes, so the ECO runs keep two slots and two edges.
+* Queues: with two slots the marker queue and the transform queue never fill. ``pipeline_base`` fills the
+  marker queue with three slots, and the two short-queue runs cut both queues to one place so that a
+  close waits for ``close_room`` with two slots.
+* Grouped input needs five runs of one type slot ending on consecutive cycles before a bank-conflict
+  hold reaches the input stall. No grouped run has that many slots, so only the ungrouped runs reach
+  that stall.
+* Data: sums are counts of edges, with no lanes, saturation or rounding.
+* The input FIFO is its head register alone, with no credits and no configuration packets. There is one
+  slice and no reset after the start.
+* The transform is its input registers alone. The shift, the multipliers, the weight SRAM, the output
+  FIFO and the reducer are left out, and a slot is free again as soon as the transform takes its
+  destination.
+* The two SRAMs of a bank are one bank.
 
 Decisions for the specification
 -------------------------------
 
-The models needed these rules, and the interface specification should state each of them:
+The models needed these rules, and the specification should state each of them:
 
 #. A configuration write to an undefined address (``ing_dest[15:12]`` 4 to 15) waits for the drain like
    every configuration write, then is dropped with its credit returned and ``ing_error`` set.
@@ -246,30 +458,34 @@ The models needed these rules, and the interface specification should state each
    where they are shifted and transformed with that slice's configuration, and its later edges go to the
    new one. The specification says only that open destinations finish with the new configuration, which
    leaves this case open.
-#. The bank scheduler issues one merge a cycle. A close whose destination holds both combining registers
-   takes two cycles at the slice FIFO head: type slot 0 merges first, and type slot 1 carries the close
-   marker. A close with no merge sends its marker alone in one cycle and never stalls.
-#. A transform read takes its bank ahead of a merge read in the same cycle, and the merge read waits (a
-   bank-conflict stall). This bounds the read-ahead of the next destination. The specification gives
-   only write against transform read.
-#. A merge samples the entry's valid bit at its read edge and carries it with the tag. A transform read
-   samples and clears it at its own read edge.
-#. The bank-conflict stall is decided against P3, the stage that writes at the next edge, so the issue
-   register never holds a read that meets a write.
-#. The ECO patch compares the edge at the slice FIFO head, in the cycle in which it would leave, with the
-   tags of the issue register and the window as they are in that cycle. With this timing the issue
-   register and P1 are enough (``pipeline_eco_two_tags``): a hit in P2 meets its own write and is held by
-   the bank-conflict stall, and P3 and P4 are written before any new read. The issue register alone is
-   not enough (``pipeline_eco_one_tag``). Comparing all five stages, as planned, is correct and costs up
-   to three more stall cycles per hit. If the comparison moves to another cycle, the minimum must be
-   checked again.
+#. A close whose destination holds both combining registers moves both runs to the capture registers
+   at the edge that pops it. Type slot 0 merges first, then type slot 1, then the marker. A close with
+   no run sends its marker alone and never waits for a capture register.
+#. A merge takes its bank ahead of a transform read in the same cycle, and a transform read also waits
+   while a marker is ready. A transform read waits for a merge write on its bank like a merge does.
+#. The valid bit is sampled with the read, from the issue register, and a transform read clears it at
+   its own read edge. A merge decided while a merge of its entry is in the write stage reads after that
+   write and sees the bit set.
+#. ``merge_ready`` and ``capture_free`` are registered from the capture registers and the stages of the
+   next cycle. Worked out so, they hold exactly the bank-conflict rule and the ECO compare, and no bank
+   or capture register check fails. ``capture_free[1]`` must include the priority of ``capture0``: when
+   both merges are ready, ``capture1`` is not free (``pipeline_capture_free``).
+#. The ECO compare needs the read and read data stages only, as shown above. The planned compare at the
+   issue, read, read data and add stages is correct.
+#. ``load_holdoff`` of 3 cycles is the least that works. With 2 cycles the next destination's first load
+   reaches the transform input registers while they still hold a destination that the transform has not
+   taken (``pipeline_holdoff``).
 
 Counterexamples and bench tests
 -------------------------------
 
-In the pipeline cases, destinations 0 and 2 use slots 0 and 2, which share banks 0 and 1 of a slice. In
-the link cases, destinations 5 and 133 share slot 5. Each case should become a bench test with the
-stimulus given. Distinct features per edge make a lost or extra edge visible in the result.
+In the pipeline cases, destinations 0, 2 and 4 use slots 0, 2 and 4, which share banks 0 and 1 of a
+slice, and a packet is written (slot, type slot). Each packet is at the slice FIFO head in the cycle
+given, from an idle slice after reset. With an empty FIFO a packet reaches the head two cycles after
+``dist_valid``, so the same sequence at the slice port two cycles earlier gives these cycles. In the
+link cases, destinations 5 and 133 share slot 5. Each case should become a bench test with the stimulus
+given. Distinct features per edge make a lost or extra edge visible in the result. The drain failure of
+``pipeline_reserved`` has no short trace, and the sustained workload covers it.
 
 .. list-table::
    :header-rows: 1
@@ -278,26 +494,66 @@ stimulus given. Distinct features per edge make a lost or extra edge visible in 
    * - Case
      - Trace
      - Bench test
-   * - Lost update without the patch (``pipeline_eco_nopatch_sum``)
-     - One slice, one type slot, one packet a cycle: edge of 0, edge of 2, edge of 0, close of 0. The
-       second merge of entry (0, t) reads before the first has written, so the first run is lost and the
-       result of 0 lacks its first edge. With the ownership check on, the run stops one cycle after the
-       second merge of (0, t) is issued (``pipeline_eco_nopatch``).
-     - ECO revision: that sequence from an idle slice, then close of 2. Both results must contain every
-       edge. The base revision gives a wrong result for 0 only.
-   * - Lost update with the issue register alone (``pipeline_eco_one_tag``)
-     - Edge of 0, edge of 2, one idle cycle, edge of 0, close of 0. The hit is in P1.
-     - ECO revision: the same with 0 to 5 idle cycles before the second edge of 0, so that the hit falls
-       in each stage of the window in turn.
+   * - Lost update in the base (``pipeline_base_ungrouped``, ``pipeline_base_ungrouped_sum``,
+       ``pipeline_eco_no_read``)
+     - Edge (0, 0) in cycle 1, edge (2, 0) in 2, edge (0, 0) in 3, edge (2, 0) in 4. The second merge
+       of (0, 0) reads at edge 7, two cycles after the first, before its write at edge 9. In the sum
+       run the close of 0 follows in cycle 5.
+     - That sequence, then the closes of 0 and 2, in each type slot. On the base revision the result of
+       0 lacks the edge of cycle 1. On the ECO revision both results contain every edge, and the close
+       of 2 waits at the head while the second merge of 0 is held. Ending the third run with the close
+       of 0 in cycle 4 gives the same timing.
+   * - Read data stage compare left out (``pipeline_eco_no_data``)
+     - Edge (0, 0) in cycle 1, edge (2, 0) in 2, none in 3, edge (0, 0) in 4, edge (2, 0) in 5. The
+       second merge of (0, 0) is decided in cycle 6 with the first in the read data stage.
+     - ECO revision: the runs 0, 2, 0 with 0 to 5 idle cycles before the second edge of 0, in each type
+       slot, then the closes. Gaps 0 and 1 hold the merge at the read and read data stages, gap 2 meets
+       the bank-conflict rule, and from gap 3 on the merges do not meet. Every result must contain every
+       edge.
    * - DR-1 (``pipeline_dr1``)
-     - One edge of 0, then its close, with the transform idle. The transform reads the entry before the
-       merge has written it.
-     - A one-edge destination closed at once after an idle transform; its result must contain the edge.
+     - Edge (0, 0) in cycle 1, edge (2, 0) in 2, close of 0 in 3. With the marker taken from the issue
+       register, the transform read of (0, 0) samples at edge 8 while the merge is in the add stage
+       (cycle 7).
+     - A one-edge destination closed at once after an idle transform. Its result must contain the edge.
    * - DR-2 (``pipeline_dr2``)
-     - After reset, with stale SRAM contents, a close reaches a slice that has no edges of that
-       destination. The transform reads the stale entries.
-     - From a random SRAM start, a destination whose only edge goes to another slice. The first slice must
-       contribute zero, so the result equals the other slice's contribution alone.
+     - Close of 0 in cycle 1 after reset, with stale SRAM contents. The transform reads them.
+     - From a random SRAM start, a destination whose only edge goes to another slice. The first slice
+       must contribute zero, so the result equals the other slice's contribution alone.
+   * - Merge of an entry that is not valid (``pipeline_merge_valid``)
+     - Edge (0, 0) in cycle 1, edge (2, 0) in 2 after reset. The merge of 0 adds the stale contents.
+     - From a random SRAM start, the first destinations after reset must have exact sums.
+   * - Bank conflict (``pipeline_bank_rule``)
+     - Edge (0, 0) in cycle 1, edge (2, 0) in 2, close of 2 in 6. The merge of 2 is ready in cycle 7
+       while the merge of 0 is in the add stage. Without the rule both use bank 0 at edge 9.
+     - That sequence, then the close of 0, in each type slot. Both results must contain their edge.
+   * - Priority in ``capture_free`` (``pipeline_capture_free``)
+     - ECO revision: edge (0, 0) in cycle 1, edge (2, 0) in 2, none in 3 and 4, edge (2, 1) in 5, edge
+       (0, 0) in 6, edge (0, 1) in 7, edge (2, 1) in 8. In cycle 8 both merges are ready, ``capture0``
+       wins, and the edge at the head ends the run of (0, 1), so it must wait.
+     - ECO revision: that sequence, then the closes of 0 and 2. Both results must contain every edge.
+   * - Full marker queue (``pipeline_marker_room``, one place)
+     - Edge (0, 0) in cycle 1, close of 0 in 2, close of 2 in 3. The marker of 0 waits behind its
+       captured run, and the close of 2 finds the queue full.
+     - Edge (0, 0), then the closes of 0, 2 and 4, one a cycle. The close of 4 must wait at the head
+       for ``close_room``, and the three results must be right and in close order.
+   * - Full transform queue (``pipeline_transform_room``, one place)
+     - Close of 0 in cycle 1, close of 2 in 2. The second close finds no place.
+     - Closes of five destinations, one a cycle, with the transform busy. The fifth close must wait for
+       ``close_room`` until the transform has read the first (DR-20).
+   * - Run left behind by its close (``pipeline_close_run``)
+     - Edge (0, 0) in cycle 1, close of 0 in 2, edge (2, 0) in 3. The run of 0 is captured a second
+       time while its first merge is in the issue register.
+     - That sequence, then the close of 2. The result of 0 contains its edge exactly once.
+   * - Marker order (``pipeline_marker_order``)
+     - Edge (0, 0) in cycle 1, close of 0 in 2, close of 2 in 3. Both markers wait behind the captured
+       run of 0, and the marker of 2 issues first.
+     - That sequence. The results leave in close order, 0 and then 2.
+   * - Transform input overwritten (``pipeline_holdoff``)
+     - Close of 0 in cycle 1, close of 2 in 5, and the transform does not take 0. With 2 cycles of
+       ``load_holdoff`` the first read of 2 is decided in cycle 12, and its load reaches the transform
+       input registers at edge 16 while they still hold 0.
+     - Two destinations with edges, closed 4 cycles apart, while the transform is busy with an earlier
+       destination. Both results must be right.
    * - DR-4 (``link_dr4``)
      - Edge of 5, close of 5, then a type-map write. Without the hold, the write applies while 5 waits.
      - Edge and close of 5, then a reducer shift or type-map write, with ``res_ready`` held low. The write

@@ -19,13 +19,17 @@ OP_SEGMENT = 5
 OP_READY = 6
 OP_INGRESS = 7
 OP_DEST_WINDOW = 8
+OP_WATCH = 9
 OP_BLOCK_BEGIN = 10
 OP_BLOCK_END = 11
 OP_WATCHDOG = 12
 OP_TEST_MODE = 13
+OP_EXPECT = 14
 OP_END = 15
 
 MIN_RESET_HALVES = 16  # eight clk cycles
+MAX_OPERATIONS = 16384  # bench arrays
+MAX_WATCH = 64
 
 
 def reset_plan(rst, gather, noisy=False):
@@ -114,6 +118,13 @@ class Case:
 
     def dest_window(self, first, count):
         self._op(OP_DEST_WINDOW, first | (count << 16))
+
+    def watch(self, expected):
+        """The cycles of the next ing_credit pulses, counted from the first of them."""
+        assert 0 < len(expected) <= MAX_WATCH
+        self._op(OP_WATCH, len(expected))
+        for cycle in expected:
+            self._op(OP_EXPECT, cycle)
 
     def drain(self):
         self._op(OP_DRAIN, int(self.model.error) | (len(self.results) << 8))
@@ -220,6 +231,7 @@ class Case:
         self._op(OP_END)
         self.estimate += 200
         limit = 2 * self.estimate + 5000
+        assert len(self.operations) <= MAX_OPERATIONS, f"{self.name}: {len(self.operations)} operations"
         self.operations[0][1] = limit
         self.operations[0][5] = len(self.results) | (self.power_up_plan << 128)
 
@@ -837,6 +849,136 @@ def bank_conflicts(case):
         case.drain()
 
 
+# The slice specification's rate for one-edge destinations of one type slot, one packet a cycle into
+# an idle slice: the edges and closes of the first six destinations are popped in these cycles, each
+# later close ceil(2048 / MACS) cycles after the one before, and each later edge in the cycle after
+# the close before it, since an edge that ends no run never waits.
+ONE_EDGE_DESTINATIONS = 12
+ONE_EDGE_FIRST_POPS = [0, 1, 2, 3, 4, 5, 6, 7, 8, 15, 16, 21]
+
+
+def one_edge_pops():
+    pops = list(ONE_EDGE_FIRST_POPS)
+    while len(pops) < 2 * ONE_EDGE_DESTINATIONS:
+        pops += [pops[-1] + 1, pops[-1] + CYCLES_PER_DEST]
+    return pops
+
+
+# The bench sees the cluster ports alone, where the sender's credits show the same pops once the
+# link is held by the slice.
+# A packet sent in cycle n reaches the slice port at n+6 and, popped at once, gives dist_credit at
+# n+9. A packet that waits in the check register for that slice credit leaves it with ing_credit 3
+# cycles after dist_credit, and one that waits for nothing gives ing_credit at n+5. A credit back in
+# cycle c can be spent from c+1. The sender starts with 8 credits and so does each slice counter.
+LINK_CREDITS = 8
+LINK_TO_SLICE_CREDIT = 9
+SLICE_CREDIT_TO_LINK = 3
+LINK_RETURN = 5
+
+
+def link_credits(pops, gaps=None):
+    """ing_credit cycles after the first for a burst whose first packet reaches an idle slice, with
+    gaps[j] idle cycles of the sender before packet j and pops as the slice's pop cycles."""
+    gaps = gaps or [0] * len(pops)
+    sent = []
+    credits = []
+    for index in range(len(pops)):
+        send = 0 if index == 0 else sent[-1] + 1 + gaps[index]
+        leave = send + LINK_RETURN
+        if index >= LINK_CREDITS:
+            send = max(send, credits[index - LINK_CREDITS] + 1)
+            leave = max(send + LINK_RETURN, pops[index - LINK_CREDITS] + LINK_TO_SLICE_CREDIT + SLICE_CREDIT_TO_LINK)
+        sent.append(send)
+        credits.append(leave)
+    return [credit - credits[0] for credit in credits]
+
+
+def one_edge(case):
+    """One-edge destinations back to back in every slice and type slot, with the stall rate watched (DR-20)."""
+    case.ready(100)
+    case.random_weights()
+    for owner in range(ref.SLICES):
+        case.shifts(owner, 1, 1)
+    case.reducer_shift(6)
+    case.drain()
+
+    for rtype in range(ref.TYPES):
+        case.watch(link_credits(one_edge_pops()))
+        for slot in range(ONE_EDGE_DESTINATIONS):
+            case.destination(case.index(slot), [(rtype, case.full_range_feature())])
+        case.drain()
+
+
+STREAM_EDGES = 64
+STREAM_GAP = 5  # the read destination's merges and marker leave the issue stage before the stream
+
+
+def conflict_layer(case):
+    for owner in range(ref.SLICES):
+        case.shifts(owner, 2, 2)
+    case.reducer_shift(6)
+
+
+def conflict_stream(case, owner, type_slots, read=False):
+    """Edges that each open a destination on slots 64 to 127 and end the run before them, so a
+    merge issues nearly every cycle and the reads meet the writes of earlier merges on their banks.
+
+    With read, a destination on slot 10 with an edge of each type slot closes first, and its
+    transform reads come while the stream's merges write both of its banks. The pops come from the
+    specification's stall rule and are checked as link credits. The stream's destinations are never
+    closed, and a reset frees them.
+    """
+    gaps = []
+    pops = []
+    if read:
+        gaps = [0, 0, 0, STREAM_GAP]
+        pops = [0, 1, 2]
+    edges = [(64 + number, type_slots[number % len(type_slots)]) for number in range(STREAM_EDGES - len(pops))]
+    start = len(pops) + STREAM_GAP if read else 0
+    pops += [start + pop for pop in ref.edge_stream_pops(edges)]
+    gaps += [0] * (len(pops) - len(gaps))
+
+    case.watch(link_credits(pops, gaps))
+    if read:
+        case.destination(case.index(10), [(2 * owner, case.full_range_feature()), (2 * owner + 1, case.full_range_feature())])
+        case.idle(STREAM_GAP)
+    for slot, type_slot in edges:
+        case.edge(case.index(slot), 2 * owner + type_slot, case.full_range_feature())
+    case.drain()
+    case.reset(0)
+    case.restart()
+    conflict_layer(case)
+    case.drain()
+
+
+def conflicts(case):
+    """Grouped traffic whose merges and transform reads meet writes on their banks, in every slice."""
+    case.ready(100)
+    case.random_weights()
+    conflict_layer(case)
+    case.drain()
+
+    for owner in range(ref.SLICES):
+        first = 2 * owner
+        for type_slots in ((0,), (1,), (0, 1), (0, 0, 1, 1)):
+            conflict_stream(case, owner, type_slots)
+        for type_slots in ((0,), (1,)):
+            conflict_stream(case, owner, type_slots, read=True)
+
+        # one-edge destinations alternating between the type slots, then one edge of each, closing
+        # while the destinations before them are read
+        for slot in range(6):
+            case.destination(case.index(slot), [(first + slot % 2, case.full_range_feature())])
+        for slot in range(6, 10):
+            case.destination(case.index(slot), [(first, case.full_range_feature()), (first + 1, case.full_range_feature())])
+
+        # destinations of two and three edges in one type slot, whose runs end three or four cycles apart
+        for slot in range(10, 16):
+            edges = [(first + owner % 2, case.full_range_feature()) for _ in range(2 + slot % 2)]
+            case.destination(case.index(slot), edges)
+        case.drain()
+
+
 def extreme(case):
     """Every feature and weight at the ends of the INT8 range, through the 25-bit reduction."""
     case.ready(100)
@@ -867,50 +1009,80 @@ def extreme(case):
             edges = [(rtype, [case.random.choice([-128, 127]) for _ in range(ref.LANES)]) for rtype in range(ref.TYPES)]
             case.destination(case.index(5 + number), edges)
     case.drain()
+    saturating_merges(case)
+
+
+def saturating_merges(case):
+    """Two runs of one entry whose merge saturates at 16 bits, in every slice and type slot.
+
+    Lanes 0 to 15 of the first destination and 16 to 31 of the second saturate high, the others
+    low. The second run of each entry starts 130 cycles after the first one's merge, far outside
+    the read-to-write window, so the base revision keeps both runs although the edges are not
+    grouped. Shifts 9 and 8 show bits 8 to 14 of the saturated sums, and identity weights pass them
+    through.
+    """
+    case.ready(100)
+    case.weights(lambda owner, row, j: 1 if row % ref.LANES == j else 0)
+    for owner in range(ref.SLICES):
+        case.shifts(owner, 9, 8)
+    case.reducer_shift(0)
+    high_low = [127] * 16 + [-128] * 16
+    low_high = [-128] * 16 + [127] * 16
+    for rtype in range(ref.TYPES):
+        positive = case.index(40 + 2 * (rtype % 2))
+        negative = case.index(41 + 2 * (rtype % 2))
+        for _ in range(2):
+            for dest, feature in ((positive, high_low), (negative, low_high)):
+                for _ in range(130):
+                    case.edge(dest, rtype, feature)
+        case.close(positive)
+        case.close(negative)
+    case.drain()
 
 
 # ECO REVISION
-# Edges of destinations 0 and 2 interleave in slice 0, type slot 0, where both use banks 0 and 1.
-# The base revision is allowed to get these sums wrong, so no run reads these cases yet.
+# Runs of destinations 0, 2 and 0 in slice 0, from an idle slice, so that the packets reach it
+# with the sender's spacing. Entries 0 and 2 of a type slot share a bank. The base revision loses
+# the first run of 0 when the second merge of 0 reads inside the first one's window, so the base's
+# runs name neither case.
 
-def queue_ahead(case):
-    """Closes that fill the transform queue, so that the packets behind them wait in the slice
-    FIFO and then reach the aggregator one a cycle."""
-    for slot in range(10, 22):
-        case.destination(slot, [(0, case.feature())])
+def ungrouped_runs(case, type_slot, gap):
+    """Edge of 0, edge of 2, gap idle cycles, edge of 0, close of 0, close of 2.
 
-def eco_lost_update(case):
-    """Edge of 0, edge of 2, edge of 0, close of 0, one packet a cycle from an idle slice."""
-    case.ready(100)
-    case.random_weights()
-    case.shifts(0, 1, 1)
-    case.reducer_shift(10)
-    case.drain()
-    queue_ahead(case)
-    case.edge(0x0000, 0, case.full_range_feature())
-    case.edge(0x0002, 0, case.full_range_feature())
-    case.edge(0x0000, 0, case.full_range_feature())
+    With nothing waiting, the second merge of 0 is decided gap + 2 cycles after the first, so
+    gaps 0 and 1 find the first one in the read and read data stages. At gap 2 it is in the add
+    stage, where the bank-conflict rule holds the second one a cycle, and from gap 3 on the second
+    one comes after the first one's write.
+    """
+    case.edge(0x0000, type_slot, case.full_range_feature())
+    case.edge(0x0002, type_slot, case.full_range_feature())
+    case.idle(gap)
+    case.edge(0x0000, type_slot, case.full_range_feature())
     case.close(0x0000)
     case.close(0x0002)
     case.drain()
 
 
-def eco_window(case):
-    """The same with 0 to 5 idle cycles before the second edge of 0, one window stage each."""
+def eco_setup(case):
     case.ready(100)
     case.random_weights()
     case.shifts(0, 1, 1)
-    case.reducer_shift(10)
+    case.reducer_shift(9)
     case.drain()
+
+
+def eco_lost_update(case):
+    """Runs 0, 2, 0 of type slot 0, one packet a cycle."""
+    eco_setup(case)
+    ungrouped_runs(case, 0, 0)
+
+
+def eco_window(case):
+    """Runs 0, 2, 0 with 0 to 5 idle cycles before the second run of 0, in both type slots."""
+    eco_setup(case)
     for gap in range(6):
-        queue_ahead(case)
-        case.edge(0x0000, 0, case.full_range_feature())
-        case.edge(0x0002, 0, case.full_range_feature())
-        case.idle(gap)
-        case.edge(0x0000, 0, case.full_range_feature())
-        case.close(0x0000)
-        case.close(0x0002)
-        case.drain()
+        for type_slot in range(2):
+            ungrouped_runs(case, type_slot, gap)
 
 
 ECO_CASES = {
@@ -928,6 +1100,8 @@ RUNS = {
     "reset": (reset, 6),
     "corner": (corner, 7),
     "extreme": (extreme, 8),
+    "one_edge": (one_edge, 9),
+    "conflicts": (conflicts, 10),
 }
 
 

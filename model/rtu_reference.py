@@ -204,6 +204,53 @@ class Cluster:
         return None, False
 
 
+# SLICE INPUT STALL
+
+def edge_stream_pops(edges):
+    """Pop cycles of a stream of edges that each open a destination, the first popped in cycle 0.
+
+    edges are (slot, type slot) pairs at the slice FIFO head one a cycle, with no close, so no
+    marker or transform read takes an issue cycle. The rules are the slice specification's. An
+    edge that ends the run of its type slot waits while capture_free of that type slot is low. A
+    captured run is pending from the cycle after its pop, and its merge issues in a cycle in which
+    no merge of its bank is in the add stage, capture register 0 first. A merge that issues in cycle
+    m is in the add stage in cycle m+4. capture_free is high in a cycle in which the capture
+    register is empty or its merge issues.
+    """
+    runs = [None, None]
+    pending = [False, False]
+    captured = [None, None]
+    loading = [None, None]
+    add_bank = {}
+    pops = []
+    cycle = 0
+    while len(pops) < len(edges):
+        for type_slot in range(2):
+            if loading[type_slot] is not None:
+                pending[type_slot] = True
+                captured[type_slot] = loading[type_slot]
+                loading[type_slot] = None
+
+        banks = [((captured[t] & 1) << 1) | t if pending[t] else None for t in range(2)]
+        ready = [pending[t] and add_bank.get(cycle) != banks[t] for t in range(2)]
+        picked = [ready[0], ready[1] and not ready[0]]
+        capture_free = [not pending[t] or picked[t] for t in range(2)]
+        for type_slot in range(2):
+            if picked[type_slot]:
+                add_bank[cycle + 4] = banks[type_slot]
+                pending[type_slot] = False
+
+        slot, type_slot = edges[len(pops)]
+        ends = runs[type_slot] is not None and runs[type_slot] != slot
+        if not ends or capture_free[type_slot]:
+            pops.append(cycle)
+            if ends:
+                loading[type_slot] = runs[type_slot]
+            runs[type_slot] = slot
+        cycle += 1
+    return pops
+
+
 # TRANSFORM SCHEDULE
 
 def ring_schedule(macs):

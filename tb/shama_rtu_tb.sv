@@ -10,9 +10,10 @@ module shama_rtu_tb;
   localparam integer STALL_LIMIT = 4000;        // cycles without progress
   localparam integer SETTLE_CYCLES = 16;
   localparam integer QUIET_CYCLES = 64;
-  localparam integer MAX_OPERATIONS = 8192;
+  localparam integer MAX_OPERATIONS = 16384;
   localparam integer MAX_RESULTS = 1024;
   localparam integer MAX_ERRORS = 10;
+  localparam integer MAX_WATCH = 64;
 
   // CASE OPERATIONS
   localparam [7:0] OP_PACKET = 8'd1;
@@ -23,10 +24,12 @@ module shama_rtu_tb;
   localparam [7:0] OP_READY = 8'd6;
   localparam [7:0] OP_INGRESS = 8'd7;
   localparam [7:0] OP_DEST_WINDOW = 8'd8;
+  localparam [7:0] OP_WATCH = 8'd9;
   localparam [7:0] OP_BLOCK_BEGIN = 8'd10;
   localparam [7:0] OP_BLOCK_END = 8'd11;
   localparam [7:0] OP_WATCHDOG = 8'd12;
   localparam [7:0] OP_TEST_MODE = 8'd13;
+  localparam [7:0] OP_EXPECT = 8'd14;
   localparam [7:0] OP_END = 8'd15;
 
   // PORTS
@@ -141,6 +144,7 @@ module shama_rtu_tb;
   reg     test_mode_wanted;
   reg     pulse_wanted;
   reg     running;
+  reg     finishing;                            // finish_run has started, so a fault no longer ends the run
   reg     timed_fault;                          // found by a timed task, reported by step
   string  timed_message;
 
@@ -206,6 +210,14 @@ module shama_rtu_tb;
   integer block_run;
   integer block_max;
 
+  // credit watch
+  reg        watch_on;
+  integer    watch_count;
+  integer    watch_seen;
+  integer    watch_start;
+  reg [31:0] watch_expect [0:MAX_WATCH-1];
+  integer    watch_cycle [0:MAX_WATCH-1];
+
   reg [319:0] operation;
   reg [7:0]   code;
   reg [31:0]  argument;
@@ -213,6 +225,7 @@ module shama_rtu_tb;
   reg         take;
   reg         active;
   integer     outstanding;
+  integer     watch_index;
 
   function automatic [31:0] next_random(input [31:0] state);
     reg [31:0] value;
@@ -229,7 +242,7 @@ module shama_rtu_tb;
     begin
       errors = errors + 1;
       $display("ERROR cycle %0d: %s", cycle, message);
-      if (errors >= MAX_ERRORS) finish_run();
+      if (errors >= MAX_ERRORS && !finishing) finish_run();
     end
   endtask
 
@@ -240,6 +253,7 @@ module shama_rtu_tb;
     reg     ingress_measured;
     reg     dest_measured;
     begin
+      finishing = 1'b1;
       ingress_pct = 0.0;
       ingress_measured = ingress_total > 0 && ingress_count == ingress_total;
       if (ingress_total > 0) begin
@@ -267,6 +281,8 @@ module shama_rtu_tb;
             fail($sformatf("a destination every %0.2f cycles, faster than ceil(2048 / %0d) = %0d allows", dest_mean, MACS, DEST_CYCLES));
         end
       end
+
+      if (watch_on) fail($sformatf("ing_credit returned %0d of the %0d credits watched", watch_seen, watch_count));
 
       if (ingress_measured) $display("FIGURE ingress_pct %0.2f", ingress_pct);
       if (dest_measured) begin
@@ -325,6 +341,7 @@ module shama_rtu_tb;
     test_mode_wanted = 1'b0;
     pulse_wanted = 1'b0;
     running = 1'b0;
+    finishing = 1'b0;
     timed_fault = 1'b0;
     timed_message = "";
 
@@ -362,6 +379,10 @@ module shama_rtu_tb;
     block_on = 1'b0;
     block_run = 0;
     block_max = 0;
+    watch_on = 1'b0;
+    watch_count = 0;
+    watch_seen = 0;
+    watch_start = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     operations[0] = 320'd0;
@@ -522,6 +543,8 @@ module shama_rtu_tb;
       end
       previous_active = active;
 
+      if (watch_on && ing_credit) watch_credit();
+
       if (block_on) begin
         if (blocked) begin
           block_run = block_run + 1;
@@ -541,6 +564,30 @@ module shama_rtu_tb;
         fail($sformatf("no progress for %0d cycles at operation %0d (code %0d), %0d credits held, result %0d of segment end %0d",
                        STALL_LIMIT, pointer, operations[pointer][319:312], credits, result_index, segment_end));
         finish_run();
+      end
+    end
+  endtask
+
+  // CREDIT WATCH
+  // A watch records the cycles of the next ing_credit pulses, counted from the first of them, and
+  // checks each against its expectation.
+
+  task automatic watch_credit;
+    integer index;
+    string  line;
+    begin
+      if (watch_seen == 0) watch_start = cycle;
+      watch_cycle[watch_seen] = cycle - watch_start;
+      watch_seen = watch_seen + 1;
+      if (watch_seen == watch_count) begin
+        line = "";
+        for (index = 0; index < watch_count; index = index + 1) begin
+          line = {line, $sformatf(" %0d", watch_cycle[index])};
+          if (watch_cycle[index] != watch_expect[index])
+            fail($sformatf("credit %0d of the watch in cycle %0d, expected %0d", index, watch_cycle[index], watch_expect[index]));
+        end
+        $display("credits of the watch in cycles%s", line);
+        watch_on = 1'b0;
       end
     end
   endtask
@@ -777,6 +824,24 @@ module shama_rtu_tb;
             dest_first = argument[15:0];
             dest_count = argument[31:16];
             pointer = pointer + 1;
+          end
+
+          OP_WATCH: begin
+            if (watch_on || argument == 0 || argument > MAX_WATCH) begin
+              fail($sformatf("operation %0d: watch of %0d credits while another is armed or above %0d", pointer, argument, MAX_WATCH));
+              finish_run();
+            end
+            for (watch_index = 0; watch_index < argument; watch_index = watch_index + 1) begin
+              if (operations[pointer + 1 + watch_index][319:312] != OP_EXPECT) begin
+                fail($sformatf("operation %0d: watch without its expectations", pointer));
+                finish_run();
+              end
+              watch_expect[watch_index] = operations[pointer + 1 + watch_index][311:280];
+            end
+            watch_on = 1'b1;
+            watch_count = argument;
+            watch_seen = 0;
+            pointer = pointer + 1 + watch_count;
           end
 
           OP_BLOCK_BEGIN: begin

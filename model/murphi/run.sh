@@ -4,7 +4,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=$root/build/murphi
-threads=${MURPHI_THREADS:-4}
+threads=${MURPHI_THREADS:-3}
 limit=300
 mkdir -p "$out"
 
@@ -15,9 +15,12 @@ for tool in rumur gcc timeout; do
   fi
 done
 
+# Names given on the command line select the runs, for example pipeline_eco.
+selected=("$@")
+
 failures=0
 summary=$out/summary.txt
-printf '%-26s %-8s %-8s %12s %8s\n' run expect result states seconds > "$summary"
+printf '%-32s %-8s %-8s %12s %8s\n' run expect result states seconds > "$summary"
 
 # RUN ONE MODEL
 # run NAME MODEL EXPECT "CONST=VALUE ..."
@@ -25,6 +28,9 @@ printf '%-26s %-8s %-8s %12s %8s\n' run expect result states seconds > "$summary
 run() {
   local name=$1 model=$2 expect=$3 settings=$4
   local source=$out/$name.m log=$out/$name.log
+  if [ ${#selected[@]} -gt 0 ] && [[ " ${selected[*]} " != *" $name "* ]]; then
+    return
+  fi
   cp "$here/$model" "$source"
 
   for setting in $settings; do
@@ -43,7 +49,7 @@ run() {
 
   rm -f "$out/$name" "$log"
   if ! rumur --threads "$verifier_threads" --pack-state off --deadlock-detection stuck \
-      --counterexample-trace diff --colour off "$source" --output "$out/$name.c" > "$out/$name.build.log" 2>&1 ||
+      --counterexample-trace full --colour off "$source" --output "$out/$name.c" > "$out/$name.build.log" 2>&1 ||
      ! gcc -std=c11 -O2 -mcx16 "$out/$name.c" -o "$out/$name" -lpthread >> "$out/$name.build.log" 2>&1; then
     echo "FAIL: $name: verifier not built (see $out/$name.build.log)"
     failures=$((failures + 1))
@@ -81,7 +87,7 @@ run() {
     result=other
   fi
   [ "$expect" = pass ] || expect=fail
-  printf '%-26s %-8s %-8s %12s %8s\n' "$name" "$expect" "$result" "${states:--}" "$seconds" >> "$summary"
+  printf '%-32s %-8s %-8s %12s %8s\n' "$name" "$expect" "$result" "${states:--}" "$seconds" >> "$summary"
   if [ -n "$problem" ]; then
     echo "FAIL: $name: $problem (see $log)"
     failures=$((failures + 1))
@@ -98,18 +104,38 @@ run link_early_active link.m 'invariant "no ingress credit is lost" failed' "FAU
 run link_gather_reset link.m 'invariant "credits never exceed free ingress entries" failed' "FAULT=8"
 
 # SLICE PIPELINE
-run pipeline_base pipeline.m pass ""
-run pipeline_eco pipeline.m pass "ECO_INPUT=true PATCH_STAGES=5"
-run pipeline_eco_two_tags pipeline.m pass "ECO_INPUT=true PATCH_STAGES=2"
-run pipeline_eco_one_tag pipeline.m "transform reads a wrong sum" "ECO_INPUT=true PATCH_STAGES=1 CHECK_WINDOW=false"
-run pipeline_eco_nopatch pipeline.m 'invariant "an entry is in the window at most once" failed' \
-  "ECO_INPUT=true PATCH_STAGES=0"
-run pipeline_eco_nopatch_sum pipeline.m "transform reads a wrong sum" \
-  "ECO_INPUT=true PATCH_STAGES=0 CHECK_WINDOW=false"
-run pipeline_base_unsorted pipeline.m pass \
-  "ECO_INPUT=true PATCH_STAGES=0 CHECK_WINDOW=false CHECK_UNSORTED=false"
+lost='merge reads an entry before an earlier merge of it has written (lost update)'
+ungrouped="GROUPED=false"
+eco="GROUPED=false ECO=true"
+
+run pipeline_base pipeline.m pass "SLOTS=3"
+run pipeline_base_short_queues pipeline.m pass "MARKER_DEPTH=1 TRANSFORM_DEPTH=1"
+run pipeline_base_ungrouped pipeline.m "$lost" "$ungrouped"
+run pipeline_base_ungrouped_sum pipeline.m "transform reads a wrong sum" "$ungrouped CHECK_WINDOW=false"
+run pipeline_base_ungrouped_others pipeline.m pass "$ungrouped CHECK_WINDOW=false CHECK_UNGROUPED=false"
+
+run pipeline_eco pipeline.m pass "$eco"
+run pipeline_eco_short_queues pipeline.m pass "$eco MARKER_DEPTH=1 TRANSFORM_DEPTH=1"
+run pipeline_eco_no_read pipeline.m "$lost" "$eco COMPARE_READ=false"
+run pipeline_eco_no_data pipeline.m "$lost" "$eco COMPARE_DATA=false"
+run pipeline_eco_no_issue pipeline.m pass "$eco COMPARE_ISSUE=false"
+run pipeline_eco_no_add pipeline.m pass "$eco COMPARE_ADD=false"
+run pipeline_eco_read_data pipeline.m pass "$eco COMPARE_ISSUE=false COMPARE_ADD=false"
+run pipeline_eco_with_write pipeline.m pass "$eco COMPARE_WRITE=true"
+
 run pipeline_dr1 pipeline.m "transform read overtakes a merge of its own destination" "FAULT=1"
 run pipeline_dr2 pipeline.m "entry never merged does not read as zero" "FAULT=2"
+run pipeline_merge_valid pipeline.m 'invariant "a valid entry holds a good sum" failed' "FAULT=3"
+run pipeline_bank_rule pipeline.m "read and write on one bank at one edge" "FAULT=4"
+run pipeline_capture_free pipeline.m "capture register loaded before its merge issued" "$eco FAULT=5"
+run pipeline_marker_room pipeline.m "marker queue overflow" "FAULT=6 MARKER_DEPTH=1"
+run pipeline_transform_room pipeline.m "transform queue overflow" "FAULT=7 TRANSFORM_DEPTH=1"
+run pipeline_close_run pipeline.m \
+  'invariant "a captured run never meets a merge of its own entry in the issue register" failed' "FAULT=8"
+run pipeline_reserved pipeline.m 'liveness property "the slice can always drain to idle" violated' \
+  "FAULT=9 TRANSFORM_DEPTH=1"
+run pipeline_marker_order pipeline.m "transform out of close order" "FAULT=10"
+run pipeline_holdoff pipeline.m "transform input overwritten before its destination started" "HOLDOFF=2"
 
 cat "$summary"
 if [ $failures -ne 0 ]; then
