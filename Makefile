@@ -160,11 +160,6 @@ test-flow-checks: build/rtu_slice/place.odb
 	$(call expect_failure,ir_split_missing,$(PYTHON) scripts/ir_split.py $(FLOW_CASES)/ir_split/slice.json \
 	    $(FLOW_CASES)/ir_split/top_missing.json,"no ir_drop_pct")
 
-# HOLD BUFFERS BY ENDPOINT CLASS
-hold-classes-%: $(BACKEND)/%.odb
-	@ODB=$< $(OPENROAD) scripts/hold_classes.tcl > $(BACKEND)/logs/hold_classes_$*.log 2>&1; status=$$?; \
-	    grep -E "^(FAIL|HOLD)" $(BACKEND)/logs/hold_classes_$*.log; exit $$status
-
 # STALL RESERVE ON THE ROUTED SLICE
 stall-final: build/rtu_slice/6_final.odb
 	@mkdir -p build/final_checks

@@ -23,8 +23,8 @@ $(BACKEND)/place.odb: $(BACKEND)/place.key | build/rtu_slice/place.odb
 	@mkdir -p $(BACKEND)
 	@cp build/rtu_slice/place.odb $@
 
-$(eval $(call backend_stage,scan,flow/scan.tcl,place))
-$(eval $(call backend_stage,cts,flow/cts.tcl,scan,flow/slack.tcl))
+$(eval $(call backend_stage,scan,flow/scan.tcl,place,flow/scan_common.tcl))
+$(eval $(call backend_stage,cts,flow/cts.tcl,scan,flow/scan_common.tcl flow/slack.tcl))
 $(eval $(call backend_stage,route,flow/route.tcl,cts,flow/route_checks.tcl flow/slack.tcl))
 $(eval $(call backend_stage,detail,flow/detail.tcl,route))
 
@@ -36,6 +36,11 @@ $(BACKEND)/detail.spef: $(BACKEND)/detail.odb flow/extract.tcl
 
 $(eval $(call backend_stage,eco,flow/eco.tcl,detail,flow/route_checks.tcl flow/slack.tcl))
 $(BACKEND)/eco.odb: | $(BACKEND)/detail.spef
+
+# HOLD BUFFERS BY ENDPOINT CLASS
+hold-classes-%: $(BACKEND)/%.odb
+	@ODB=$< $(OPENROAD) scripts/hold_classes.tcl > $(BACKEND)/logs/hold_classes_$*.log 2>&1; status=$$?; \
+	    grep -E "^(FAIL|HOLD)" $(BACKEND)/logs/hold_classes_$*.log; exit $$status
 
 .PHONY: slice-scan slice-cts slice-route slice-detail slice-eco
 slice-scan: $(BACKEND)/scan.odb

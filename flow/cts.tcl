@@ -4,6 +4,7 @@ set reports $build/reports
 file mkdir $reports
 
 source flow/libraries.tcl
+source flow/scan_common.tcl
 read_db $build/scan.odb
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
@@ -158,6 +159,10 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN ORDER
+restitch_by_leaf $block 8 1.08
+estimate_parasitics -placement
+
 # SDC WITH THE TREE
 # Port budgets now count from the mean clock arrival at the registers, so the SDC is read again.
 set ::clock_tree_built 1
@@ -194,7 +199,10 @@ repair_timing -setup
 set after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin 15
 set after_hold [llength [$block getInsts]]
-repair_design
+
+# Extracted slews came out up to 4% above this estimate on scan inputs (331.6 ps against the 320 ps limit on the
+# 04:36 final database), so nets are repaired to 10% under the limit here.
+repair_design -slew_margin 10
 set after_design [llength [$block getInsts]]
 puts "cells added by setup repair: [expr {$after_setup - $before}], by hold repair: [expr {$after_hold - $after_setup}],\
     by design repair: [expr {$after_design - $after_hold}]"

@@ -25,7 +25,7 @@ $(TOP_BACKEND)/place.odb: $(TOP_BACKEND)/place.key | build/shama_rtu/place.odb
 	@mkdir -p $(TOP_BACKEND)
 	@cp build/shama_rtu/place.odb $@
 
-$(eval $(call top_stage,scan,flow/top_scan.tcl,place))
+$(eval $(call top_stage,scan,flow/top_scan.tcl,place,flow/scan_common.tcl))
 $(eval $(call top_stage,cts,flow/top_cts.tcl,scan,flow/top_checks.tcl flow/slack.tcl))
 $(eval $(call top_stage,route,flow/top_route.tcl,cts,flow/route_checks.tcl flow/top_checks.tcl flow/slack.tcl))
 
