@@ -159,6 +159,10 @@ test-flow-checks: build/rtu_slice/place.odb
 	$(call expect_failure,hold_classes,ODB=$< $(OPENROAD) scripts/hold_classes.tcl,"no hold buffer")
 	$(call expect_failure,ir_split_missing,$(PYTHON) scripts/ir_split.py $(FLOW_CASES)/ir_split/slice.json \
 	    $(FLOW_CASES)/ir_split/top_missing.json,"no ir_drop_pct")
+	$(call expect_failure,ir_split_level,$(PYTHON) scripts/ir_split.py $(FLOW_CASES)/ir_split/slice.json \
+	    $(FLOW_CASES)/ir_split/top_from_slice.json,"not of shama_rtu")
+	$(call expect_failure,ir_split_error,$(PYTHON) scripts/ir_split.py $(FLOW_CASES)/ir_split/slice.json \
+	    $(FLOW_CASES)/ir_split/top_ir_error.json,"ended as error")
 
 # STALL RESERVE ON THE ROUTED SLICE
 stall-final: build/rtu_slice/6_final.odb
@@ -206,6 +210,7 @@ reset-sim:
 	@echo "reset-sim: fails as expected with no reset applied"
 
 include flow/scan_sim.mk
+include flow/flat.mk
 
 # MODEL CHECKING
 # The Murphi models run outside CI (apt package rumur).
@@ -283,7 +288,7 @@ ci:
 # routed database yet, so its run judges what the top back end has reached.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_STEPS = slice-gds slice-views signoff-slice top-route signoff-top stall-final eco-trial scan-sim-final \
-    reset-sim ir-split
+    scan-sim-top flat-timing reset-sim ir-split
 
 .PHONY: signoff signoff-slice signoff-top scan-sim-final
 signoff-slice:

@@ -7,12 +7,21 @@ TOTAL_PCT = 2.5
 SHARES = {"rtu_slice": 1.0, "shama_rtu": 1.5}
 
 
-def drop_of(path):
+# A report names its configuration (rtu_slice, or rtu_slice-eco for a variant), so two reports given in the wrong
+# order, or one level's report twice, fail here.
+def drop_of(path, level):
     try:
-        with open(path) as report:
-            figures = json.load(report)["figures"]
+        with open(path) as stream:
+            report = json.load(stream)
+        figures = report["figures"]
     except (OSError, ValueError, KeyError) as error:
         raise SystemExit(f"FAIL {path}: no sign-off figures ({error})")
+    name = report.get("name", level)
+    if name != level and not name.startswith(level + "-"):
+        raise SystemExit(f"FAIL {path}: the report of {name}, not of {level}")
+    status = report.get("checks", {}).get("ir", {}).get("status")
+    if status in ("error", "n/a"):
+        raise SystemExit(f"FAIL {path}: the ir check ended as {status}")
     if "ir_drop_pct" not in figures:
         raise SystemExit(f"FAIL {path}: no ir_drop_pct figure; the ir check did not run")
     return float(figures["ir_drop_pct"])
@@ -21,7 +30,7 @@ def drop_of(path):
 def main(arguments):
     if len(arguments) != 2:
         raise SystemExit("usage: ir_split.py SLICE_REPORT_JSON TOP_REPORT_JSON")
-    drops = dict(zip(SHARES, (drop_of(path) for path in arguments)))
+    drops = {level: drop_of(path, level) for level, path in zip(SHARES, arguments)}
     failures = 0
     for level, drop in drops.items():
         if drop > SHARES[level]:

@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 # Usage: scripts/scan_shift_sim.py --level rtu_slice --odb DB --out DIR [--clock clk] [--hold PORT=VALUE ...]
-#        [--block MASTER=RUN_DIR ...] [--seed N] [--jobs N]
+#        [--block MASTER=RUN_DIR ...] [--trace-only] [--seed N] [--jobs N]
 import argparse
+import fcntl
 import glob
+import hashlib
 import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
 
-STEP_TIMEOUT = 600
+STEP_TIMEOUT = 900
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIBERTY = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
 SRAM_MODEL = "sim/fakeram7_64x256.v"
@@ -24,16 +27,30 @@ def fail(message):
     sys.exit(1)
 
 
+# Each step runs in a process group of its own, so that a time-out also ends the compiler behind Verilator's
+# wrapper script, which went on running alone after its parent was killed.
 def run(step, command, log, env=None):
-    try:
-        with open(log, "w") as stream:
-            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env, timeout=STEP_TIMEOUT)
-    except subprocess.TimeoutExpired:
-        fail(f"{step} ran past {STEP_TIMEOUT} s ({log})")
-    if result.returncode != 0:
+    with open(log, "w") as stream:
+        process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, env=env, start_new_session=True)
+        try:
+            status = process.wait(timeout=STEP_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            fail(f"{step} ran past {STEP_TIMEOUT} s ({log})")
+    if status != 0:
         with open(log) as stream:
             print("".join(stream.readlines()[-15:]), end="")
-        fail(f"{step} stopped with status {result.returncode} ({log})")
+        fail(f"{step} stopped with status {status} ({log})")
+
+
+def digest(paths, settings):
+    hashed = hashlib.sha256(" ".join(settings).encode())
+    for path in paths:
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                hashed.update(block)
+    return hashed.hexdigest()
 
 
 arguments = argparse.ArgumentParser()
@@ -43,6 +60,7 @@ arguments.add_argument("--out", required=True)
 arguments.add_argument("--clock", default="clk")
 arguments.add_argument("--hold", nargs="*", default=["test_mode=1", "scan_en=1", "rst_n=1"])
 arguments.add_argument("--block", nargs="*", default=[])
+arguments.add_argument("--trace-only", action="store_true")
 arguments.add_argument("--seed", type=int, default=1)
 arguments.add_argument("--jobs", type=int, default=8)
 options = arguments.parse_args()
@@ -105,6 +123,36 @@ if ports.get("scan_in", (None, 0))[1] != len(chains):
     fail(f"scan_in has {ports.get('scan_in', (None, 0))[1]} bits for {len(chains)} chains")
 if options.clock not in ports:
     fail(f"no clock port {options.clock}")
+
+# BLOCK CHAINS
+# A block's chains must each be passed exactly once for every instance, so the chains together hold the level's own
+# scan flops and every instance's chains. A chain that bypasses a block, or a block chain passed twice, changes
+# that sum even where every chain starts at its own scan_in.
+traced = [int(count) for line in trace_lines for count in re.findall(r"^traced \d+ of (\d+) scan flops", line)]
+block_failures = 0
+if blocks and traced and "TRACE PASS" in trace_lines[-1]:
+    with open(netlist) as stream:
+        netlist_text = stream.read()
+    expected = traced[0]
+    parts = [f"{traced[0]} of {options.level}"]
+    for master, run_dir in blocks:
+        instances = len(re.findall(rf"^\s*{re.escape(master)}\s+\S+\s*\(", netlist_text, re.MULTILINE))
+        with open(os.path.join(run_dir, "chains.txt")) as stream:
+            block_flops = sum(int(line.split()[4]) for line in stream if line.startswith("chain "))
+        expected += instances * block_flops
+        parts.append(f"{instances} x {block_flops} of {master}")
+    total = sum(length for length, _ in chains if length > 0)
+    if total != expected:
+        print(f"FAIL the chains hold {total} flops, where {' and '.join(parts)} make {expected}")
+        block_failures += 1
+    else:
+        print(f"block chains: {total} flops on the chains, {' and '.join(parts)}")
+
+if options.trace_only:
+    passed = "TRACE PASS" in trace_lines[-1] and block_failures == 0
+    print(f"SCAN TRACE {'PASS' if passed else 'FAIL'} {options.level} on {options.odb}: {len(chains)} chains, "
+          f"{time.time() - started:.0f} s")
+    sys.exit(0 if passed else 1)
 
 # CELL MODELS
 # Yosys writes functional models from the Liberty files. It leaves out the clock gates, whose function is a
@@ -273,13 +321,41 @@ endmodule
 
 # BUILD
 # Verilator randomizes every start value, so that the flush is tested too.
+flags = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
+         "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"]
+sources = [bench, netlist, models, gate_models, SRAM_MODEL]
+
+# Verilator had not finished the top with eight slices flattened after 25 minutes, so each block is compiled once
+# into a library of its own, which all its instances share. The library is kept in the block's run folder and
+# built again only when its netlist, cell models or flags change.
+for master, run_dir in blocks:
+    library = os.path.abspath(os.path.join(run_dir, "library"))
+    os.makedirs(library, exist_ok=True)
+    inputs = [os.path.join(run_dir, "netlist.v"), models, gate_models, SRAM_MODEL]
+    key = digest(inputs, flags)
+    with open(os.path.join(library, "lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        stamp = os.path.join(library, "inputs.sha256")
+        built = [os.path.join(library, name) for name in (f"{master}.sv", f"lib{master}.a")]
+        current = os.path.isfile(stamp) and open(stamp).read().strip() == key
+        if not (current and all(os.path.isfile(path) for path in built)):
+            if os.path.exists(stamp):
+                os.remove(stamp)
+            run(f"verilator library {master}",
+                ["verilator", "--cc", "--build", "-j", str(options.jobs), "--lib-create", master,
+                 "--top-module", master] + flags + ["-Mdir", library] + inputs,
+                os.path.join(out, f"verilator_{master}.log"))
+            with open(stamp, "w") as stream:
+                stream.write(key + "\n")
+            print(f"{master}: library built in {library}")
+        else:
+            print(f"{master}: library reused from {library}")
+    sources += built
+
 objects = os.path.join(out, "obj")
 shutil.rmtree(objects, ignore_errors=True)
-sources = [bench, netlist, models, gate_models, SRAM_MODEL]
-sources += [os.path.join(run_dir, "netlist.v") for _, run_dir in blocks]
-run("verilator", ["verilator", "--binary", "-j", str(options.jobs), "--top-module", "scan_shift_bench",
-                  "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
-                  "-Mdir", objects, "-o", "scan_shift_bench"] + sources, os.path.join(out, "verilator.log"))
+run("verilator", ["verilator", "--binary", "-j", str(options.jobs), "--top-module", "scan_shift_bench"] + flags +
+    ["-Mdir", objects, "-o", "scan_shift_bench"] + sources, os.path.join(out, "verilator.log"))
 
 # SHIFT
 simulation_log = os.path.join(out, "simulation.log")
@@ -294,7 +370,7 @@ if not any(line.startswith("SHIFT ") for line in results):
 
 elapsed = time.time() - started
 lengths = ", ".join(str(length) for length, _ in chains)
-passed = "SHIFT PASS" in results[-1] and "TRACE PASS" in trace_lines[-1]
+passed = "SHIFT PASS" in results[-1] and "TRACE PASS" in trace_lines[-1] and block_failures == 0
 verdict = "PASS" if passed else "FAIL"
 print(f"SCAN SHIFT {verdict} {options.level} on {options.odb}: {len(chains)} chains of {lengths} flops, "
       f"{elapsed:.0f} s")
