@@ -382,6 +382,57 @@ at FF -8.2 ps on one endpoint, setup +65.4 ps), electrical (the slew above) and 
 and failed routing only on the pending row for the markers, which has since been removed. IR drop 0.77%, 74.3 mW,
 53.2% utilization, 53,233 placed cells.
 
+Revised merge pipeline
+----------------------
+
+The slice with the revised merge pipeline of DR-14 (record ``slice_revision.rst``) ran in ``/work/main`` at eight
+threads, on the outline derived again by the area rule (die 210.82 x 211.68 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS / TNS at SS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC (router markers)
+     - area, utilization
+   * - 03:16 ``make slice``, 33869ac
+     - placement
+     - +108.5 / 0
+     - -16.9 (ideal clock, before repair)
+     - –
+     - –
+     - 47,483 cells, 49.5%, SLVT 16.7%, stall +281.9 over 758 endpoints
+   * - 03:25 ``make slice-gds slice-views``, 33869ac
+     - final database, GDS, views (04:36)
+     - +21.2 / 0 (extracted)
+     - FF +2.2, SS +19.3
+     - 0 on every layer
+     - 0
+     - 23,231 um2, 54%; one slew of 331.6 ps on a scan input
+   * - 04:48 ``make slice-gds slice-views``, b7216af (chains stitched by leaf, slew margin)
+     - final database, GDS, views (05:52)
+     - +48.6 / 0 (extracted)
+     - FF +0.9, SS +16.9
+     - 0 on every layer
+     - 0
+     - 23,145 um2, 54%, SLVT 15.1%, no slew miss
+   * - 05:58 whole ``signoff run`` of the slice, on the 05:52 database
+     - sign-off
+     - +48.6 (func SS)
+     - FF +0.9
+     - –
+     - no DRC beyond the stock block's, LVS clean
+     - IR passes, 74.2 mW
+
+The 04:36 database was also judged by ``signoff run --only corners,parasitics,slack,clocks,electrical,power,ir``
+(04:50): slack passed with hold +2.2 ps at FF, and electrical failed on the one slew. The 05:58 whole run passed
+every check and failed only on the two pending rows (slack, electrical) that it showed to be stale, and on the
+missing record; the rows were removed and the run repeated with ``--record`` (06:29, the same database), which
+ended ``SIGNOFF PASS rtu_slice: 27 passed`` and wrote ``runs/signoff.csv``.
+
 Pictures
 --------
 

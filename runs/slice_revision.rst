@@ -99,3 +99,45 @@ stitched the chains again after the tree, visiting each leaf once (``restitch_by
 
 The tree stage now does this, and repairs slew to 10% under the limit, since the extracted slew on a scan
 input came out 3.6% over it. The second run of the revision (from 04:48) carries both.
+
+Second run of the revision
+--------------------------
+
+``make slice-gds slice-views`` from 04:48 on commit b7216af, which reran the back end from the scan stage (the
+shared scan procs joined its key). The scan stage gave the same chains as before, and the tree stage stitched
+them again by leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first run (03:25 to 04:36)
+     - second run (04:48 to 05:52)
+   * - tree: setup SS / hold FF, SS (ps)
+     - +44.6 / +14.7, +25.1
+     - +41.8 / +14.7, +19.8
+   * - tree: cells added by hold repair, hold buffers left
+     - 6,950, 4,983
+     - 5,887, 3,587
+   * - global route: setup SS / hold FF (ps)
+     - +9.2 / +5.0 after 115 cells of repair
+     - +25.7 / +5.0 after 82 cells of repair
+   * - global route overflow
+     - 0 on every layer
+     - 0 on every layer
+   * - detailed route
+     - 57 min, 0 markers
+     - 50 min, 0 markers
+   * - final, extracted: setup SS / hold FF, SS (ps)
+     - +21.2 / +2.2, +19.3
+     - +48.6 / +0.9, +16.9
+   * - final: slew violations
+     - 1 (331.6 ps on a scan input)
+     - 0
+   * - final: area with the SRAMs
+     - 23,231 um2, 54%
+     - 23,145 um2, 54%
+
+The worst hold path of the final database is a run data register to the next stage's (``issue_run[13]`` to
+``read_run[13]``, +0.9 ps at FF), a flop-to-flop path on one leaf. The final SLVT share is 15.1% (8,522 of
+56,624 cells).
