@@ -285,6 +285,30 @@ and ``capture_free``) is registered, and the compare joins it there, so the patc
 those flops and no path into the input FIFO. The stall check's sources therefore include the read data
 stage's tag and ``merge_ready``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 33869ac, the revised merge pipeline of DR-14, since no later run, review or test has
+called for an RTL change. After freeze an RTL change needs a reason from a report, a review or a failing test,
+and the ECO is a patch on this RTL (``eco/``). The frozen outlines are the locked area goal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die (um2)
+     - core (um)
+   * - ``rtu_slice``
+     - 210.82 x 211.68
+     - 44,626
+     - 206.50 x 207.36 (42,819 um2)
+   * - ``shama_rtu``
+     - four slice widths, three channels and the margins, twice as wide as tall; fixed by its first placement on
+       the frozen slice, which has not been run yet
+     - –
+     - –
+
 Verification
 ------------
 

@@ -10,33 +10,33 @@ per destination. It is built in ASAP7 for 1.067 GHz at the SS corner (0.63 V, 10
 
 ![routed slice](runs/rtu_slice_final.png)
 
-The routed slice of 02:17 UTC on 2026-12-24 (`make slice-gds`), cells coloured by unit, SRAMs in grey.
+The routed slice of 05:52 UTC on 2026-12-24 (`make slice-gds`), cells coloured by unit, SRAMs in grey.
 
-**Not signed off.** The slice is routed to GDS with its views, with no router marker, and its whole `signoff
-run` of 02:21 passes every check but two: hold at FF misses by 8.2 ps on one endpoint, and one scan input has a
-slew of 322.4 ps against 320. Both are in `signoff/pending`. The top is placed (16.4 ps short of setup on the reducer's first adder stage) and its scan chains are
-inserted, but its clock tree is not closed, so it has no routed database, GDS or whole run. Every open item is in `signoff/pending`. RTL freeze has not been declared. Figures come from the runs
-named in `runs/runs.rst` and the records beside it, at the UTC times given (2026-12-23 up to midnight, 2026-12-24
-after it). Timing through an SRAM rests on its typical-only view, so it is
-an estimate.
+**Not signed off.** The slice `rtu_slice` is signed off: its whole `signoff run` of 06:29 on the 05:52 database
+ends in SIGNOFF PASS (27 checks passed), and its figures are in `runs/signoff.csv`. The top `shama_rtu` is placed
+with its scan chains and has a clock trunk of its own in progress, but no routed database, GDS or whole run yet, so
+the cluster is not signed off. Every open item is in `signoff/pending`. RTL freeze is declared at commit 33869ac
+(the revised merge pipeline); after it an RTL change needs a reason from a report, a review or a failing test.
+Figures come from the runs named in `runs/runs.rst` and the records beside it, at the UTC times given (2026-12-23
+up to midnight, 2026-12-24 after it). Timing through an SRAM rests on its typical-only view, so it is an estimate.
 
 Targets
 -------
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice routed: +65.4 ps at SS; top placed on the routed slice's views: -16.4 ps (open) | 02:21 whole `signoff run` of the slice; 01:39 `make top` (second checkout) |
-| hold at FF, 8 ps uncertainty | slice routed: -8.2 ps at FF on one endpoint (open) | 02:21 whole `signoff run` of the slice |
-| a destination every 2048 / MACS cycles | 171 cycles at MACS 12, rounded up from the mean: (171 - 1) x 12 = 2040, goal 2047 | bench run `test=workload` |
+| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice routed: +48.6 ps at SS; top: not routed (open) | 06:29 whole `signoff run` of the slice |
+| hold at FF, 8 ps uncertainty | slice routed: +0.9 ps at FF, +16.9 ps at SS, func and shift | 06:29 whole `signoff run` of the slice |
+| a destination every 2048 / MACS cycles | 171 cycles at MACS 12, rounded up from the mean: (171 - 1) x 12 = 2040, goal 2047 | bench run `test=workload` in the 06:29 slice run |
 | one edge per cycle | 100% of cycles accept a packet | bench run `test=workload` |
-| 27,000 cells a slice, 17,000 at the top (estimates) | slice 44,032 synthesized, top 31,965 placed; the plan corrects both | 02:21 slice run; 01:39 `make top` |
-| SLVT at most 28% of cells | slice 16.6% routed, top 6.2% placed | 00:27 `make slice-final` (not measured on the 02:17 slice); 01:39 `make top` |
-| slices near-square at 52%, M1-M6 | 209.74 x 209.52 um, 53.2% routed with the SRAMs | 02:21 slice run |
-| top twice as wide as tall, channels at most 12 um, M1-M7 | 937.44 x 468.72 um (2.000), 10.8 um channels | 01:39 `make top` |
-| zero overflow on every layer before detailed routing | slice: 0 on M1 to M6, no guide over an SRAM; detailed route ends with no marker | 01:13 `make slice-gds` |
-| at most 8 chains a slice, 4 at the top | slice: 8 chains (7 of 1,417 and 1 of 1,412 flops), shifted at 100 MHz; top: not inserted | 02:25 `make scan-sim-final` |
-| stall endpoints keep 150 ps at SS (review DR-8, DR-16) | 243 endpoints, worst +228.9 ps on the routed slice's extraction; ECO trial of 58 cells fits with no base cell moved | 02:22 `make stall-final`, 02:27 `make eco-trial` |
-| static IR drop 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.77%, fed at the top's M7 strap crossings; top not measured | 02:21 slice run |
+| 27,000 cells a slice, 17,000 at the top (estimates) | slice 47,437 synthesized, 56,624 placed; the plan corrects the estimates to 48,500 and 27,000 | 06:29 slice run |
+| SLVT at most 28% of cells | slice 15.1% routed; top 6.2% placed | 05:52 `make slice-gds` (`scripts/slvt_share.tcl`); 01:39 `make top` |
+| slices near-square at 52%, M1-M6 | 210.82 x 211.68 um (0.996), 54.1% routed with the SRAMs | 06:29 slice run |
+| top twice as wide as tall, channels at most 12 um, M1-M7 | placed at 937.44 x 468.72 um (2.000) with 10.8 um channels on the slice's earlier outline; not yet placed on the frozen one | 01:39 `make top` |
+| zero overflow on every layer before detailed routing | slice: 0 on M1 to M6, no guide over an SRAM; detailed route ends with no marker | 04:48 `make slice-gds` |
+| at most 8 chains a slice, 4 at the top | slice: 8 chains of 1,605 to 1,612 flops, stitched by clock leaf, shifted at 100 MHz; top: 4 chains of 25,438 to 25,440 flops shifted on the placed top with the slice before the revision (a development run) | 06:04 `make scan-sim-final`; 05:40 `make scan-sim-top`, record `flat_timing.rst` |
+| stall endpoints keep 150 ps at SS (review DR-8, DR-16) | 770 endpoints, worst +191.2 ps on the routed slice's extraction; ECO trial of 58 cells fits with no base cell moved | 05:56 `make stall-final`, 05:58 `make eco-trial` |
+| static IR drop 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.76%, fed at the top's M7 strap crossings; top not measured | 06:29 slice run |
 | every wide port on the south edge in bit order | held by `scripts/check_floorplan.tcl` on both placed levels | `make ci`, `make check-flow` |
 | no control output unknown after reset | four-state RTL run passes after each reset input | `make reset-sim` in `make ci` |
 
@@ -51,7 +51,7 @@ Layout of the repository
 | `model/` | reference model, case generator, Murphi models |
 | `constraints/` | SDC of each level: the flow's, and sign-off's `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the flow's own Tcl stages |
-| `scripts/` | our own checks: floorplan, pins, scan chains and shift simulation, SLVT share, stall reserve, IR split, four-state reset run |
+| `scripts/` | our own checks: floorplan, pins, scan chains and shift simulation, SLVT share, stall reserve, hold buffers by class, flat timing, IR split, four-state reset run |
 | `signoff/` | sign-off configurations, the specification's limits, `pending` |
 | `doc/` | interface specification, plan, design review, model checking, integration notes |
 | `runs/` | the run table, run records and layout pictures |
@@ -74,7 +74,7 @@ Commands
 | `make top-route` | the top's scan, clock tree and global route (in progress) |
 | `make signoff` | every level from a clean checkout, the sign-off command on the slice and the top, and our own checks |
 | `make check-flow` | floorplan, pin, scan, SLVT and stall-reserve checks on both placed levels |
-| `make scan-sim-slice`, `make reset-sim`, `make stall-final`, `make eco-trial`, `make ir-split` | our own checks: scan shift simulation, four-state reset run, stall reserve on the routed slice, ECO trial placement, IR split |
+| `make scan-sim-slice`, `make scan-sim-top`, `make flat-timing`, `make reset-sim`, `make stall-final`, `make eco-trial`, `make ir-split` | our own checks: scan shift simulation of each level, flat timing across the hierarchy, four-state reset run, stall reserve on the routed slice, ECO trial placement, IR split |
 | `make pictures` | layout pictures of the placed levels |
 | `make model` | Murphi models of the link and the slice pipeline (outside CI) |
 
