@@ -290,7 +290,9 @@ RTL freeze
 
 The RTL is frozen at commit 33869ac, the revised merge pipeline of DR-14, since no later run, review or test has
 called for an RTL change. After freeze an RTL change needs a reason from a report, a review or a failing test,
-and the ECO is a patch on this RTL (``eco/``). The frozen outlines are the locked area goal:
+and the ECO is a patch on this RTL (``eco/``). The frozen outlines are the locked area goal. The top's follows
+from the slice's (two rows, a 34.56 um strip, 10.8 um channels, twice as wide as tall) and was fixed by its first
+placement on the frozen slice (07:00 ``make top``):
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +306,9 @@ and the ECO is a patch on this RTL (``eco/``). The frozen outlines are the locke
      - 44,626
      - 206.50 x 207.36 (42,819 um2)
    * - ``shama_rtu``
-     - four slice widths, three channels and the margins, twice as wide as tall; fixed by its first placement on
-       the frozen slice, which has not been run yet
-     - –
-     - –
+     - 946.08 x 473.04
+     - 447,534
+     - 941.76 x 468.72 (441,424 um2)
 
 Verification
 ------------

@@ -427,6 +427,10 @@ threads, on the outline derived again by the area rule (die 210.82 x 211.68 um).
      - no DRC beyond the stock block's, LVS clean
      - IR passes, 74.2 mW
 
+The top was placed once on the views of the 05:52 slice (07:00 ``make top``, 6 threads, the committed top scripts):
+946.08 x 473.04 um (aspect 2.000), setup +33.7 ps at SS and hold -4.4 ps with ideal clocks, 363,148 um2 of cells
+and macros (82%), 32,008 logic cells, SLVT 6.2%, and ``make check-flow-shama_rtu`` passes.
+
 The 04:36 database was also judged by ``signoff run --only corners,parasitics,slack,clocks,electrical,power,ir``
 (04:50): slack passed with hold +2.2 ps at FF, and electrical failed on the one slew. The 05:58 whole run passed
 every check and failed only on the two pending rows (slack, electrical) that it showed to be stale, and on the
