@@ -308,7 +308,7 @@ placement on the frozen slice (07:00 ``make top``):
    * - ``shama_rtu``
      - 946.08 x 473.04
      - 447,534
-     - 941.76 x 468.72 (441,424 um2)
+     - 941.76 x 468.72 (441,422 um2)
 
 Verification
 ------------
