@@ -2,47 +2,89 @@ Integration notes
 =================
 
 Shama-RTU is delivered as one hard block per revision, ``shama_rtu``, with the slice ``rtu_slice`` as a
-hardened partition inside it. These notes list what the chip needs to know to place and connect it. The
-ports and the protocol are in the interface specification.
+hardened partition inside it, eight times. These notes list what the chip needs to place, connect, time and
+test it. The ports and the protocol are in the interface specification. Figures name the run that made them
+(UTC, 2026-12-24), and every figure that rests on the typical-only ``fakeram7_64x256`` view is an estimate.
 
-Neighbors and ports
--------------------
+Status
+------
 
-* Every wide port is on the south edge, bit 0 at the west end of its group. The ``ing_*`` ports are on
-  the west half, for the gather engine, which abuts. The ``res_*`` ports are on the east half, for the
-  node store, which is farther away.
-* Budgets against the mean clock arrival at the port registers, in ``func``: ``ing_*`` 375 ps in and
-  out, ``res_*`` 420 ps in and out, for a BUFx2_ASAP7_75t_R driver and a 4 fF load.
-* ``ing_credit`` returns one credit per cycle at most. The gather engine must start with no credits and
-  take eight when it first sees ``ing_active`` high, and must drop all credits when ``ing_active`` falls.
+The slice is signed off (whole ``signoff run`` of 06:29 on the 05:52 database, SIGNOFF PASS). The top is placed
+on the slice's views (07:00) but has no routed database, GDS or whole run, so the cluster is not signed off and
+the top's views below do not exist yet. The ECO revision is in progress. Every open item is listed in
+``signoff/pending``; the ones that matter to integration are at the end of these notes.
 
-Clocks, reset and test
-----------------------
+Ports and budgets
+-----------------
 
-* ``clk`` (0.937 ns) and ``scan_clk`` (10 ns) are separate top ports. ``test_mode`` selects between them
-  in the wrapped root mux, so only one clock may run at a time in each mode.
+* Every wide port is on the south edge, bit 0 at the west end of its group. The ``ing_*`` ports are on the
+  west half, for the gather engine, which abuts. The ``res_*`` ports are on the east half, for the node
+  store, which is farther away.
+* Budgets against the mean clock arrival at the port registers, in ``func``: ``ing_*`` 375 ps in and out,
+  ``res_*`` 420 ps in and out, for a BUFx2_ASAP7_75t_R driver and a 4 fF load. Every port goes straight to
+  or from a register.
+* ``ing_credit`` returns one credit per cycle at most. The gather engine must start with no credits, take
+  eight when it first sees ``ing_active`` high, and drop all credits when ``ing_active`` falls.
+* Edges must arrive grouped by destination in the base revision (the interface specification, link
+  rules). The ECO revision lifts that rule.
+
+Clocks
+------
+
+* ``clk`` (0.937 ns) and ``scan_clk`` (10 ns) are separate top ports. ``test_mode`` selects between them in the
+  wrapped root mux, so only one clock may run in each mode.
+* Inside the slice the clock reaches its registers 359 ps after the slice's ``clk`` pin at SS (205 ps at FF),
+  with 117 ps of skew (06:29 slice run). The top's own tree taps the slices' pins earlier than its own flops
+  by that insertion delay.
+* The top's insertion delay and skew are not known until its tree is closed.
+
+Reset
+-----
+
+* ``rst_n`` and ``gather_rst_n`` are active low and may be asserted at any time without a clock. Each must
+  stay low for at least eight ``clk`` cycles with ``clk`` running. They are joined and released through a
+  synchronizer inside, and ``ing_active`` rises at the fifth rising edge of ``clk`` after the later of the
+  two rises.
+* ``gather_rst_n`` carries the gather engine's reset, since the credit count lives there. Tie it high only
+  if the gather engine is never reset without the cluster.
+
+Test
+----
+
 * ``test_mode`` and ``scan_en`` are static in ``func`` and must be 0 there. In ``shift`` both are 1.
-* ``rst_n`` may be asserted at any time without a clock, must stay low for at least eight ``clk`` cycles
-  with ``clk`` running, and is released synchronously inside.
-* The credit count lives in the gather engine. Its reset, active low, goes to ``gather_rst_n``, which
-  resets the cluster as ``rst_n`` does and has the same timing rules. Tie it high only if the gather
-  engine is never reset without the cluster.
-* Four scan chains, ``scan_in[k]`` to ``scan_out[k]``, each through the top's segment k and the sixteen
-  chains of slices 2k and 2k+1, shift at 100 MHz.
+* Four cluster chains, ``scan_in[k]`` to ``scan_out[k]``, each through the top's segment k and the sixteen
+  chains of slices 2k and 2k+1, with lockup latches where the clock changes tree, shift at 100 MHz on
+  ``scan_clk``. A slice's eight chains hold 1,605 to 1,612 flops each, stitched by clock leaf after its
+  tree. ASAP7's scan flop has only an inverted output, so every stage inverts.
 
 Power
 -----
 
-* The top's grid runs to M7, with M7 straps over each slice about 20 um apart for each net, which join
-  the slice's M6 supply pins. The chip's grid above must feed those straps.
+* The slice's supply pins are M6 stripes (``VDD`` and ``VSS``) across its width. The top's grid runs to M7,
+  with M7 straps over each slice about 20 um apart for each net, which feed the slice's M6 pins where they
+  cross. The chip's grid above must feed those straps.
 * The static IR-drop budget of 2.5% per rail is shared: 1.0% inside a slice and 1.5% at the top. The
-  chip's own drop above M7 comes on top of these.
-* Each ``fakeram7_64x256`` is taken at 4 mW for IR drop.
+  slice reads 0.76% fed at the straps' crossings (06:29). The chip's own drop above M7 comes on top.
+* Each ``fakeram7_64x256`` is taken at 4 mW for IR drop and power, weight SRAMs too. The slice draws
+  74.2 mW at SS on the bench's workload, 63.1 mW of it in its nine SRAMs (06:29).
 
-Views
------
+Abstract and views
+------------------
 
-The hand-off views of each level are the GDS, the abstract LEF, Liberty at SS, TT and FF (one corner a
-session, written from an SDC without driving cells), the netlist, SPEF and the SDC of each mode. No level
-is routed yet. Today only the slice's LEF and Liberty are built (``make slice-views``), from its placed
-database, and they serve only the top's placement.
+* The slice's abstract (``build/rtu_slice/views/rtu_slice.lef``, ``make slice-views``) is 210.82 x
+  211.68 um, with its 386 signal pins on the south edge on M5 in the interface specification's order and
+  its supply pins on M6. It blocks M1 to M6 over its whole area, so only M7 may cross it.
+* Liberty of the slice at SS, TT and FF, each written in a session with one corner, from an SDC without
+  port drivers (``write_timing_model`` would otherwise add the driver's delay to every arc).
+* ``make slice-gds`` writes the slice's GDS (``build/rtu_slice/6_final.gds``), netlist, SPEF and DEF; the
+  SRAM cell in the GDS is empty, since the platform ships no layout for it.
+* The top's GDS, LEF, Liberty, netlist, SPEF and mode SDCs come from the top's final stage, which has not
+  run yet.
+
+Open items
+----------
+
+* The top is not routed, so it has no GDS, views or whole sign-off run, no flat timing across the
+  hierarchy on routed parasitics, no measured IR drop and no scan shift run on its final netlist.
+* Timing through the SRAMs rests on their typical-only view, derated by 10%.
+* The ECO revision (ungrouped input) is not yet built on the signed-off base.
