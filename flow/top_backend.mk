@@ -28,8 +28,44 @@ $(TOP_BACKEND)/place.odb: $(TOP_BACKEND)/place.key | build/shama_rtu/place.odb
 $(eval $(call top_stage,scan,flow/top_scan.tcl,place,flow/scan_common.tcl))
 $(eval $(call top_stage,cts,flow/top_cts.tcl,scan,flow/top_checks.tcl flow/slack.tcl))
 $(eval $(call top_stage,route,flow/top_route.tcl,cts,flow/route_checks.tcl flow/top_checks.tcl flow/slack.tcl))
+$(eval $(call top_stage,detail,flow/top_detail.tcl,route))
 
-.PHONY: top-scan top-cts top-route
+# FINAL DATABASE AND GDS
+# The final stage is the slice's script: it fills the routed top and writes its database, DEF, netlist and SPEF
+# where sign-off reads them. The stream merges the slice's own GDS, whose SRAM cells are empty.
+TOP_FINAL = build/shama_rtu
+TOP_STREAM_LEFS = $(STREAM_LEFS) $(CURDIR)/$(SLICE_VIEWS)/rtu_slice.lef
+TOP_STREAM_GDS = $(STREAM_GDS) $(FINAL)/6_final.gds
+
+$(TOP_BACKEND)/final.key: $(TOP_BACKEND)/detail.key FORCE
+	$(call key,flow/final.tcl flow/slack.tcl $(TOP_BACKEND_INPUTS) $(TOP_BACKEND)/detail.key)
+
+$(TOP_FINAL)/6_final.odb: $(TOP_BACKEND)/final.key | $(TOP_BACKEND)/detail.odb
+	@echo "shama_rtu: final"
+	@LEVEL=shama_rtu BUILD=$(TOP_BACKEND) SOURCE=detail $(OPENROAD) flow/final.tcl > $(TOP_BACKEND)/logs/final.log 2>&1 || \
+	    { tail -20 $(TOP_BACKEND)/logs/final.log; exit 1; }
+	@grep -E "^(slow|fast):" $(TOP_BACKEND)/logs/final.log
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(FINAL)/6_final.gds
+	@echo "shama_rtu: gds"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(TOP_FINAL)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(TOP_FINAL)
+	@GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=shama_rtu -rd in_def=$(TOP_FINAL)/6_final.def \
+	    -rd in_files="$(TOP_STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_FINAL)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BACKEND)/logs/gds.log 2>&1 || \
+	    { tail -20 $(TOP_BACKEND)/logs/gds.log; exit 1; }
+
+# FLOORPLAN AND SCAN TARGETS ON THE ROUTED TOP
+check-top-final: $(TOP_FINAL)/6_final.odb
+	@LEVEL=shama_rtu ODB=$< $(OPENROAD) scripts/check_floorplan.tcl > $(TOP_BACKEND)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|CHECK|[a-z ]+:)" $(TOP_BACKEND)/logs/check_floorplan.log; exit $$status
+	@ODB=$< $(OPENROAD) scripts/slvt_share.tcl > $(TOP_BACKEND)/logs/slvt_share.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|CHECK|SLVT)" $(TOP_BACKEND)/logs/slvt_share.log; exit $$status
+
+.PHONY: top-scan top-cts top-route top-detail top-final top-gds check-top-final
 top-scan: $(TOP_BACKEND)/scan.odb
 top-cts: $(TOP_BACKEND)/cts.odb
 top-route: $(TOP_BACKEND)/route.odb
+top-detail: $(TOP_BACKEND)/detail.odb
+top-final: $(TOP_FINAL)/6_final.odb
+top-gds: $(TOP_FINAL)/6_final.gds

@@ -52,3 +52,37 @@ proc blocked_layers {master_name} {
     }
     return [lsort -dictionary $layers]
 }
+
+# The latency that a slice shows at its boundary in a view, in ps: the middle of the mean hold constraint of its
+# inputs and the mean fastest clock-to-output of its outputs, rise and fall alike. A top register clocked this long
+# after the slice's clk pin meets hold with the same margin into the slice and out of it.
+proc boundary_latency {file} {
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set holds {}
+    set outputs {}
+    set pin ""
+    set kind ""
+    set table ""
+    foreach line $lines {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+            set kind ""
+        } elseif {[regexp {timing_type : (\w+);} $line -> kind]} {
+        } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\s*\(} $line -> table]} {
+        } elseif {$pin ne "clk" && [regexp {values\("([-0-9.]+)} $line -> value]} {
+            if {$kind eq "hold_rising" && [string match *constraint $table]} {
+                lappend holds $value
+            } elseif {$kind eq "rising_edge" && [string match cell_* $table]} {
+                lappend outputs $value
+            }
+            set table ""
+        }
+    }
+    if {![llength $holds] || ![llength $outputs]} {
+        error "$file has no input hold constraints or no output clock-to-output arcs"
+    }
+    set hold [expr {[tcl::mathop::+ {*}$holds] / [llength $holds]}]
+    set output [expr {[tcl::mathop::+ {*}$outputs] / [llength $outputs]}]
+    return [list [expr {($hold + $output) / 2}] $hold $output]
+}

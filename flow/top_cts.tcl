@@ -14,88 +14,365 @@ set_wire_rc -clock -layer M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set views build/rtu_slice/views
 source flow/top_checks.tcl
 
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
-    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 # SLICE INSERTION DELAY
-# The tree builder takes a block's insertion delay from the max_clock_tree_path arcs of its clock pin in the loaded
-# Liberty (rise and fall averaged, from the first corner read, SS). It puts the slices and the clock gates on a tree
-# of their own and delays the tree of the top's registers to their mean arrival plus that delay. A view written
-# from the placed slice has an ideal clock inside: its arcs start at the clk pin, its min_clock_tree_path is 0, and
-# its max counts no tree (3,024 ps rise at SS). Balancing to that would put the top's flops 2.7 ns after the slices.
+# Each slice's view gives the delay from its clk pin to its registers as the max_clock_tree_path arcs of that pin
+# (rise and fall averaged). The slices' pins must lead the top's registers by exactly that delay at SS.
+# Hold at the slice's boundary does not follow that delay, though. The view's inputs need their data 156 ps after
+# the clk pin at SS (121 at FF) and its outputs change 388 ps after it (228), so the window in which a top register
+# meets hold both into the slice and out of it is centred well before the tree's own delay. The balance takes the
+# middle of those two (boundary_latency), which at FF is 62 ps earlier than the tree path: balanced to the tree path,
+# all 1,536 outputs of the slices missed hold into their column registers by up to 100 ps.
 set view_latency {}
 foreach {corner tag} {slow SS fast FF} {
     set paths [clock_tree_paths $views/rtu_slice_$tag.lib]
-    dict set view_latency $corner $paths
-    puts [format "slice view %s: clock tree path min %s, max %s (rise, fall) ps" $tag \
-        [join [dict get $paths min] {, }] [join [dict get $paths max] {, }]]
+    lassign [boundary_latency $views/rtu_slice_$tag.lib] latency hold output
+    dict set view_latency $corner $latency
+    puts [format "slice view %s: clock tree path min %s, max %s (rise, fall) ps; input hold %.1f, clock to output %.1f,\
+        boundary latency %.1f ps" $tag [join [dict get $paths min] {, }] [join [dict get $paths max] {, }] $hold \
+        $output $latency]
 }
-set ideal_view [ideal_views $views]
+if {[ideal_views $views]} {
+    error "the slice views have no clock tree inside, so the trunk has no insertion delay to lead them by"
+}
 
-# A placed slice's clk pin also carries its whole clock net, which has no tree yet (672 fF at SS), so no leaf of
-# the tree can drive it (52 ns of slew in a first tree). With such views the slices' clk pins come off the tree
-# before it is built and get a BUFx24 each after it. Balancing stays on, since the builder also uses it to balance
-# the clock gates' subtrees against the free registers (without it the flops spread from 1.0 to 2.2 ns at SS).
-set slices {}
-foreach cell [get_cells -filter "ref_name == rtu_slice"] {
-    lappend slices [$block findInst [get_full_name $cell]]
+# GEOMETRY
+# Column j holds south slice j and north slice j + 4. The strip lies below the south row and the middle channel
+# between the rows. Every size below is taken from the placed slices.
+set core [$block getCoreArea]
+set columns {}
+for {set j 0} {$j < 4} {incr j} {
+    set south [$block findInst u_slice$j]
+    set north [$block findInst u_slice[expr {$j + 4}]]
+    if {$south eq "NULL" || $north eq "NULL"} {
+        error "column $j has no slice pair"
+    }
+    set box [$south getBBox]
+    dict set columns $j [dict create south $south north $north \
+        centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]] left [microns [$box xMin]] right [microns [$box xMax]]]
 }
-if {$ideal_view} {
-    puts "slice views from an ideal clock: the slices are hung on the tree after it is built"
-    foreach inst $slices {
-        [$inst findITerm clk] disconnect
+set south_bottom [microns [[[dict get $columns 0 south] getBBox] yMin]]
+set south_top [microns [[[dict get $columns 0 south] getBBox] yMax]]
+set north_bottom [microns [[[dict get $columns 0 north] getBBox] yMin]]
+set strip_bottom [microns [$core yMin]]
+set trunk_y [expr {($strip_bottom + $south_bottom) / 2}]
+set middle_y [expr {($south_top + $north_bottom) / 2}]
+
+# A register belongs to the column whose slices span its x, with the channels split halfway, and to the strip or the
+# middle channel by whether it lies north of the south row.
+proc area_of {y} {
+    return [expr {$y > $::south_top ? "middle" : "strip"}]
+}
+
+proc column_of {x} {
+    global columns
+    for {set j 0} {$j < 3} {incr j} {
+        if {$x < ([dict get $columns $j right] + [dict get $columns [expr {$j + 1}] left]) / 2} {
+            return $j
+        }
+    }
+    return 3
+}
+
+# SINKS
+# Every sink of the root net comes off it: the slices' clk pins, the clock gates and the registers and latches.
+set mux [$block findInst u_clock_mux.u_mux]
+set root [[$mux findITerm Y] getNet]
+puts "clock root: [$root getName], [expr {[llength [$root getITerms]] - 1}] sinks"
+set sinks {}
+foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+        if {$pin ne "clk"} {
+            error "the clock reaches [$inst getName]/$pin"
+        }
+    } elseif {![$master isSequential]} {
+        error "the clock root drives [$inst getName]/$pin, a [$master getName]"
+    } else {
+        lassign [pin_centre $iterm] x y
+        lappend sinks [list $iterm [column_of $x] [area_of $y]]
+    }
+    $iterm disconnect
+}
+
+# Clock gates sit only on the root, so each gated net holds registers alone.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm CLK] getNet]
+    if {$input ne "NULL"} {
+        error "clock gate [$inst getName] is fed from [$input getName], not from the root"
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isOutputSignal] && ([$master isBlock] || [string match ICG* [$master getName]])} {
+            error "clock gate [$inst getName] drives [[$iterm getInst] getName]"
+        }
+    }
+    lappend gated_nets [$net getName]
+}
+
+# TRUNK
+# The trunk is a balanced tree of placed buffers along the strip: one buffer beside the clock mux, one in the middle
+# of the strip, one between each pair of columns and one tap under the middle of each column. Every tap sees the
+# same buffers and the same wire lengths from the centre.
+proc clock_buffer {name master x y input} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $::block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+set trunk_master BUFx24_ASAP7_75t_R
+lassign [pin_centre [$mux findITerm Y]] mux_x mux_y
+set root_out [clock_buffer clock_root $trunk_master [expr {$mux_x + 2}] $mux_y $root]
+set centre_x [expr {([dict get $columns 0 centre] + [dict get $columns 3 centre]) / 2}]
+set centre_out [clock_buffer clock_trunk_centre $trunk_master $centre_x $trunk_y $root_out]
+set tap_nets {}
+set halves {}
+foreach {half first second} {west 0 1 east 2 3} {
+    set half_x [expr {([dict get $columns $first centre] + [dict get $columns $second centre]) / 2}]
+    set half_out [clock_buffer clock_trunk_$half $trunk_master $half_x $trunk_y $centre_out]
+    foreach j [list $first $second] {
+        dict set tap_nets $j [clock_buffer clock_tap_$j $trunk_master [dict get $columns $j centre] $trunk_y $half_out]
+        dict set halves $j $half_out
     }
 }
 
-# TREE
-# The root is the clock mux's output. Both clocks pass it, so the tree serves clk and scan_clk alike.
-set root [get_nets -of_objects [get_pins u_clock_mux.u_mux/Y]]
-puts "clock root: [get_full_name $root]"
-# The builder's default detours the H-tree around the slices, which left the top's flops spread over 790 ps at SS
-# (966 to 1,755 ps). Without it the spread was 350 ps, and the buffers that land on a slice go to the nearest
-# channel in legalization.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_R} \
-    -sink_clustering_enable -no_obstruction_aware
-set_propagated_clock [all_clocks]
+# COLUMN BRANCHES
+# Each tap feeds a delay of four buffers and then a buffer beside the south slice's clk pin. A riser, whose M7 wire
+# climbs over the south slice to a buffer in the middle channel, does the same for the north slice's pin. The riser
+# hangs one level higher, on the trunk buffer before the tap, because its 220 um of wire put the north pins 121 ps
+# after the south ones at SS. The registers' leaf roots hang on delay chains that start at the tap and at the
+# middle-channel buffer. The four buffers before each slice pin let a leaf start earlier than its slice: the leaf
+# trees and the gates alone took longer than the slices' boundary latency.
+set slice_master BUFx12_ASAP7_75t_R
+set chain_master BUFx4_ASAP7_75t_R
+set slice_delay 4
+set branches {}
+dict for {j column} $columns {
+    set tap [dict get $tap_nets $j]
+    foreach side {south north} {
+        set slice [dict get $column $side]
+        set name [$slice getName]
+        set pin [$slice findITerm clk]
+        lassign [pin_centre $pin] pin_x pin_y
+        if {$side eq "south"} {
+            set start $tap
+            set area strip
+            set chain_y [expr {$trunk_y + 3}]
+        } else {
+            set riser [clock_buffer clock_riser_$j $trunk_master [expr {$pin_x + 4}] [expr {$south_bottom - 3}] \
+                [dict get $halves $j]]
+            set start [clock_buffer clock_middle_$j $slice_master [expr {$pin_x + 4}] [expr {$pin_y - 3}] $riser]
+            set area middle
+            set chain_y [expr {$middle_y - 2}]
+        }
+        set net $start
+        for {set k 0} {$k < $slice_delay} {incr k} {
+            set net [clock_buffer clock_slice_delay_${name}_$k $chain_master [expr {$pin_x - 2 * ($k + 1)}] \
+                [expr {$pin_y - 3}] $net]
+        }
+        $pin connect [clock_buffer clock_slice_$name $slice_master $pin_x [expr {$pin_y - 3}] $net]
+        dict set branches $j $area [dict create start $start x [dict get $column centre] y $chain_y slice $slice]
+    }
+}
 
-# SLICE HOOKUP
-# Each slice's buffer is fed from the leaf of the nearest ungated flop. Feeding it from higher up, to meet the
-# flops' mean arrival through the slow buffer, put hundreds of um of wire on the upper tree nets, whose sinks then
-# arrived up to 175 ps later (1,815 against 1,640 ps at SS).
-proc tree_nets {net} {
-    set nets {}
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+# LEAF ROOTS
+# Each column and area has one leaf root for its free registers and one for each class of clock gate. A gate adds
+# its own delay and the levels of the tree below it, which the builder does not balance against the free registers,
+# so gates are classed by how many registers they drive and each class is fed from an earlier point of the delay
+# chain. The classes are narrow enough that the gates of one class have trees of the same depth.
+# The class is taken once, from the registers that the gate drives before the builder buffers its net.
+set gate_classes {1 12 2 40 3 120 4 300 5 1000000}
+set class_of_gate {}
+proc gate_class {gate} {
+    global gate_classes class_of_gate
+    set name [$gate getName]
+    if {![dict exists $class_of_gate $name]} {
+        set count [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+        foreach {class limit} $gate_classes {
+            if {$count <= $limit} {
+                dict set class_of_gate $name $class
+                break
             }
         }
-        if {$driver eq ""} {
-            return {}
-        }
-        if {[$driver getName] eq "u_clock_mux.u_mux"} {
-            return $nets
-        }
-        if {![string match BUF* [[$driver getMaster] getName]]} {
-            return {}
-        }
-        lappend nets $net
-        set net [[$driver findITerm A] getNet]
     }
-    return {}
+    return [dict get $class_of_gate $name]
 }
 
+# Leaf roots are kept by name, since the builder replaces the nets below them.
+# The registers on port paths get leaf roots of their own (class 9), balanced to the mean of all registers rather
+# than to a slice, since the port budgets count from that mean. On the slices' leaves the ingress input register
+# came 147 ps before the mean at SS, and hold repair then put nine buffers on each ing_data input.
+set port_registers {}
+foreach port [get_ports {ing_* res_*}] {
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+        set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    foreach cell $cells {
+        dict set port_registers [get_full_name $cell] 1
+    }
+}
+puts "registers on port paths: [dict size $port_registers]"
+
+set leaf_master BUFx16f_ASAP7_75t_R
+set leaf_roots {}
+foreach sink $sinks {
+    lassign $sink iterm j area
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set class [gate_class $inst]
+    } elseif {[dict exists $port_registers [get_full_name [get_cells [$inst getName]]]]} {
+        set class 9
+    } else {
+        set class 0
+    }
+    set key [list $j $area $class]
+    set name [expr {$class == 9 ? "clock_leaf_${j}_${area}_ports" : \
+        ($class ? "clock_leaf_${j}_${area}_gates$class" : "clock_leaf_${j}_$area")}]
+    if {![dict exists $leaf_roots $key]} {
+        set branch [dict get $branches $j $area]
+        clock_buffer $name $leaf_master [expr {[dict get $branch x] + 4 + 3 * $class}] [dict get $branch y] \
+            [dict get $branch start]
+        dict set leaf_roots $key $name
+    }
+    $iterm connect [[[$block findInst $name] findITerm Y] getNet]
+}
+set counts {}
+dict for {key name} $leaf_roots {
+    lappend counts "[join $key { }] [expr {[llength [[[[$block findInst $name] findITerm Y] getNet] getITerms]] - 1}]"
+}
+puts "leaf sinks (column, area, gate class, count): [join $counts {; }]"
+
+# DELAY CHAINS
+# Each column and area has a chain of equal buffers from its tap, and every leaf root hangs on the stage that
+# brings its registers to its own slice's pin plus that slice's latency. The leaf trees differ in depth with their
+# sink counts and the gates add their own delay, so each leaf root has its own tap. Taps are found below from the
+# arrivals, and the chains are rebuilt by this procedure, which leaves the leaf roots and their trees in place.
+# BUFx4 rather than BUFx2: a BUFx2 stage that also fed two or three leaf roots was several times slower than the
+# others, and a leaf moved by one stage then jumped by up to 340 ps.
+proc build_chain {j area} {
+    global branches chain_master block leaf_roots taps
+    set branch [dict get $branches $j $area]
+    set length 0
+    dict for {key tap} $taps {
+        if {[lindex $key 0] == $j && [lindex $key 1] eq $area} {
+            set length [expr {max($length, $tap)}]
+        }
+    }
+    set old {}
+    foreach inst [$block getInsts] {
+        if {[string match clock_delay_${j}_${area}_* [$inst getName]]} {
+            lappend old $inst
+        }
+    }
+    foreach inst $old {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set nets [list [dict get $branch start]]
+    for {set k 0} {$k < $length} {incr k} {
+        set x [expr {[dict get $branch x] - 20 + 2 * ($k % 20)}]
+        set y [expr {[dict get $branch y] - 0.54 * (1 + $k / 20)}]
+        lappend nets [clock_buffer clock_delay_${j}_${area}_$k $chain_master $x $y [lindex $nets end]]
+    }
+    dict for {key name} $leaf_roots {
+        if {[lindex $key 0] != $j || [lindex $key 1] ne $area} continue
+        foreach root [leaf_root_cells $name] {
+            set input [$root findITerm A]
+            $input disconnect
+            $input connect [lindex $nets [dict get $taps $key]]
+        }
+    }
+}
+
+# A leaf root and the clones that the builder may make of it to split its sinks.
+proc leaf_root_cells {name} {
+    global block
+    set cells [list [$block findInst $name]]
+    foreach inst [$block getInsts] {
+        if {[regexp {^clone_\d+_(clock_leaf_.*)$} [$inst getName] -> original] && $original eq $name} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc build_chains {} {
+    global branches
+    dict for {j sides} $branches {
+        foreach area [dict keys $sides] {
+            build_chain $j $area
+        }
+    }
+}
+
+# To start with, the free registers take the slice delay and one stage for each 50 ps of the boundary latency at
+# SS, and each gate class one stage less for each class.
+set taps {}
+set first_tap [expr {$slice_delay + int(ceil([dict get $view_latency slow] / 50.0))}]
+dict for {key name} $leaf_roots {
+    set class [lindex $key 2]
+    dict set taps $key [expr {max(1, $first_tap - ($class == 9 ? 0 : $class))}]
+}
+build_chains
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# LEAVES
+# The stock builder fills in only the nets below the leaf roots and below the clock gates, and leaves the trunk as
+# it is. The gated nets must be listed, or a gate drives its registers unbuffered.
+set tree_nets {}
+dict for {key name} $leaf_roots {
+    lappend tree_nets [[[[$block findInst $name] findITerm Y] getNet] getName]
+}
+lappend tree_nets {*}$gated_nets
+
+# The builder splits the list at spaces and looks each name up as it stands, escapes included, so the names are
+# passed joined rather than as a Tcl list, whose braces it would keep.
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_R} \
+    -sink_clustering_enable -no_obstruction_aware
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# ARRIVALS
 # Arrival of clk at a pin, late at SS and early at FF, in ps.
 proc clock_arrival {pin corner side} {
-    sta::worst_slack_cmd max
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator rise $side]
     set found ""
@@ -112,64 +389,168 @@ proc clock_arrival {pin corner side} {
     return $found
 }
 
-proc mean_flop_arrival {corner side} {
+# Registers by column and area, as lists of clock pins.
+proc register_pins {} {
+    set groups {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+        lassign [pin_centre [$inst findITerm CLK]] x y
+        dict lappend groups [list [column_of $x] [area_of $y]] \
+            [get_pins [$inst getName]/CLK]
+    }
+    return $groups
+}
+
+# Mean, earliest and latest arrival of the registers, for each column and area and for all, and each slice's pin plus
+# its view latency, at one corner.
+proc arrivals {corner side} {
+    global branches view_latency
+    sta::worst_slack_cmd max
+    set result {}
+    set all {}
+    dict for {group pins} [register_pins] {
+        set values [lmap pin $pins {clock_arrival $pin $corner $side}]
+        lappend all {*}$values
+        dict set result $group [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+    }
+    dict set result all [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $all]]
+    dict for {j sides} $branches {
+        dict for {area branch} $sides {
+            set slice [[dict get $branch slice] getName]
+            dict set result $slice [expr {[clock_arrival [get_pins $slice/clk] $corner $side] + \
+                [dict get $view_latency $corner]}]
+        }
+    }
+    return $result
+}
+
+# TAPS
+# Each pass reads the arrivals at both corners and moves every leaf root by the whole stages by which the mean of
+# its registers misses its slice's pin plus boundary latency, averaged over SS and FF, two stages at most in the
+# first passes and one after. The slice's delays grow from FF to SS by a smaller factor (0.64) than the top's chains
+# and leaves (0.48), so no tap meets both corners. Balanced at SS alone, every slice was 50 to 80 ps after its own
+# registers at FF; balanced at FF, 130 to 180 ps before them at SS. The average leaves about half of that at each
+# corner, inside the hold window of the boundary. No leaf root hangs on the tap itself, whose other loads are the
+# slices' pins. The stage delay is measured along the chains. The passes end when no leaf root moves.
+proc leaf_registers {net} {
+    set found {}
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            lappend found {*}[leaf_registers [[$inst findITerm GCLK] getNet]]
+        } elseif {[$master isSequential]} {
+            lappend found [get_pins [$inst getName]/CLK]
+        } elseif {[string match BUF* [$master getName]]} {
+            lappend found {*}[leaf_registers [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+# Mean arrival of each leaf root's registers less its slice's pin plus boundary latency, or for the port registers
+# less the mean of all registers, in ps, at one corner.
+proc leaf_errors {corner side} {
+    global leaf_roots branches view_latency
+    sta::worst_slack_cmd max
+    set result {}
     set sum 0.0
-    set flops [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
-    foreach pin $flops {
-        set sum [expr {$sum + [clock_arrival $pin $corner $side]}]
+    set count 0
+    dict for {group pins} [register_pins] {
+        foreach pin $pins {
+            set sum [expr {$sum + [clock_arrival $pin $corner $side]}]
+            incr count
+        }
     }
-    return [expr {$sum / [llength $flops]}]
+    set mean [expr {$sum / $count}]
+    dict for {key name} $leaf_roots {
+        lassign $key j area class
+        set slice [[dict get $branches $j $area slice] getName]
+        if {$class == 9} {
+            set target $mean
+        } else {
+            set target [expr {[clock_arrival [get_pins $slice/clk] $corner $side] + [dict get $view_latency $corner]}]
+        }
+        set values {}
+        foreach root [leaf_root_cells $name] {
+            foreach pin [leaf_registers [[$root findITerm Y] getNet]] {
+                lappend values [clock_arrival $pin $corner $side]
+            }
+        }
+        if {[llength $values]} {
+            dict set result $key [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target}]
+        }
+    }
+    return $result
 }
 
-if {$ideal_view} {
-    set db [ord::get_db]
+proc stage_delay {corner side} {
+    global branches taps leaf_roots
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set stages 0
+    dict for {j sides} $branches {
+        foreach area [dict keys $sides] {
+            set last -1
+            dict for {key tap} $taps {
+                if {[lindex $key 0] == $j && [lindex $key 1] eq $area && $tap > $last} {
+                    set last $tap
+                    set leaf [dict get $leaf_roots $key]
+                }
+            }
+            if {$last < 1} continue
+            set sum [expr {$sum + [clock_arrival [get_pins $leaf/A] $corner $side] - \
+                [clock_arrival [get_pins clock_delay_${j}_${area}_0/A] $corner $side]}]
+            incr stages $last
+        }
+    }
+    return [expr {$sum / $stages}]
+}
+
+for {set pass 1} {$pass <= 12} {incr pass} {
+    set stage [expr {([stage_delay slow max] + [stage_delay fast min]) / 2}]
+    set slow_errors [leaf_errors slow max]
+    set fast_errors [leaf_errors fast min]
+    set limit [expr {$pass <= 4 ? 2 : 1}]
+    set moved 0
+    set worst 0.0
+    set lines {}
+    dict for {key slow_late} $slow_errors {
+        set fast_late [dict get $fast_errors $key]
+        set late [expr {($slow_late + $fast_late) / 2}]
+        set worst [expr {max($worst, abs($late))}]
+        set move [expr {max(-$limit, min($limit, round($late / $stage)))}]
+        set tap [dict get $taps $key]
+        if {$move != 0 && $tap - $move >= 1} {
+            dict set taps $key [expr {$tap - $move}]
+            incr moved
+        }
+        lappend lines [format "  leaf %-14s SS %+7.1f FF %+7.1f ps at tap %2d" [join $key { }] $slow_late $fast_late $tap]
+    }
+    puts [format "pass %d: %.1f ps a stage, worst leaf %.1f ps from its slice on average, %d leaf roots moved" \
+        $pass $stage $worst $moved]
+    puts [join $lines "\n"]
+    if {!$moved} break
+    build_chains
+    detailed_placement
     estimate_parasitics -placement
-    set hookups {}
-    foreach inst $slices {
-        set pin [$inst findITerm clk]
-        lassign [pin_centre $pin] pin_x pin_y
-        set near {}
-        foreach flop [$block getInsts] {
-            if {![string match SDFH* [[$flop getMaster] getName]]} continue
-            set clock [$flop findITerm CLK]
-            lassign [pin_centre $clock] x y
-            lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $clock]
-        }
-        set candidates {}
-        foreach entry [lsort -real -index 0 $near] {
-            set candidates [tree_nets [[lindex $entry 1] getNet]]
-            if {[llength $candidates]} break
-        }
-        set box [$pin getBBox]
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_R] [$inst getName]_clock_buffer]
-        $buffer setLocation [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 3]}]
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block [$inst getName]_clock]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-        $pin connect $net
-        set clock_pin [get_pins [$inst getName]/clk]
+}
+write_db $build/cts_tree.odb
 
-        set leaf [lindex $candidates 0]
-        [$buffer findITerm A] connect $leaf
-        lappend hookups [list [$inst getName] $leaf $clock_pin]
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
     }
 }
 
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-estimate_parasitics -placement
-if {$ideal_view} {
-    set target [mean_flop_arrival slow max]
-    foreach hookup $hookups {
-        lassign $hookup name leaf clock_pin
-        puts [format "%s on %s: %+.1f ps from the flops' mean at SS" $name [$leaf getName] \
-            [expr {[clock_arrival $clock_pin slow max] - $target}]]
-    }
-}
-
-# Every register, latch, clock gate and slice must still have a driven clock pin, since the builder disconnects
-# the sinks of the root net before it builds.
+# Every register, latch, clock gate and slice must have a driven clock pin.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] && ![$master isSequential]} continue
@@ -184,59 +565,52 @@ foreach inst [$block getInsts] {
 # Port budgets now count from the mean clock arrival at the registers, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # LATENCY AT THE SLICES
-proc report_latency {file view_latency ideal_view} {
-    set flops [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+proc report_latency {file} {
+    global branches view_latency
     set out [open $file w]
     foreach {corner side} {slow max fast min} {
-        set sum 0.0
-        set early 1e9
-        set late -1e9
-        foreach pin $flops {
-            set arrival [clock_arrival $pin $corner $side]
-            set sum [expr {$sum + $arrival}]
-            set early [expr {min($early, $arrival)}]
-            set late [expr {max($late, $arrival)}]
+        set result [arrivals $corner $side]
+        lassign [dict get $result all] mean early late count
+        puts $out [format "%s (%s): %d registers, mean %.1f, earliest %.1f, latest %.1f ps, spread %.1f ps" \
+            $corner $side $count $mean $early $late [expr {$late - $early}]]
+        puts $out [format "  %-14s %6s %9s %9s %9s %9s" group count mean earliest latest "vs mean"]
+        dict for {key value} $result {
+            if {$key eq "all" || [string match u_slice* $key]} continue
+            lassign $value group_mean group_early group_late group_count
+            puts $out [format "  %-14s %6d %9.1f %9.1f %9.1f %+9.1f" "column [join $key { }]" $group_count \
+                $group_mean $group_early $group_late [expr {$group_mean - $mean}]]
         }
-        set mean [expr {$sum / [llength $flops]}]
-        lassign [dict get $view_latency $corner max] rise fall
-        set inside [expr {$ideal_view ? 0.0 : ($rise + $fall) / 2}]
-        puts $out [format "%s (%s): top flops mean %.1f, earliest %.1f, latest %.1f ps; slice latency %.1f ps" \
-            $corner $side $mean $early $late $inside]
-        puts $out [format "  %-9s %8s %8s %8s %9s" slice "clk pin" inside total "vs flops"]
-        set slices {}
-        foreach cell [get_cells -filter "ref_name == rtu_slice"] {
-            lappend slices [get_full_name $cell]
-        }
-        foreach slice [lsort $slices] {
-            set arrival [clock_arrival [get_pins $slice/clk] $corner $side]
-            puts $out [format "  %-9s %8.1f %8.1f %8.1f %+9.1f" $slice $arrival $inside \
-                [expr {$arrival + $inside}] [expr {$arrival + $inside - $mean}]]
+        puts $out [format "  %-9s %8s %8s %8s %9s %11s" slice "clk pin" latency total "vs mean" "vs its row"]
+        dict for {j sides} $branches {
+            dict for {area branch} $sides {
+                set slice [[dict get $branch slice] getName]
+                set total [dict get $result $slice]
+                set row_mean [lindex [dict get $result [list $j $area]] 0]
+                puts $out [format "  %-9s %8.1f %8.1f %8.1f %+9.1f %+11.1f" $slice \
+                    [expr {$total - [dict get $view_latency $corner]}] [dict get $view_latency $corner] $total \
+                    [expr {$total - $mean}] [expr {$total - $row_mean}]]
+            }
         }
     }
     close $out
-    puts [read [set channel [open $file]]]
+    set channel [open $file]
+    puts [read $channel]
     close $channel
 }
-report_latency $reports/cts_latency.rpt $view_latency $ideal_view
+report_latency $reports/cts_latency.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # REPAIR
 # Setup and hold at both corners, with margins for the move to routed parasitics.
 set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 10
 set after_setup [llength [$block getInsts]]
-
-# With views from an ideal clock the slices' clk pins arrive 300 to 900 ps after the top's flops at SS, because
-# each BUFx24 drives the unbuffered 672 fF of its pin. Hold repair then pads every top-to-slice path by that much
-# (6,985 endpoints, worst -813.5 ps), for a delay that a slice with a tree does not have. So hold is repaired only
-# on views with a tree inside.
-if {!$ideal_view} {
-    repair_timing -hold -hold_margin 15
-}
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 set after_hold [llength [$block getInsts]]
 repair_design
 set after_design [llength [$block getInsts]]
@@ -249,14 +623,13 @@ global_connect
 
 # SUMMARY
 estimate_parasitics -placement
-report_latency $reports/cts_latency.rpt $view_latency $ideal_view
+report_latency $reports/cts_latency.rpt
 set summary $reports/cts_timing.rpt
 tee -file $summary -quiet {report_design_area}
 tee -file $summary -append -quiet {report_worst_slack -max -digits 1}
 tee -file $summary -append -quiet {report_tns -max -digits 1}
 tee -file $summary -append -quiet {report_worst_slack -min -digits 1}
 tee -file $summary -append -quiet {report_tns -min -digits 1}
-tee -file $summary -append -quiet {report_clock_skew -digits 1}
 tee -file $summary -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
 source flow/slack.tcl
 report_corner_slack $summary

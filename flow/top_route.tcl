@@ -15,23 +15,41 @@ set block [ord::get_db_block]
 source flow/route_checks.tcl
 source flow/top_checks.tcl
 source flow/slack.tcl
-set layers {M1 M2 M3 M4 M5 M6 M7}
+set layers {M1 M2 M3 M4 M5 M6 M7 M8}
 
 # LAYERS
-# The reserve on M2 to M6 is the slice's, which its first global route set from the use of each layer. M7 carries
-# the north row's buses over the south row and keeps 20%.
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2 0.45
+# The global router blocks the top routing layer over any macro that blocks the layer below it, so with M7 on top
+# the slices left M7 no tracks at all, and the north row's buses overflowed M3 over the south row (200,500 of the
+# 273,289 overflow of the first route on the revised floorplan, with M7 2% used). The router is therefore given M8
+# as its top layer with all of its capacity taken away: M7 keeps its tracks over the slices, nothing is routed on
+# M8, the stage stops on any guide there, and detailed routing ends at M7.
+set_routing_layers -signal M2-M8 -clock M6-M7
+set_global_routing_layer_adjustment M8 1.0
+
+# The reserve follows the congestion map. The horizontal layers carry the buses along the strip and the middle
+# channel and were the only ones to overflow, so they keep less, and M2 keeps most of them for pin access. The
+# vertical layers are lightly used (M3 20%, M5 9%, M7 5%) and keep the slice's reserve.
+set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.30
-set_global_routing_layer_adjustment M6 0.25
-set_global_routing_layer_adjustment M7 0.20
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
 
 # GLOBAL ROUTE
 pin_access
 tee -file $reports/route_congestion.log -quiet [list global_route -congestion_iterations 50 -allow_congestion \
     -verbose -congestion_report_file $reports/route_congestion.rpt]
+
+# CONGESTION MAP
+# The router's congestion heat map is drawn over the layout for all layers, then with only the gcells at or over
+# their capacity. Over the slices M1 to M6 have no capacity, so those gcells read full in the first picture.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 1.0 -display_option {{Heat Maps/Routing Congestion} true} $reports/route_congestion.png
+gui::set_heatmap Routing DisplayMin 100
+gui::set_heatmap Routing ShowLegend 1
+gui::set_heatmap Routing rebuild
+save_image -resolution 1.0 -display_option {{Heat Maps/Routing Congestion} true} $reports/route_overflow.png
 
 # OVERFLOW
 # Detailed routing starts only from a global route with no overflow on any layer. The router's final congestion
@@ -110,6 +128,24 @@ if {!$ideal_view && ($hold < 0 || $setup < 0)} {
 }
 global_connect
 
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so repair is expected to find nothing on the guides. It still
+# runs, and the detailed route checks again.
+repair_antennas -iterations 3
+check_antennas -report_file $reports/route_antennas.rpt
+
+# GUIDES ON M8
+set above 0
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > 7} {
+            incr above
+        }
+    }
+}
+puts "guides above M7: $above"
+set_routing_layers -signal M2-M7 -clock M6-M7
+
 # GUIDES OVER SLICES
 # No guide may run over a slice on a layer that its abstract blocks, apart from the gcells at its edge where its
 # pins are reached. Such guides end as shorts in detailed routing.
@@ -132,9 +168,10 @@ tee -file $reports/route_paths.rpt -append -quiet {
 }
 
 # A route that detailed routing must not start from is kept under another name for diagnosis.
-if {$overflow > 0 || $crossings > 0} {
+if {$overflow > 0 || $crossings > 0 || $above > 0} {
     write_db $build/route_failed.odb
-    error "global route not ready for detailed routing: overflow $overflow, guides over slices $crossings"
+    error "global route not ready for detailed routing: overflow $overflow, guides over slices $crossings,\
+        guides above M7 $above"
 }
 write_guides $build/route.guide
 write_db $build/route.odb

@@ -116,6 +116,29 @@ if {$level eq "shama_rtu"} {
         }
     }
 }
+# Top: every channel between neighbouring slices, in a row and between the rows, is at most 12 um wide.
+if {$level eq "shama_rtu" && [llength $slice_places] == 8} {
+    set master [[ord::get_db] findMaster rtu_slice]
+    set places {}
+    foreach place $slice_places {
+        dict set places [lindex $place 0] [lrange $place 1 2]
+    }
+    set widest 0.0
+    foreach {west east} {0 1 1 2 2 3 4 5 5 6 6 7 0 4 1 5 2 6 3 7} {
+        lassign [dict get $places $west] west_x west_y
+        lassign [dict get $places $east] east_x east_y
+        if {$east_y == $west_y} {
+            set gap [microns [expr {$east_x - $west_x - [$master getWidth]}]]
+        } else {
+            set gap [microns [expr {$east_y - $west_y - [$master getHeight]}]]
+        }
+        set widest [expr {max($widest, $gap)}]
+        if {$gap > 12.0} {
+            fail [format "channel between u_slice%d and u_slice%d is %.2f um wide" $west $east $gap]
+        }
+    }
+    puts [format "channels: widest %.2f um" $widest]
+}
 if {$level eq "rtu_slice" && $macros != 9 || $level eq "shama_rtu" && $macros != 8} {
     fail "$macros macros"
 }

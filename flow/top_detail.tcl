@@ -1,0 +1,44 @@
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+
+source flow/libraries.tcl
+read_db $build/route.odb
+
+# DETAILED ROUTE
+# The router follows the guides of the global route, which already keep M1 to M6 off the slices.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set route_args [list -output_drc $reports/detail_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so the check is expected to find nothing. It still runs, and
+# any violation it finds gets diodes and another detailed route, at most three times.
+set antennas [check_antennas -report_file $reports/detail_antennas.rpt]
+set round 0
+while {$antennas > 0 && $round < 3} {
+    incr round
+    repair_antennas
+    detailed_route {*}$route_args
+    set antennas [check_antennas -report_file $reports/detail_antennas.rpt]
+}
+puts "antenna violations: $antennas after $round repair rounds"
+
+# ROUTER VIOLATIONS
+set markers 0
+if {[file exists $reports/detail_drc.rpt]} {
+    set file [open $reports/detail_drc.rpt]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $file
+}
+puts "router violations: $markers"
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+
+write_db $build/detail.odb
