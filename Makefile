@@ -171,6 +171,25 @@ stall-final: build/rtu_slice/6_final.odb
 	    $(OPENROAD) scripts/check_stall.tcl > build/final_checks/stall.log 2>&1; status=$$?; \
 	    grep -E "^(FAIL|CHECK)" build/final_checks/stall.log; exit $$status
 
+# SCAN INPUT PATHS OF THE SLICE
+# The top cuts the clk paths into the slices' scan_in pins. This proves on the slice's final netlist that each of
+# those ports reaches only SI pins of scan flops selected by scan_en, and fails for a flop whose select is moved.
+SCAN_IN_ODB ?= build/rtu_slice/6_final.odb
+
+.PHONY: check-scan-in-path test-check-scan-in-path
+check-scan-in-path: $(SCAN_IN_ODB)
+	@mkdir -p build/final_checks
+	@ODB=$< $(OPENROAD) scripts/check_scan_in_path.tcl > build/final_checks/scan_in_path.log 2>&1; status=$$?; \
+	    grep -E "^(FAIL|CHECK)|Error" build/final_checks/scan_in_path.log; exit $$status
+
+test-check-scan-in-path: $(SCAN_IN_ODB)
+	@mkdir -p build/final_checks
+	@if MUTATE=select ODB=$< $(OPENROAD) scripts/check_scan_in_path.tcl > build/final_checks/scan_in_path_bad.log 2>&1; \
+	    then echo "test-check-scan-in-path: a moved select passed"; exit 1; fi
+	@grep -q "not from scan_en" build/final_checks/scan_in_path_bad.log || \
+	    { echo "test-check-scan-in-path: no finding 'not from scan_en'"; exit 1; }
+	@echo "test-check-scan-in-path: a moved select fails as expected"
+
 # ECO TRIAL
 # The ECO's window compare and two flops are placed once on a copy of the base database, with every base cell locked,
 # and the stall reserve is checked again with their loads. It must also fail for a patch that outgrows 150 cells.
@@ -287,8 +306,8 @@ ci:
 # Each step runs even when one before it failed, and the last line counts the steps that failed. The top has no
 # routed database yet, so its run judges what the top back end has reached.
 SIGNOFF_OUT = build/signoff
-SIGNOFF_STEPS = slice-gds slice-views signoff-slice top-route signoff-top stall-final eco-trial scan-sim-final \
-    scan-sim-top flat-timing reset-sim ir-split
+SIGNOFF_STEPS = slice-gds slice-views signoff-slice top-gds signoff-top stall-final check-scan-in-path eco-trial \
+    scan-sim-final scan-sim-top flat-timing reset-sim ir-split
 
 .PHONY: signoff signoff-slice signoff-top scan-sim-final
 signoff-slice:

@@ -58,3 +58,10 @@ set_input_delay {*}$shift -max 6000 [get_ports {scan_in[*]}]
 set_input_delay {*}$shift -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$shift -max 6000 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift -min 0 [get_ports {scan_out[*]}]
+
+# slice scan inputs
+# The slices' views keep the setup arc of each scan_in port, but inside the slice that port reaches only the SI
+# pins of scan flops whose SE is scan_en, so the clk paths that end there can never be captured: clk drives the
+# tree only while test_mode is 0, and no shift happens then. scripts/check_scan_in_path.tcl proves that structure
+# on the slice's final netlist. Shift paths on scan_clk keep both checks.
+set_false_path -from [get_clocks clk] -to [get_pins {u_slice*/scan_in[*]}]

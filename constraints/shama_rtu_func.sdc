@@ -45,3 +45,8 @@ set_input_delay {*}$outside -max [expr {0.6 * 937}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.6 * 937}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# slice scan inputs
+# Inside the slice each scan_in port reaches only scan flops' SI pins, deselected by scan_en, which is 0 here. The
+# views keep the arc, so the path is cut here (proof: scripts/check_scan_in_path.tcl).
+set_false_path -to [get_pins {u_slice*/scan_in[*]}]
