@@ -1,9 +1,10 @@
 Top clock tree: a trunk of its own
 ==================================
 
-Runs of ``flow/top_cts.tcl`` on the top placed on the routed slice of 00:30 and its views (second checkout, six
-threads, 2026-12-24 UTC). The top has not been placed and built on the signed-off slice's views yet, so every
-figure here is from the slice before the merge pipeline revision, and none is a sign-off figure.
+Runs of ``flow/top_cts.tcl`` (2026-12-24 UTC). The runs up to 08:54 used the top placed on the routed slice of
+00:30 and its views (second checkout, six threads), before the merge pipeline revision. The run of 14:46 is the
+first on the signed-off slice's views (``make top-cts``, eight threads, top placed at 14:15 from the same scripts).
+None of these is a sign-off figure.
 
 Before
 ------
@@ -44,6 +45,11 @@ boundary), and the stock builder makes only the leaves below the taps (``clock_t
      - 13,982 hold buffers, converged
      - -238.6 / -6,972.0
      - +12.8 / +15.1
+   * - 14:46, trunk, signed-off slice views
+     - 322.4 / 215.8
+     - 12,445 hold buffers, converged
+     - -208.6 / -3,056.9
+     - +12.7 / +13.4
 
 At FF the slices' pins plus their view latency land within -8 to +76 ps of the flops' mean, and at SS 14 to
 113 ps ahead of it, since the trunk's wire scales differently from the views' latency between corners. That
@@ -51,11 +57,41 @@ difference, and the north row's longer branch, are what the 13,982 hold buffers 
 
 The worst setup path of the 08:54 tree is a scan lockup latch into a slice's scan input (``scan_lockup_0_top``
 to ``u_slice0``, -238.6 ps at SS in the flow's SDC, which leaves ``scan_en`` free); the next is the same for
-``u_slice4`` (-209.8 ps). The route stage has not run on this tree.
+``u_slice4`` (-209.8 ps). The slice's view keeps a setup arc on each ``scan_in`` port, but inside the slice that
+port reaches only SI pins of scan flops selected by ``scan_en``, so no clk path ends there. Both top SDCs now cut
+the clk paths into those pins, and ``make check-scan-in-path`` proves the structure on the slice's final netlist
+(it fails when the select of one of those flops is moved to another net).
+
+On the signed-off slice's views (14:46) the slices' pins plus their boundary latency come -64.6 to +69.4 ps from
+the flops' mean at SS and +28.3 to +114.3 ps at FF; the middle channel's registers are 63 to 124 ps after the mean
+at SS. The balance loop still ends at its limit of twelve passes with leaf roots moving one stage back and forth.
+After repair, 125 endpoints miss setup at SS (placement estimates, read at 15:20 on the saved database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst (ps)
+   * - ``u_ingress.input_packet`` (from ``ing_data``)
+     - 48
+     - -208.6
+   * - ``u_reducer.g_join``
+     - 66
+     - -52.1
+   * - ``u_distributor.g_credit``
+     - 10
+     - -51.8
+   * - ``u_column3.dist_data``
+     - 1
+     - -43.7
+
+The ingress misses are the tree stage's own hold buffers: ``ing_data[157]`` passes nine of them and then has
++134.0 ps of hold at FF and +322.6 ps at SS on the saved database. Why the stage's hold repair saw a miss there
+has not been found. The route stage removes the buffers between each input port and its first register (1,799 of
+them at 15:22) and repairs hold again on global-route parasitics.
 
 Not done
 --------
 
-The tree has not been built on the signed-off slice's views, the route, detailed route, final and GDS stages
-(``make top-route top-detail top-final top-gds``) have not run on it, and the hold-buffer count has not been
-broken down by endpoint class.
+The balance loop's oscillation is not fixed, and the hold-buffer count has not been broken down by endpoint class.
