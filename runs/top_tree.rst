@@ -65,7 +65,7 @@ the clk paths into those pins, and ``make check-scan-in-path`` proves the struct
 On the signed-off slice's views (14:46) the slices' pins plus their boundary latency come -64.6 to +69.4 ps from
 the flops' mean at SS and +28.3 to +114.3 ps at FF; the middle channel's registers are 63 to 124 ps after the mean
 at SS. The balance loop still ends at its limit of twelve passes with leaf roots moving one stage back and forth.
-After repair, 125 endpoints miss setup at SS (placement estimates, read at 15:20 on the saved database):
+After repair, 125 endpoints miss setup at SS (placement estimates, read at 15:02 on the saved database):
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ After repair, 125 endpoints miss setup at SS (placement estimates, read at 15:20
 The ingress misses are the tree stage's own hold buffers: ``ing_data[157]`` passes nine of them and then has
 +134.0 ps of hold at FF and +322.6 ps at SS on the saved database. Why the stage's hold repair saw a miss there
 has not been found. The route stage removes the buffers between each input port and its first register (1,799 of
-them at 15:22) and repairs hold again on global-route parasitics.
+them in the 15:05 ``make top-route``) and repairs hold again on global-route parasitics.
 
 Not done
 --------
