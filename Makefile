@@ -353,3 +353,4 @@ FORCE:
 
 include flow/backend.mk
 include flow/top_backend.mk
+include flow/handoff.mk
