@@ -78,8 +78,11 @@ Abstract and views
   port drivers (``write_timing_model`` would otherwise add the driver's delay to every arc).
 * ``make slice-gds`` writes the slice's GDS (``build/rtu_slice/6_final.gds``), netlist, SPEF and DEF; the
   SRAM cell in the GDS is empty, since the platform ships no layout for it.
-* The top's GDS, LEF, Liberty, netlist, SPEF and mode SDCs come from the top's final stage, which has not
-  run yet.
+* ``make handoff-slice`` collects the slice's GDS, abstract, Liberty at SS, TT and FF, final netlist, SPEF
+  and the SDC of each mode (``func``, ``shift``) under ``build/handoff/rtu_slice`` with their checksums.
+  ``make handoff-top`` does the same for the top, with its own abstract and Liberty written from its final
+  database one corner a session (``flow/top_views.tcl``). It has not run, because the top has no final
+  database yet.
 
 Open items
 ----------
