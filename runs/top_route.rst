@@ -1,0 +1,63 @@
+Top global route on the first tree
+==================================
+
+Runs of ``flow/top_route.tcl`` on the top's tree of 14:46 (``make top-cts`` on the signed-off slice's views,
+record ``top_tree.rst``), 2026-12-24 UTC. No run reached detailed routing.
+
+Stage run
+---------
+
+The 15:05 ``make top-route`` (eight threads, scripts of 691e649) took the 1,799 hold buffers off the input ports
+and started the global route with 50 overflow rounds allowed. After 48 minutes it was still in its rounds, each
+taking over a minute, and was stopped at 15:55. The router prints no overflow between rounds, so the cause was
+read from short routes of the same database instead.
+
+Short routes
+------------
+
+Each short route is the stage's own script up to the overflow table, with two overflow rounds
+(``-congestion_iterations 2``, four threads). The first also took the double-spacing rule off every clock net
+except the trunk's, taps' and risers' (638 of 656 nets):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2352982        350428           14.89%             7 /  0 / 7699
+    M3             2386794        248153           10.40%             2 /  3 / 148
+    M4             2661517        542636           20.39%             8 /  0 / 10218
+    M5             2261384        172261            7.62%             2 /  3 / 311
+    M6             2129963        441213           20.71%            12 /  1 / 18179
+    M7             5149716        400504            7.78%             2 /  3 / 1016
+    Total         16942356       2155195           12.72%            33 / 10 / 37571
+
+The layers are lightly used as a whole, and the overflow lies in two spots of the strip, 50 um wide each, and in
+the gcells over the edge of the south slices above them, where the router spilled horizontal wires onto layers
+with no capacity (10,089 of the overflow). ``runs/top_route_overflow_1446.png`` shows them (gcells at or over
+capacity in red).
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone (x in um)
+     - overflow, strip
+     - overflow, over the south row
+     - cells there (25 um bins)
+   * - 200 to 250, above the ``ing_*`` pins
+     - 7,133
+     - 3,859
+     - ``u_ingress`` 1,042, ``u_distributor`` 369, hold buffers 2,018, clock 203
+   * - 375 to 425, the distributor's slot table
+     - 11,634
+     - 6,050
+     - ``u_distributor`` 1,379, clock 553, hold buffers 112
+
+Routing the clock on M4 to M7 instead of M6 and M7 alone left the total at 36,959 (M6 15,463, M4 10,853,
+M2 9,962), so the clock's layers are not the cause. The placement packs these units to the global placer's
+density of 0.60, which the slice uses too, and legalization and the tree's buffers bring the two spots to 55 to
+75% of their area (25 um bins), while the strip as a whole holds 24.7% (8,035 um2 of cells in 941.8 x 34.56 um).
+
+Not done
+--------
+
+No route of this tree passed, so there are no guides, repair, antenna, timing or detailed-route figures for the
+top. Whether the stage's full 50 rounds would end at zero overflow is not known.
