@@ -13,27 +13,29 @@ per destination. It is built in ASAP7 for 1.067 GHz at the SS corner (0.63 V, 10
 The routed slice of 05:52 UTC on 2026-12-24 (`make slice-gds`), cells coloured by unit, SRAMs in grey.
 
 **Not signed off.** The slice `rtu_slice` is signed off: its whole `signoff run` of 06:29 on the 05:52 database
-ends in SIGNOFF PASS (27 checks passed), and its figures are in `runs/signoff.csv`. The top `shama_rtu` is placed
-with its scan chains and has a clock trunk of its own in progress, but no routed database, GDS or whole run yet, so
-the cluster is not signed off. Every open item is in `signoff/pending`. RTL freeze is declared at commit 33869ac
-(the revised merge pipeline); after it an RTL change needs a reason from a report, a review or a failing test.
-Figures come from the runs named in `runs/runs.rst` and the records beside it, at the UTC times given (2026-12-23
-up to midnight, 2026-12-24 after it). Timing through an SRAM rests on its typical-only view, so it is an estimate.
+(scripts of b7216af) ends in SIGNOFF PASS (27 checks passed), and its figures are in `runs/signoff.csv`. The top
+`shama_rtu` is placed on the signed-off slice's views with its scan chains and its own clock trunk (14:46, scripts
+of e4dd24d), but its global route has not passed (`runs/top_route.rst`), so it has no routed database, GDS or whole
+run, and the cluster is not signed off. The ECO revision (`rtu_slice-eco`, `shama_rtu-eco`) is not landed. Every
+open item is in `signoff/pending`. RTL freeze is declared at commit 33869ac (the revised merge pipeline); after it
+an RTL change needs a reason from a report, a review or a failing test. Figures come from the runs named in
+`runs/runs.rst` and the records beside it, at the UTC times given (2026-12-23 up to midnight, 2026-12-24 after it).
+Timing through an SRAM rests on its typical-only view, so it is an estimate.
 
 Targets
 -------
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice routed: +48.6 ps at SS; top: not routed (open) | 06:29 whole `signoff run` of the slice |
+| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice routed: +48.6 ps at SS; top after its tree: -208.6 ps at SS on placement estimates, not routed (open) | 06:29 whole `signoff run` of the slice; 14:46 `make top-cts` (`runs/top_tree.rst`) |
 | hold at FF, 8 ps uncertainty | slice routed: +0.9 ps at FF, +16.9 ps at SS, func and shift | 06:29 whole `signoff run` of the slice |
 | a destination every 2048 / MACS cycles | 171 cycles at MACS 12, rounded up from the mean: (171 - 1) x 12 = 2040, goal 2047 | bench run `test=workload` in the 06:29 slice run |
 | one edge per cycle | 100% of cycles accept a packet | bench run `test=workload` |
 | 27,000 cells a slice, 17,000 at the top (estimates) | slice 47,437 synthesized, 56,624 placed; the plan corrects the estimates to 48,500 and 27,000 | 06:29 slice run |
-| SLVT at most 28% of cells | slice 15.1% routed; top 6.2% placed | 05:52 `make slice-gds` (`scripts/slvt_share.tcl`); 01:39 `make top` |
+| SLVT at most 28% of cells | slice 15.1% routed; top 6.2% placed | 05:52 `make slice-gds` (`scripts/slvt_share.tcl`); 07:00 `make top` |
 | slices near-square at 52%, M1-M6 | 210.82 x 211.68 um (0.996), 54.1% routed with the SRAMs | 06:29 slice run |
-| top twice as wide as tall, channels at most 12 um, M1-M7 | placed at 937.44 x 468.72 um (2.000) with 10.8 um channels on the slice's earlier outline; not yet placed on the frozen one | 01:39 `make top` |
-| zero overflow on every layer before detailed routing | slice: 0 on M1 to M6, no guide over an SRAM; detailed route ends with no marker | 04:48 `make slice-gds` |
+| top twice as wide as tall, channels at most 12 um, M1-M7 | placed at 946.08 x 473.04 um (2.000) with 10.8 um channels on the frozen slice outline | 07:00 `make top`, `make check-flow-shama_rtu` |
+| zero overflow on every layer before detailed routing | slice: 0 on M1 to M6, no guide over an SRAM; detailed route ends with no marker. Top: 37,571 after two rounds on the 14:46 tree, in two strip spots (open) | 05:52 `make slice-gds`; short routes of 16:04 (`runs/top_route.rst`) |
 | at most 8 chains a slice, 4 at the top | slice: 8 chains of 1,605 to 1,612 flops, stitched by clock leaf, shifted at 100 MHz; top: 4 chains of 25,438 to 25,440 flops shifted on the placed top with the slice before the revision (a development run) | 06:04 `make scan-sim-final`; 05:40 `make scan-sim-top`, record `flat_timing.rst` |
 | stall endpoints keep 150 ps at SS (review DR-8, DR-16) | 770 endpoints, worst +191.2 ps on the routed slice's extraction; ECO trial of 58 cells fits with no base cell moved | 05:56 `make stall-final`, 05:58 `make eco-trial` |
 | static IR drop 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.76%, fed at the top's M7 strap crossings; top not measured | 06:29 slice run |
@@ -71,10 +73,11 @@ Commands
 | `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the slice through placement with its checks and their failure cases, the four-state reset run, and early sign-off of both levels |
 | `make slice`, `make top` | synthesis, floorplan, macros, pins, power grid and placement of each level, with the timing report |
 | `make slice-gds`, `make slice-views` | the slice's scan, clock tree, global and detailed route, final database and GDS; its abstract LEF and Liberty views, one corner a session |
-| `make top-route` | the top's scan, clock tree and global route (in progress) |
+| `make top-cts`, `make top-route`, `make top-gds` | the top's scan, clock tree, global route, detailed route, final database and GDS (the global route has not passed yet) |
+| `make handoff-slice`, `make handoff-top` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of each level under `build/handoff` |
 | `make signoff` | every level from a clean checkout, the sign-off command on the slice and the top, and our own checks |
 | `make check-flow` | floorplan, pin, scan, SLVT and stall-reserve checks on both placed levels |
-| `make scan-sim-slice`, `make scan-sim-top`, `make flat-timing`, `make reset-sim`, `make stall-final`, `make eco-trial`, `make ir-split` | our own checks: scan shift simulation of each level, flat timing across the hierarchy, four-state reset run, stall reserve on the routed slice, ECO trial placement, IR split |
+| `make scan-sim-slice`, `make scan-sim-top`, `make flat-timing`, `make reset-sim`, `make stall-final`, `make check-scan-in-path`, `make eco-trial`, `make ir-split` | our own checks: scan shift simulation of each level, flat timing across the hierarchy, four-state reset run, stall reserve on the routed slice, the proof behind the top's cut scan_in paths, ECO trial placement, IR split |
 | `make pictures` | layout pictures of the placed levels |
 | `make model` | Murphi models of the link and the slice pipeline (outside CI) |
 
