@@ -56,8 +56,60 @@ M2 9,962), so the clock's layers are not the cause. The placement packs these un
 density of 0.60, which the slice uses too, and legalization and the tree's buffers bring the two spots to 55 to
 75% of their area (25 um bins), while the strip as a whole holds 24.7% (8,035 um2 of cells in 941.8 x 34.56 um).
 
+Lower placement density
+-----------------------
+
+A second placement of the same top with a global placement density of 0.35 (16:12, own folder, four threads)
+met setup after its repair (+0.4 ps). Its tree (16:43, six threads) spread the flops over 405.0 ps at SS and
+268.4 ps at FF and took 14,169 hold buffers (setup -195.1 ps, TNS -7,897.6 ps at SS). The short route with the
+same settings cleared most of the ingress spot, but not the slot table (``runs/top_route_overflow_density035.png``):
+
+::
+
+    M2             2353891        400690           17.02%             5 /  0 / 5236
+    M4             2661517        592762           22.27%             6 /  1 / 5932
+    M6             2129963        501124           23.53%            23 /  1 / 24254
+    Total         16943265       2361942           13.94%            39 / 11 / 38183
+
+Cause
+-----
+
+The overflow is a cut through the strip, not a crowd of cells. Counted on the first short route's database, the
+nets with a pin in the strip whose pins lie on both sides of a vertical line at x are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - 200
+     - 250
+     - 300
+     - 375
+     - 400
+     - 450
+     - 550
+     - 700
+   * - nets across (clock nets)
+     - 800 (11)
+     - 1,361 (68)
+     - 927 (37)
+     - 1,003 (44)
+     - 1,835 (212)
+     - 896 (40)
+     - 975 (31)
+     - 568 (11)
+
+At x = 400 every one of the strip's 60 gcell rows overflowed, with 21.5 horizontal tracks a gcell on average
+after the reserve (9 to 26), so about 1,290 tracks cross the strip there for 1,835 nets. The slices block M2 to
+M6 and M8 carries nothing, so no horizontal wire can leave the strip. The fix must cut the nets across that line
+or give the strip more horizontal tracks there: the slot table's 212 clock nets (one small tree for each slot's
+clock gate), where the slot table sits against the columns it feeds, a lower reserve on M4 and M6 in the strip
+alone, or a taller strip, which moves the frozen top outline. None of these has been tried.
+
 Not done
 --------
 
-No route of this tree passed, so there are no guides, repair, antenna, timing or detailed-route figures for the
-top. Whether the stage's full 50 rounds would end at zero overflow is not known.
+No route of a tree passed, so there are no guides, repair, antenna, timing or detailed-route figures for the
+top. Whether the stage's full 50 rounds would end at zero overflow is not known; a second full run with the
+clock nets' rules taken off (15:51, eight threads) was at 20 rounds after 45 minutes and was stopped. The density
+of 0.35 is not in the flow.
