@@ -437,6 +437,53 @@ every check and failed only on the two pending rows (slack, electrical) that it 
 missing record; the rows were removed and the run repeated with ``--record`` (06:29, the same database), which
 ended ``SIGNOFF PASS rtu_slice: 27 passed`` and wrote ``runs/signoff.csv``.
 
+Top back end on the signed-off slice
+------------------------------------
+
+Eight threads in ``/work/main`` unless named. The top was placed again at 14:15 (``make top``, the same scripts
+and result as 07:00 with the SDC of e4dd24d) and its scan and tree built at 14:46 (``make top-cts``, record
+``top_tree.rst``). Its global route did not pass (record ``top_route.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS / TNS at SS (ps)
+     - hold FF / SS (ps)
+     - overflow
+     - hold buffers
+   * - 14:15 ``make top``
+     - placement
+     - +33.7 / 0
+     - –
+     - –
+     - –
+   * - 14:46 ``make top-cts``
+     - tree and repair
+     - -208.6 / -3,056.9
+     - +12.7 / +13.4
+     - –
+     - 12,445
+   * - 15:05 ``make top-route``
+     - global route, stopped after 48 min of overflow rounds
+     - –
+     - –
+     - not reported
+     - 1,799 removed from the input ports
+   * - 16:04 short route (two rounds, four threads)
+     - global route
+     - –
+     - –
+     - 37,571
+     - –
+   * - 16:43 tree on a placement at density 0.35 (own folder, six threads) and its short route
+     - tree and repair, global route
+     - -195.1 / -7,897.6
+     - +13.4 / +15.0
+     - 38,183
+     - 14,169
+
 Pictures
 --------
 
