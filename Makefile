@@ -354,3 +354,5 @@ FORCE:
 include flow/backend.mk
 include flow/top_backend.mk
 include flow/handoff.mk
+
+include eco/eco.mk

@@ -1,0 +1,61 @@
+include = "signoff/shama_rtu.limits.toml"
+design = "designs/shama_rtu-eco.json"
+patience = 4
+
+# The top's netlist and layout are the base revision's. Only the slices change, so the top is judged again on the
+# ECO slice's views and GDS.
+[files]
+synth = "build/shama_rtu/1_synth.v"
+odb = "build/shama_rtu/6_final.odb"
+gds = "build/shama_rtu/6_final.gds"
+
+[frozen]
+start = "build/shama_rtu/6_final.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the ECO changes only the logic inside the slices; the top keeps its netlist, placement, tree and wiring"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "rtu_slice"
+lef = "build/eco_patch/rtu_slice/views/rtu_slice.lef"
+gds = "build/eco_patch/rtu_slice/6_final.gds"
+report = "build/signoff/rtu_slice-eco/report.json"
+lib = { slow = "build/eco_patch/rtu_slice/views/rtu_slice_SS.lib", fast = "build/eco_patch/rtu_slice/views/rtu_slice_FF.lib", typical = "build/eco_patch/rtu_slice/views/rtu_slice_TT.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shama_rtu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shama_rtu_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; the RTL declares the ports and joins the slices' chains"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5622]
+output_ns = [0.0, 0.5622]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[fault]]
+name = "base_scheduler"
+build = "cp rtl/rtu_bank_scheduler.v build/eco_patch/rtl/rtu_bank_scheduler.v"
+fails = "bench"
