@@ -302,12 +302,13 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Every level from a clean checkout, then the sign-off command on the slice and on the top, then our own checks.
+# Every level from a clean checkout, then the sign-off command on the slice and on the top, then our own checks,
+# then the ECO revision at both levels.
 # Each step runs even when one before it failed, and the last line counts the steps that failed. The top has no
 # routed database yet, so its run judges what the top back end has reached.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_STEPS = slice-gds slice-views signoff-slice top-gds signoff-top stall-final check-scan-in-path eco-trial \
-    scan-sim-final scan-sim-top flat-timing reset-sim ir-split
+    scan-sim-final scan-sim-top flat-timing reset-sim ir-split eco eco-signoff-top
 
 .PHONY: signoff signoff-slice signoff-top scan-sim-final
 signoff-slice:

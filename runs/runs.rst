@@ -484,6 +484,16 @@ and result as 07:00 with the SDC of e4dd24d) and its scan and tree built at 14:4
      - 38,183
      - 14,169
 
+ECO revision of the slice
+-------------------------
+
+Four threads in ``build/eco_patch`` (record ``eco_window.rst``): 15:00 ``make eco-slice`` (63 cells added, 0 base
+cells moved, 1,260 nets routed again, router clean after five repair passes), 15:19 ``make eco-gds``, 15:21
+``make eco-views``, 15:22 ``make eco-count`` (63 of 150) and ``make eco-count-test``, 15:24 ``make eco-stall``
+(770 endpoints, worst +190.1 ps), 15:45 ``make eco-scan-sim`` (8 chains of 1,605 to 1,612 flops), 15:48
+``make eco-ungrouped``. The whole ``signoff run signoff/rtu_slice-eco.toml`` of 16:22 ended ``SIGNOFF FAIL
+rtu_slice-eco: 28 passed; failed: routing, drc, record`` with setup +44.4 ps at SS and hold +1.5 ps at FF.
+
 Pictures
 --------
 

@@ -16,8 +16,10 @@ The routed slice of 05:52 UTC on 2026-12-24 (`make slice-gds`), cells coloured b
 (scripts of b7216af) ends in SIGNOFF PASS (27 checks passed), and its figures are in `runs/signoff.csv`. The top
 `shama_rtu` is placed on the signed-off slice's views with its scan chains and its own clock trunk (14:46, scripts
 of e4dd24d), but its global route has not passed (`runs/top_route.rst`), so it has no routed database, GDS or whole
-run, and the cluster is not signed off. The ECO revision (`rtu_slice-eco`, `shama_rtu-eco`) is not landed. Every
-open item is in `signoff/pending`. RTL freeze is declared at commit 33869ac (the revised merge pipeline); after it
+run, and the cluster is not signed off. The ECO revision's slice (`rtu_slice-eco`, `doc/eco.rst`) is built on the
+routed base with 63 added cells and no base cell moved, and its whole run of 16:22 passes 28 checks but fails
+routing and drc on corner spacing next to the held base wiring (`runs/eco_window.rst`); the top's ECO revision
+(`shama_rtu-eco`) waits for the base top. Every open item is in `signoff/pending`. RTL freeze is declared at commit 33869ac (the revised merge pipeline); after it
 an RTL change needs a reason from a report, a review or a failing test. Figures come from the runs named in
 `runs/runs.rst` and the records beside it, at the UTC times given (2026-12-23 up to midnight, 2026-12-24 after it).
 Timing through an SRAM rests on its typical-only view, so it is an estimate.
@@ -74,6 +76,7 @@ Commands
 | `make slice`, `make top` | synthesis, floorplan, macros, pins, power grid and placement of each level, with the timing report |
 | `make slice-gds`, `make slice-views` | the slice's scan, clock tree, global and detailed route, final database and GDS; its abstract LEF and Liberty views, one corner a session |
 | `make top-cts`, `make top-route`, `make top-gds` | the top's scan, clock tree, global route, detailed route, final database and GDS (the global route has not passed yet) |
+| `make eco`, `make eco-signoff-top` | the ECO revision: patched RTL and bench, synthesis, the window compare built on the routed base slice, GDS, views, cell count, stall reserve, scan shift, ungrouped cases and the slice's sign-off run; the top's eco run |
 | `make handoff-slice`, `make handoff-top` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of each level under `build/handoff` |
 | `make signoff` | every level from a clean checkout, the sign-off command on the slice and the top, and our own checks |
 | `make check-flow` | floorplan, pin, scan, SLVT and stall-reserve checks on both placed levels |
