@@ -104,7 +104,10 @@ after the reserve (9 to 26), so about 1,290 tracks cross the strip there for 1,8
 M6 and M8 carries nothing, so no horizontal wire can leave the strip. The fix must cut the nets across that line
 or give the strip more horizontal tracks there: the slot table's 212 clock nets (one small tree for each slot's
 clock gate), where the slot table sits against the columns it feeds, a lower reserve on M4 and M6 in the strip
-alone, or a taller strip, which moves the frozen top outline. None of these has been tried.
+alone, or a taller strip, which moves the frozen top outline. Only the reserve has been tried: a short route
+(17:00) with ``set_global_routing_region_adjustment`` over the strip (M2 0.20, M4 0.05, M6 0) reported 97.6
+million M4 and 97.1 million M6 resources, against 2.7 and 2.1 million for the whole die before, and 81,296 of
+overflow, so the command did not do what was meant and the result was not read further.
 
 Not done
 --------
