@@ -109,6 +109,12 @@ alone, or a taller strip, which moves the frozen top outline. Only the reserve h
 million M4 and 97.1 million M6 resources, against 2.7 and 2.1 million for the whole die before, and 81,296 of
 overflow, so the command did not do what was meant and the result was not read further.
 
+The same short route of the database before the tree (the 14:34 scan stage, no tree and no hold buffers; 17:10)
+gave 14,998 of overflow (M2 4,843, M4 5,024, M6 4,315), against 37,571 with the tree. The 05:04 placement of the
+earlier slice, routed with 20 rounds, had reached zero (``top_congestion.rst``). So the tree and its 12,445 hold
+buffers bring about 60% of the overflow, and a tree with less skew, which needs fewer hold buffers, is the other
+lever.
+
 Not done
 --------
 
