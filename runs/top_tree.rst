@@ -91,7 +91,36 @@ The ingress misses are the tree stage's own hold buffers: ``ing_data[157]`` pass
 has not been found. The route stage removes the buffers between each input port and its first register (1,799 of
 them in the 15:05 ``make top-route``) and repairs hold again on global-route parasitics.
 
+Hold buffers by endpoint
+------------------------
+
+Each of the 12,445 hold buffers of the 14:46 tree was followed through buffers to the first pin it feeds (17:15,
+a one-off reading of the saved database). None feeds a slice; 9,782 end on a top register's D pin and 2,663 on an
+SI pin. The largest groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - hold buffers
+   * - ``u_reducer.g_join`` D
+     - 5,344
+   * - ``u_ingress.input_packet`` D (taken off by the route stage)
+     - 1,796
+   * - ``u_reducer.g_join`` SI
+     - 446
+   * - ``u_distributor.check_data`` D
+     - 326
+   * - ``u_ingress.g_place`` D and SI
+     - 306 and 243
+   * - ``u_column0.dist_data`` D
+     - 226
+
+The reducer's join stages are register to register inside the strip, so their hold buffers pay for the spread of
+the strip's own leaves (123 ps at FF inside column 1's strip registers), not for the slices' boundary.
+
 Not done
 --------
 
-The balance loop's oscillation is not fixed, and the hold-buffer count has not been broken down by endpoint class.
+The balance loop's oscillation is not fixed, and the spread inside each column's strip leaves, which the reducer's
+hold buffers follow, is not reduced.
