@@ -10,9 +10,11 @@ Status
 ------
 
 The slice is signed off (whole ``signoff run`` of 06:29 on the 05:52 database, SIGNOFF PASS). The top is placed
-on the slice's views (07:00) but has no routed database, GDS or whole run, so the cluster is not signed off and
-the top's views below do not exist yet. The ECO revision is in progress. Every open item is listed in
-``signoff/pending``; the ones that matter to integration are at the end of these notes.
+on the slice's views with its scan chains and clock trunk (14:46) but its global route does not pass, so it has no
+routed database, GDS or whole run, the cluster is not signed off, and the top's views below do not exist yet. The
+ECO revision's slice is built (GDS, abstract and Liberty under ``build/eco_patch/rtu_slice``) and misses sign-off
+on corner spacing next to its held base wiring. Every open item is listed in ``signoff/pending``; the ones that
+matter to integration are at the end of these notes.
 
 Ports and budgets
 -----------------
@@ -90,4 +92,5 @@ Open items
 * The top is not routed, so it has no GDS, views or whole sign-off run, no flat timing across the
   hierarchy on routed parasitics, no measured IR drop and no scan shift run on its final netlist.
 * Timing through the SRAMs rests on their typical-only view, derated by 10%.
-* The ECO revision (ungrouped input) is not yet built on the signed-off base.
+* The ECO revision's slice misses sign-off on routing and drc (corner spacing, 16:22 whole run), and its top is
+  not built.
