@@ -69,12 +69,7 @@ eco-slice: $(ECO_SLICE)/6_final.odb
 
 $(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/6_final.odb
 	@echo "rtu_slice-eco: gds"
-	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(ECO_SLICE)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_SLICE)
-	@GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=rtu_slice -rd in_def=$(ECO_SLICE)/6_final.def \
-	    -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_SLICE)/klayout.lyt \
-	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_SLICE)/logs/gds.log 2>&1 || \
-	    { tail -20 $(ECO_SLICE)/logs/gds.log; exit 1; }
+	$(call stream,rtu_slice,$(ECO_SLICE),$(STREAM_LEFS),$(STREAM_GDS),$(ECO_SLICE)/logs/gds.log)
 
 eco-gds: $(ECO_SLICE)/6_final.gds
 

@@ -72,14 +72,21 @@ $(FINAL)/6_final.odb: $(BACKEND)/final.key | $(BACKEND)/$(FINAL_SOURCE).odb
 	    { tail -20 $(BACKEND)/logs/final.log; exit 1; }
 	@grep -E "^(slow|fast):" $(BACKEND)/logs/final.log
 
+# $(call stream,DESIGN,FOLDER,LEF FILES,GDS FILES,LOG)
+# KLayout streams FOLDER/6_final.def into the target GDS, merging the cells' and macros' GDS. The SRAM's GDS is an
+# empty cell, which the merge must allow.
+define stream
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(2)/klayout.lyt --lef-files $(3) --reference-dir $(2)
+	@GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def \
+	    -rd in_files="$(4)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(2)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(5) 2>&1 || \
+	    { tail -20 $(5); exit 1; }
+endef
+
 $(FINAL)/6_final.gds: $(FINAL)/6_final.odb
 	@echo "rtu_slice: gds"
-	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(FINAL)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FINAL)
-	@GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=rtu_slice -rd in_def=$(FINAL)/6_final.def \
-	    -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL)/klayout.lyt \
-	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND)/logs/gds.log 2>&1 || \
-	    { tail -20 $(BACKEND)/logs/gds.log; exit 1; }
+	$(call stream,rtu_slice,$(FINAL),$(STREAM_LEFS),$(STREAM_GDS),$(BACKEND)/logs/gds.log)
 
 .PHONY: slice-final slice-gds
 slice-final: $(FINAL)/6_final.odb

@@ -48,12 +48,7 @@ $(TOP_FINAL)/6_final.odb: $(TOP_BACKEND)/final.key | $(TOP_BACKEND)/detail.odb
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(FINAL)/6_final.gds
 	@echo "shama_rtu: gds"
-	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(TOP_FINAL)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(TOP_FINAL)
-	@GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=shama_rtu -rd in_def=$(TOP_FINAL)/6_final.def \
-	    -rd in_files="$(TOP_STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_FINAL)/klayout.lyt \
-	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BACKEND)/logs/gds.log 2>&1 || \
-	    { tail -20 $(TOP_BACKEND)/logs/gds.log; exit 1; }
+	$(call stream,shama_rtu,$(TOP_FINAL),$(TOP_STREAM_LEFS),$(TOP_STREAM_GDS),$(TOP_BACKEND)/logs/gds.log)
 
 # FLOORPLAN AND SCAN TARGETS ON THE ROUTED TOP
 check-top-final: $(TOP_FINAL)/6_final.odb
