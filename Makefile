@@ -100,7 +100,7 @@ $(eval $(call stage,shama_rtu,floorplan,flow/shama_rtu/floorplan.tcl,synth,build
 $(eval $(call stage,shama_rtu,macros,flow/shama_rtu/macros.tcl,floorplan,build/shama_rtu/floorplan.odb))
 $(eval $(call stage,shama_rtu,pins,flow/shama_rtu/pins.tcl,macros,build/shama_rtu/macros.odb))
 $(eval $(call stage,shama_rtu,power,flow/shama_rtu/power.tcl,pins,build/shama_rtu/pins.odb))
-$(eval $(call stage,shama_rtu,place,flow/place.tcl,power,build/shama_rtu/power.odb,flow/libraries.tcl constraints/shama_rtu.sdc $(SLICE_VIEWS)/rtu_slice_FF.lib,$(PLACE_DENSITY)))
+$(eval $(call stage,shama_rtu,place,flow/top_place.tcl,power,build/shama_rtu/power.odb,flow/place.tcl flow/shama_rtu/place_seed.tcl flow/libraries.tcl constraints/shama_rtu.sdc $(SLICE_VIEWS)/rtu_slice_FF.lib,$(PLACE_DENSITY)))
 
 build/shama_rtu/reports/place_timing.rpt: build/shama_rtu/place.odb flow/timing.tcl
 	@echo "shama_rtu: timing"

@@ -239,6 +239,33 @@ foreach port [get_ports {ing_* res_*}] {
 }
 puts "registers on port paths: [dict size $port_registers]"
 
+# The strip's own units talk to the slices only through the column registers, but among themselves register to
+# register: the reducer's join buffers are shift registers with no logic between places. Leaves by location put one
+# unit's registers on several columns' leaves, each balanced to its own slices, and the 14:46 tree paid 5,344 hold
+# buffers on the join places for the skew between them (up to 272 ps at FF before repair). Each of these units
+# therefore has leaf roots of its own, on the chain of the column that holds most of its clock sinks, balanced like
+# the port registers to the mean of the slices' pins plus their boundary latency.
+set shared_units {u_ingress u_distributor u_config u_reducer}
+proc unit_of {inst} {
+    if {[regexp {^(u_[a-z]+)\.} [$inst getName] -> unit] && $unit in $::shared_units} {
+        return $unit
+    }
+    return ""
+}
+set unit_x {}
+foreach sink $sinks {
+    set unit [unit_of [[lindex $sink 0] getInst]]
+    if {$unit ne ""} {
+        dict lappend unit_x $unit [lindex [pin_centre [lindex $sink 0]] 0]
+    }
+}
+set unit_place {}
+dict for {unit values} $unit_x {
+    set x [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set unit_place $unit [list [column_of $x] $x]
+    puts [format "shared leaves: %s, %d sinks, mean x %.1f um, column %d" $unit [llength $values] $x [column_of $x]]
+}
+
 set leaf_master BUFx16f_ASAP7_75t_R
 set leaf_roots {}
 foreach sink $sinks {
@@ -251,13 +278,23 @@ foreach sink $sinks {
     } else {
         set class 0
     }
-    set key [list $j $area $class]
-    set name [expr {$class == 9 ? "clock_leaf_${j}_${area}_ports" : \
-        ($class ? "clock_leaf_${j}_${area}_gates$class" : "clock_leaf_${j}_$area")}]
-    if {![dict exists $leaf_roots $key]} {
+    set unit [expr {$class == 9 ? "" : [unit_of $inst]}]
+    set branch [dict get $branches $j $area]
+    set x [expr {[dict get $branch x] + 4 + 3 * $class}]
+    if {$unit ne ""} {
+        lassign [dict get $unit_place $unit] j unit_x
+        set area strip
         set branch [dict get $branches $j $area]
-        clock_buffer $name $leaf_master [expr {[dict get $branch x] + 4 + 3 * $class}] [dict get $branch y] \
-            [dict get $branch start]
+        set x [expr {[dict get $branch x] + 5.5 + 3 * $class}]
+        set key [list $j $area $class $unit]
+        set name [expr {$class ? "clock_leaf_${j}_${area}_${unit}_gates$class" : "clock_leaf_${j}_${area}_$unit"}]
+    } else {
+        set key [list $j $area $class]
+        set name [expr {$class == 9 ? "clock_leaf_${j}_${area}_ports" : \
+            ($class ? "clock_leaf_${j}_${area}_gates$class" : "clock_leaf_${j}_$area")}]
+    }
+    if {![dict exists $leaf_roots $key]} {
+        clock_buffer $name $leaf_master $x [dict get $branch y] [dict get $branch start]
         dict set leaf_roots $key $name
     }
     $iterm connect [[[$block findInst $name] findITerm Y] getNet]
@@ -456,28 +493,25 @@ proc leaf_registers {net} {
 }
 
 # Mean arrival of each leaf root's registers less its slice's pin plus boundary latency, or for the port registers
-# less the mean of all registers, in ps, at one corner.
+# and the shared units less the mean of that over all slices, in ps, at one corner. The mean of all registers, which
+# the port budgets count from, then lands there too. A target of the registers' own mean moved with every pass.
 proc leaf_errors {corner side} {
     global leaf_roots branches view_latency
     sta::worst_slack_cmd max
     set result {}
-    set sum 0.0
-    set count 0
-    dict for {group pins} [register_pins] {
-        foreach pin $pins {
-            set sum [expr {$sum + [clock_arrival $pin $corner $side]}]
-            incr count
+    set targets {}
+    dict for {j sides} $branches {
+        dict for {area branch} $sides {
+            set slice [[dict get $branch slice] getName]
+            dict set targets $slice \
+                [expr {[clock_arrival [get_pins $slice/clk] $corner $side] + [dict get $view_latency $corner]}]
         }
     }
-    set mean [expr {$sum / $count}]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $targets]] / [dict size $targets]}]
     dict for {key name} $leaf_roots {
-        lassign $key j area class
+        lassign $key j area class unit
         set slice [[dict get $branches $j $area slice] getName]
-        if {$class == 9} {
-            set target $mean
-        } else {
-            set target [expr {[clock_arrival [get_pins $slice/clk] $corner $side] + [dict get $view_latency $corner]}]
-        }
+        set target [expr {$class == 9 || $unit ne "" ? $mean : [dict get $targets $slice]}]
         set values {}
         foreach root [leaf_root_cells $name] {
             foreach pin [leaf_registers [[$root findITerm Y] getNet]] {
@@ -519,6 +553,7 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     set slow_errors [leaf_errors slow max]
     set fast_errors [leaf_errors fast min]
     set limit [expr {$pass <= 4 ? 2 : 1}]
+    set before $taps
     set moved 0
     set worst 0.0
     set lines {}
@@ -537,7 +572,23 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     puts [format "pass %d: %.1f ps a stage, worst leaf %.1f ps from its slice on average, %d leaf roots moved" \
         $pass $stage $worst $moved]
     puts [join $lines "\n"]
+    if {$pass == 1 || $worst < $best_worst} {
+        set best_worst $worst
+        set best_taps $before
+        set best_pass $pass
+    }
     if {!$moved} break
+    build_chains
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# A move changes the load of its chain stage, and so the delay of every leaf below it, by more than the average stage
+# delay that the moves are judged by. Where the passes then swing about the balance, the taps of the pass with the
+# smallest worst leaf are taken.
+if {$taps ne $best_taps} {
+    puts [format "taps of pass %d taken back (worst leaf %.1f ps)" $best_pass $best_worst]
+    set taps $best_taps
     build_chains
     detailed_placement
     estimate_parasitics -placement
@@ -610,7 +661,11 @@ report_worst_slack -min -digits 1
 set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 10
 set after_setup [llength [$block getInsts]]
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the list above bars with every xp cell: one of
+# them replaces several buffers on a path that needs much delay. The bar returns for the repair that follows.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+set_dont_use {*xp*_ASAP7*}
 set after_hold [llength [$block getInsts]]
 repair_design
 set after_design [llength [$block getInsts]]

@@ -50,7 +50,8 @@ proc port_hold_buffers {} {
             set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
             if {[llength $loads] != 1} break
             set inst [[lindex $loads 0] getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} break
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match HB* $master]} break
             if {[string match hold* [$inst getName]]} {
                 lappend found [$inst getName]
             }
@@ -114,7 +115,9 @@ proc repair_round {round} {
     repair_design
     repair_timing -setup -setup_margin 5
     if {!$ideal_view} {
+        unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
         repair_timing -hold -hold_margin $hold_margin
+        set_dont_use {*xp*_ASAP7*}
     }
     repair_design
     puts "repair round $round: [expr {[llength [$block getInsts]] - $before}] cells added"
