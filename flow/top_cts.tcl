@@ -239,33 +239,6 @@ foreach port [get_ports {ing_* res_*}] {
 }
 puts "registers on port paths: [dict size $port_registers]"
 
-# The strip's own units talk to the slices only through the column registers, but among themselves register to
-# register: the reducer's join buffers are shift registers with no logic between places. Leaves by location put one
-# unit's registers on several columns' leaves, each balanced to its own slices, and the 14:46 tree paid 5,344 hold
-# buffers on the join places for the skew between them (up to 272 ps at FF before repair). Each of these units
-# therefore has leaf roots of its own, on the chain of the column that holds most of its clock sinks, balanced like
-# the port registers to the mean of the slices' pins plus their boundary latency.
-set shared_units {u_ingress u_distributor u_config u_reducer}
-proc unit_of {inst} {
-    if {[regexp {^(u_[a-z]+)\.} [$inst getName] -> unit] && $unit in $::shared_units} {
-        return $unit
-    }
-    return ""
-}
-set unit_x {}
-foreach sink $sinks {
-    set unit [unit_of [[lindex $sink 0] getInst]]
-    if {$unit ne ""} {
-        dict lappend unit_x $unit [lindex [pin_centre [lindex $sink 0]] 0]
-    }
-}
-set unit_place {}
-dict for {unit values} $unit_x {
-    set x [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    dict set unit_place $unit [list [column_of $x] $x]
-    puts [format "shared leaves: %s, %d sinks, mean x %.1f um, column %d" $unit [llength $values] $x [column_of $x]]
-}
-
 set leaf_master BUFx16f_ASAP7_75t_R
 set leaf_roots {}
 foreach sink $sinks {
@@ -278,23 +251,13 @@ foreach sink $sinks {
     } else {
         set class 0
     }
-    set unit [expr {$class == 9 ? "" : [unit_of $inst]}]
-    set branch [dict get $branches $j $area]
-    set x [expr {[dict get $branch x] + 4 + 3 * $class}]
-    if {$unit ne ""} {
-        lassign [dict get $unit_place $unit] j unit_x
-        set area strip
-        set branch [dict get $branches $j $area]
-        set x [expr {[dict get $branch x] + 5.5 + 3 * $class}]
-        set key [list $j $area $class $unit]
-        set name [expr {$class ? "clock_leaf_${j}_${area}_${unit}_gates$class" : "clock_leaf_${j}_${area}_$unit"}]
-    } else {
-        set key [list $j $area $class]
-        set name [expr {$class == 9 ? "clock_leaf_${j}_${area}_ports" : \
-            ($class ? "clock_leaf_${j}_${area}_gates$class" : "clock_leaf_${j}_$area")}]
-    }
+    set key [list $j $area $class]
+    set name [expr {$class == 9 ? "clock_leaf_${j}_${area}_ports" : \
+        ($class ? "clock_leaf_${j}_${area}_gates$class" : "clock_leaf_${j}_$area")}]
     if {![dict exists $leaf_roots $key]} {
-        clock_buffer $name $leaf_master $x [dict get $branch y] [dict get $branch start]
+        set branch [dict get $branches $j $area]
+        clock_buffer $name $leaf_master [expr {[dict get $branch x] + 4 + 3 * $class}] [dict get $branch y] \
+            [dict get $branch start]
         dict set leaf_roots $key $name
     }
     $iterm connect [[[$block findInst $name] findITerm Y] getNet]
@@ -493,7 +456,7 @@ proc leaf_registers {net} {
 }
 
 # Mean arrival of each leaf root's registers less its slice's pin plus boundary latency, or for the port registers
-# and the shared units less the mean of that over all slices, in ps, at one corner. The mean of all registers, which
+# less the mean of that over all slices, in ps, at one corner. The mean of all registers, which
 # the port budgets count from, then lands there too. A target of the registers' own mean moved with every pass.
 proc leaf_errors {corner side} {
     global leaf_roots branches view_latency
@@ -509,9 +472,9 @@ proc leaf_errors {corner side} {
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $targets]] / [dict size $targets]}]
     dict for {key name} $leaf_roots {
-        lassign $key j area class unit
+        lassign $key j area class
         set slice [[dict get $branches $j $area slice] getName]
-        set target [expr {$class == 9 || $unit ne "" ? $mean : [dict get $targets $slice]}]
+        set target [expr {$class == 9 ? $mean : [dict get $targets $slice]}]
         set values {}
         foreach root [leaf_root_cells $name] {
             foreach pin [leaf_registers [[$root findITerm Y] getNet]] {

@@ -115,6 +115,98 @@ earlier slice, routed with 20 rounds, had reached zero (``top_congestion.rst``).
 buffers bring about 60% of the overflow, and a tree with less skew, which needs fewer hold buffers, is the other
 lever.
 
+Slot table in slot order
+------------------------
+
+The nets across x = 400 um were read by kind on the 14:46 tree's database (17:50, a one-off script). Of 1,896, the
+slot table's own flops drove 586 and their 128 clock gates' trees 183, and most of the 543 placement buffers there
+served the table's broadcast and lookup nets. The lookup is an AND-OR of 128 selected entries, and synthesis pairs
+entries from anywhere in the table (one OA22 joins slots 22 and 69, another 22 and 36), so its tree crosses the table
+wherever the table sits.
+
+The top's placement (``flow/top_place.tcl``, commit e552bfc) therefore fixes the table's 1,664 cells in slot order
+at the west end of the strip (x = 40 to 200 um, which held few cells) during global placement and releases them for
+legalization. Nets across a vertical line in the strip, on the placed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - 100
+     - 150
+     - 200
+     - 250
+     - 400
+     - 500
+     - 550
+   * - 14:15 placement
+     - 395
+     - 524
+     - 690
+     - 932
+     - 1,339
+     - 1,246
+     - 1,199
+   * - seeded (18:34, four threads)
+     - 1,169
+     - 1,184
+     - 748
+     - 930
+     - 627
+     - 1,101
+     - 1,144
+
+The table still cuts about 800 nets inside itself, but there it meets only about 400 others. The same two-round short
+route as above gave, with no tree (place database) and on the 19:17 tree (``make top-cts`` of e552bfc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - M2
+     - M3
+     - M4
+     - M6
+     - M7
+     - total
+   * - 14:34 scan, no tree
+     - 4,843
+     - –
+     - 5,024
+     - 4,315
+     - –
+     - 14,998
+   * - 14:46 tree
+     - 7,699
+     - 148
+     - 10,218
+     - 18,179
+     - 1,016
+     - 37,571
+   * - seeded placement, no tree (18:40)
+     - 3
+     - 1,476
+     - 31
+     - 364
+     - 1
+     - 1,875
+   * - 19:17 tree on the seeded placement (20:10)
+     - 61
+     - 1,478
+     - 135
+     - 456
+     - 93
+     - 2,224
+
+What is left is mostly vertical: the north row's buses over slices 0 and 2 (x = 150 to 200 and 550 to 600 um),
+which the router put on M3 over the slice after two rounds while M7 there is 7% used.
+
+An RTL form of the lookup and of the close order's tag read, reduced in slot order with kept partial results, was
+tried in a folder of its own (19:40, four threads; proven equal to the distributor of 33869ac by Yosys equivalence
+induction, with a broken copy seen to fail on 11 cells). On the seeded placement it cut the nets at x = 100 um from
+1,169 to 754 and the short route's overflow from 1,875 to 881. It is not in the design: the seeded placement alone
+brings the route within reach of the stage's overflow rounds, and the RTL stays as frozen.
+
 Not done
 --------
 
