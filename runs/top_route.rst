@@ -147,7 +147,7 @@ legalization. Nets across a vertical line in the strip, on the placed top:
      - 1,339
      - 1,246
      - 1,199
-   * - seeded (18:34, four threads)
+   * - seeded (18:38, four threads)
      - 1,169
      - 1,184
      - 748
@@ -183,14 +183,14 @@ route as above gave, with no tree (place database) and on the 19:17 tree (``make
      - 18,179
      - 1,016
      - 37,571
-   * - seeded placement, no tree (18:40)
+   * - seeded placement, no tree (18:46)
      - 3
      - 1,476
      - 31
      - 364
      - 1
      - 1,875
-   * - 19:17 tree on the seeded placement (20:10)
+   * - 19:17 tree on the seeded placement (19:38)
      - 61
      - 1,478
      - 135
@@ -202,10 +202,10 @@ What is left is mostly vertical: the north row's buses over slices 0 and 2 (x = 
 which the router put on M3 over the slice after two rounds while M7 there is 7% used.
 
 An RTL form of the lookup and of the close order's tag read, reduced in slot order with kept partial results, was
-tried in a folder of its own (19:40, four threads; proven equal to the distributor of 33869ac by Yosys equivalence
-induction, with a broken copy seen to fail on 11 cells). On the seeded placement it cut the nets at x = 100 um from
-1,169 to 754 and the short route's overflow from 1,875 to 881. It is not in the design: the seeded placement alone
-brings the route within reach of the stage's overflow rounds, and the RTL stays as frozen.
+tried in a folder of its own (placed 19:21, routed 19:29, four threads; proven equal to the distributor of 33869ac
+by Yosys equivalence induction, with a broken copy seen to fail on 11 cells). On the seeded placement it cut the
+nets at x = 100 um from 1,169 to 754 and the short route's overflow from 1,875 to 881. It is not in the design: the
+seeded placement alone brings the route within reach of the stage's overflow rounds, and the RTL stays as frozen.
 
 Not done
 --------

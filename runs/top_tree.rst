@@ -119,8 +119,76 @@ SI pin. The largest groups:
 The reducer's join stages are register to register inside the strip, so their hold buffers pay for the spread of
 the strip's own leaves (123 ps at FF inside column 1's strip registers), not for the slices' boundary.
 
+Join places and the second trunk
+--------------------------------
+
+Read on the 14:46 tree before its repair (``cts_tree.odb``, 18:15), 1,862 of the 3,104 join-place D pins missed
+hold at FF, down to -271.5 ps. The worst were place to place inside one slice's buffer (place 1 to 0: 421 pins, worst
+-271.5 ps), whose places' clock gates had landed on the leaves of two columns, each balanced to its own slices. The
+rest had 0 to +15 ps before repair and took buffers for the 15 ps margin alone.
+
+Three changes were tried, each on its own copy of a placed database, with the trees repaired as in the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (UTC, end, threads)
+     - placement
+     - leaves
+     - flops spread SS / FF (ps)
+     - hold cells added
+     - setup WNS / TNS at SS (ps)
+     - hold WNS SS / FF (ps)
+   * - 14:46 ``make top-cts`` (8)
+     - 14:15
+     - by location
+     - 322.4 / 215.8
+     - 12,445
+     - -208.6 / -3,056.9
+     - +13.4 / +12.7
+   * - 18:40 (8)
+     - 14:15
+     - the strip's units on leaves of their own, delay cells for hold
+     - 432.4 / 265.8
+     - 7,806
+     - -97.5 / -7,884.2
+     - +15.4 / +12.9
+   * - 19:17 ``make top-cts`` of e552bfc (8)
+     - seeded
+     - units on their own leaves, delay cells
+     - –
+     - 6,683, not converged
+     - -133.4 / -7,208.1
+     - -35.8 / -40.1
+   * - 19:47 (4)
+     - seeded
+     - as 19:17, six buffers before each slice pin
+     - 271.8 / 180.7
+     - 6,453, not converged
+     - -127.5 / -5,141.5
+     - +15.0 / -44.1
+   * - 19:46 (4)
+     - seeded
+     - by location, best pass kept, delay cells
+     - 192.3 / 133.5
+     - 5,809, converged
+     - -78.9 / -1,008.0
+     - +9.7 / +10.9
+
+The units' own leaves could not bring the reducer early enough. Its leaves ended at the first stages of their chain
+and still came 117 ps after the slices' mean at SS, because their long wires slow less from FF to SS than the
+chains' cells. The stage keeps leaves by location. Two things made the difference there: the balance loop now keeps
+the taps of its best pass, since a move changes its stage's load and the passes swing about the balance (the 14:46
+run ended on its twelfth pass, not its best), and hold repair may use the kit's delay cells HB1xp67 to HB4xp67, one
+of which replaces several buffers. The port leaves aim at the mean of the slices' targets rather than at the
+registers' own mean, which moved with every pass.
+
+In the last run the worst setup paths are the credit returns from column 3 to the distributor's counters (-78.9 ps),
+which the seeded slot table pulled west with the distributor, and one column 3 register into slice 7 (-77.1 ps).
+The route stage repairs setup again on global routes.
+
 Not done
 --------
 
-The balance loop's oscillation is not fixed, and the spread inside each column's strip leaves, which the reducer's
-hold buffers follow, is not reduced.
+The balance still leaves leaves 50 to 100 ps apart between SS and FF, for the reason above: no tap meets both
+corners where a leaf's delay is mostly wire.
