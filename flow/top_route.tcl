@@ -66,6 +66,21 @@ if {[llength $port_buffers]} {
     remove_buffers {*}$port_buffers
 }
 
+# CLOCK NET RULES
+# The tree builder gives the root net of every tree it builds a double-spacing rule, 656 nets at the top, most of
+# them the small trees behind the slot table's clock gates. The router then spent its overflow rounds taking the
+# rule off those nets one at a time, at over a minute a round. Only the trunk, taps and risers placed by the tree
+# stage, whose wires are long, keep their rule.
+set freed 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clock_* [[$driver getInst] getName]]} continue
+    $net setNonDefaultRule NULL
+    incr freed
+}
+puts "clock nets without their rule: $freed"
+
 # GLOBAL ROUTE
 pin_access
 tee -file $reports/route_congestion.log -quiet [list global_route -congestion_iterations 50 -allow_congestion \
