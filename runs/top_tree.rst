@@ -174,6 +174,13 @@ Three changes were tried, each on its own copy of a placed database, with the tr
      - 5,809, converged
      - -78.9 / -1,008.0
      - +9.7 / +10.9
+   * - 19:58 ``make top-cts`` of 3988338 (8)
+     - seeded
+     - as 19:46 (the stage as it stands)
+     - 192.3 / 133.5
+     - 5,809, converged
+     - -78.9 / -1,008.0
+     - +9.7 / +10.9
 
 The units' own leaves could not bring the reducer early enough. Its leaves ended at the first stages of their chain
 and still came 117 ps after the slices' mean at SS, because their long wires slow less from FF to SS than the
@@ -183,7 +190,7 @@ run ended on its twelfth pass, not its best), and hold repair may use the kit's 
 of which replaces several buffers. The port leaves aim at the mean of the slices' targets rather than at the
 registers' own mean, which moved with every pass.
 
-In the last run the worst setup paths are the credit returns from column 3 to the distributor's counters (-78.9 ps),
+In the last two runs, which agree to the tenth of a picosecond, the worst setup paths are the credit returns from column 3 to the distributor's counters (-78.9 ps),
 which the seeded slot table pulled west with the distributor, and one column 3 register into slice 7 (-77.1 ps).
 The route stage repairs setup again on global routes.
 
