@@ -8,7 +8,7 @@ read_db $build/route.odb
 
 # DETAILED ROUTE
 # The router follows the guides of the global route, which already keep M1 to M6 off the slices.
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 set route_args [list -output_drc $reports/detail_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 

@@ -23,18 +23,20 @@ set layers {M1 M2 M3 M4 M5 M6 M7 M8}
 # 273,289 overflow of the first route on the revised floorplan, with M7 2% used). The router is therefore given M8
 # as its top layer with all of its capacity taken away: M7 keeps its tracks over the slices, nothing is routed on
 # M8, the stage stops on any guide there, and detailed routing ends at M7.
-set_routing_layers -signal M2-M8 -clock M6-M7
+set_routing_layers -signal M2-M8 -clock M2-M7
 set_global_routing_layer_adjustment M8 1.0
 
-# The reserve follows the congestion map. The horizontal layers carry the buses along the strip and the middle
-# channel and were the only ones to overflow, so they keep less, and M2 keeps most of them for pin access. The
-# vertical layers are lightly used (M3 20%, M5 9%, M7 5%) and keep the slice's reserve.
-set_global_routing_layer_adjustment M2 0.40
+# The reserve follows the congestion map. On the seeded placement's tree (19:58) two-round routes left 1,049
+# overflow with the clock on M6 and M7 alone and the earlier reserve (M2 0.40, M4 0.25, M6 and M7 0.10), and ten
+# rounds 2,632: the clock's horizontal wires had only M6 in the strip, and the north row's buses only M7 over the
+# south row. With the clock on M2 to M7, less reserve on the horizontal layers and none on M6 and M7, two rounds
+# left 11. M3 and M5 keep the slice's reserve for pin access.
+set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.30
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.10
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.0
 
 # HOLD BUFFERS ON INPUT PORTS
 # The tree stage repairs hold on placement estimates, and it left up to nine buffers on each ing_data input (hold
@@ -191,7 +193,7 @@ foreach net [$block getNets] {
     }
 }
 puts "guides above M7: $above"
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 
 # GUIDES OVER SLICES
 # No guide may run over a slice on a layer that its abstract blocks, apart from the gcells at its edge where its
