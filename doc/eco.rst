@@ -171,20 +171,27 @@ p are low and f is high, so the rows need no reset term.
 
 The stage removes the fill, places each new cell where the cells that drive it lie, and legalizes with
 every base cell locked, so only the patch moves into the free sites that the floorplan left round the
-scheduler. The nets of the new cells are routed again, with every net that has a shape within 1.5 um of
-one of their cells. All other nets are held: their wiring is copied to special wiring for the route, so
-that both routers take it as fixed, and the copy is removed afterwards, which leaves each of them with its
-own wire. A held net near a violation that the router leaves is released and routed with the rest. The
-fill is then placed again. Macros, clock tree cells and scan chains are not touched, but a clock net with
-a wire near a new cell is routed again like any other net. The patch adds no flop, so no leaf or chain
-changes, and the scan shift simulation runs again on the ECO's netlist to show it.
+scheduler. An incremental global route gives new guides to the 116 nets that gained or lost a pin, and
+every other net keeps its guide from the base's route. Every signal wire is then destroyed, those of the
+clock nets too, and the whole slice is routed again along the guides. The power wiring, the cells and the
+clock tree's nets and their rules stay as they are, and the fill is placed again afterwards. The patch adds
+no flop, so no leaf or chain changes, and the scan shift simulation runs again on the ECO's netlist to
+show it.
 
-We hold the other nets because a detailed route of the whole slice reroutes every net and needs about
-25 GB, which was not to be had beside the other runs on the machine (three runs of that kind were stopped
-by the kernel for memory). Held, the route needs about 14 GB. Note that the router keeps its corner
-spacing only between the wires that it routes, not from the held wiring, so a new wire can pass a held
-one diagonally closer than the 20 nm of the kit's M2.S.6 and M3.S.6 rules. That is the open fault of this
-revision (see Layout results).
+We route the whole slice because the router keeps its corner spacing only between the wires that it routes
+itself. An earlier version of the stage routed the patch's nets and their neighbours against the base's
+wiring, which it held as special wiring, and new wires then passed held ones diagonally closer than the
+20 nm of the kit's M2.S.6 and M3.S.6 rules. The whole route needs about 27 GB and an hour at six threads,
+so it must not start with less than 30 GB free.
+
+A second session (``eco/hold.tcl``) times the routed slice on its own SPEF and writes the final database.
+A hold miss at either corner is mended there by the next slower threshold of the cell that drives the
+endpoint. That cell keeps its footprint and pins, so no wire changes and no second detailed route is
+needed. A swap that would take setup below zero is undone. Each swapped cell counts as resized against
+the limit of 150. After the whole route one scan connection missed hold at FF by 0.2 ps
+(``u_transform/u_array/product[9]`` into the SI pin of ``u_aggregator/g_half[1].run0_capture[24]``, with no
+gate between the flops), and its launching flop was swapped from ``SDFHx1_ASAP7_75t_L`` to
+``SDFHx1_ASAP7_75t_R``.
 
 The top's ECO revision keeps the base top's netlist and layout, and reads the ECO slice's abstract,
 Liberty and GDS. Its configuration freezes the whole top against the base top's database.
@@ -192,9 +199,10 @@ Liberty and GDS. Its configuration freezes the whole top against the base top's 
 Layout results
 --------------
 
-The figures come from the layout stage of 15:18 (``make eco-slice``), our own checks of 15:22 to 16:22 and
-the whole sign-off run of the ECO slice of 16:22, on 2026-12-24 (UTC). The base column is the base slice's
-whole sign-off run of 06:29 on its final database of 05:50.
+The figures come from the layout stage of 19:13 to 20:19 (``make eco-slice``, whole route), its hold
+session of 20:30 to 20:34, our own checks of 20:38 to 21:14 and the whole sign-off run of the ECO slice of
+20:41 to 21:10, on 2026-12-24 (UTC). The base column is the base slice's whole sign-off run of 06:29 on its
+final database of 05:50.
 
 .. list-table::
    :header-rows: 1
@@ -207,47 +215,49 @@ whole sign-off run of 06:29 on its final database of 05:50.
      - 56,687
    * - cells added or moved (``make eco-count``)
      - not applicable
-     - 63 added, 0 moved, 0 resized, 0 removed (limit 150)
-   * - nets routed again (sign-off ``frozen``)
+     - 63 added, 0 moved, 1 resized, 0 removed (64 of the limit of 150)
+   * - nets whose wiring differs from the base's (sign-off ``frozen``)
      - not applicable
-     - 1,260
+     - 24,386
    * - flops added, clock tree cells changed, macros moved
      - not applicable
      - 0, 0 of 1,716, 0 of 9
    * - setup and hold slack at SS, mode ``func``
      - +48.6 ps, +16.9 ps
-     - +44.4 ps, +17.3 ps
+     - +50.5 ps, +19.4 ps
    * - setup and hold slack at FF, mode ``func``
      - +213.9 ps, +0.9 ps
-     - +215.4 ps, +1.5 ps
-   * - worst setup path through the patch at SS
+     - +213.8 ps, +5.1 ps
+   * - worst setup and hold path through the patch
      - not applicable
-     - +185.8 ps into ``capture_free[1]``
+     - +174.8 ps into ``capture_free[1]`` at SS, +43.8 ps into ``capture_free[0]`` at FF
    * - stall endpoints at SS (``make eco-stall``)
      - 770, worst +191.2 ps
-     - 770, worst +190.1 ps
+     - 770, worst +190.8 ps
    * - scan chains (``make eco-scan-sim``)
      - 8 chains of 1,605 to 1,612 flops
      - the same chains, and the shift simulation passes
-   * - router markers after the stage's own route
+   * - router markers after the stage's detailed route
      - 0
      - 0
    * - router rule markers on the whole die (sign-off ``routing``)
      - 0
-     - 100 (corner spacing 43 on M2, 45 on M3, 1 on M4, 1 on M5, end of line 10)
-   * - kit rules beyond a stock block's (sign-off ``drc``)
+     - 0
+   * - kit rules beyond a stock block's (sign-off ``drc``, 97 of 484 windows)
      - none
-     - M2.S.6 7 and M3.S.6 21 markers in 97 of 484 windows
-   * - sign-off verdict
-     - SIGNOFF PASS
-     - SIGNOFF FAIL (routing, drc, record)
+     - none
+   * - static drop, VDD and VSS (sign-off ``ir``)
+     - 0.76%
+     - 0.76%, 0.72%
 
-The layout stage's own slack report gave the same figures within 0.1 ps. The ``record`` check fails
-because the ECO has no row in ``runs/signoff.csv`` yet, and we record only a run that passes. Each of the
-28 ``drc`` markers lies between a wire that the ECO routed and a held one, and the ``routing`` markers were
-not traced one by one. The slice ECO is therefore not signed off. Its repair needs a detailed route in
-which the held wiring counts as routed nets, which means a route of the whole slice with about 25 GB of
-memory free.
+The hold stage's own slack report gave the sign-off figures within 0.1 ps. Before the hold stage, FF hold
+stood at -0.2 ps on one scan connection (see Implementation). The held route of 15:18 had left 100 router
+markers (corner spacing 43 on M2, 45 on M3, one on M4 and one on M5, end of line 10) and 28 M2.S.6 and
+M3.S.6 markers in the GDS, and the whole route leaves none.
+
+The sign-off run ended in ``SIGNOFF FAIL`` with no failing figure. Its ``routing`` and ``drc`` checks failed
+only because the open list still names them, and ``record`` is open because the ECO has no row in
+``runs/signoff.csv`` yet. The slice ECO is therefore not yet signed off.
 
 Verification
 ------------

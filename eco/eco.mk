@@ -50,20 +50,36 @@ eco-synth: $(ECO_SLICE)/1_synth.v
 
 # LAYOUT
 # One session on the base's final database: the patch's gates, legalization with every base cell locked, an
-# incremental global route, detailed route, fill and the final database with its views. The base's final stage
-# key is read into the ECO's key, so a new base reruns the ECO. The base is no prerequisite, so that a make of the
-# ECO never starts a base stage.
-$(ECO_SLICE)/layout.key: FORCE
+# incremental global route for the nets that the patch touches, a detailed route of the whole slice along the
+# guides, fill and the routed database with its parasitics, in a folder of its own. The base's final stage key is
+# read into the ECO's key, so a new base reruns the ECO. The base is no prerequisite, so that a make of the ECO
+# never starts a base stage.
+ECO_ROUTE = $(ECO)/route
+
+$(ECO_ROUTE)/layout.key: FORCE
 	$(call key,eco/layout.tcl eco/window_gates.tcl flow/libraries.tcl flow/route_checks.tcl flow/slack.tcl \
 	    $(SLICE_SDC) $(wildcard $(BACKEND)/final.key))
 
-$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/layout.key
+$(ECO_ROUTE)/6_final.odb: $(ECO_ROUTE)/layout.key
 	@test -f $(ECO_BASE) || { echo "rtu_slice-eco: no base database $(ECO_BASE), run make slice-final first"; exit 1; }
 	@echo "rtu_slice-eco: layout"
 	@mkdir -p $(ECO_SLICE)/logs
-	@LEVEL=rtu_slice BASE=$(ECO_BASE) OUT=$(ECO_SLICE) $(ECO_OPENROAD) eco/layout.tcl > $(ECO_SLICE)/logs/layout.log 2>&1 || \
+	@LEVEL=rtu_slice BASE=$(ECO_BASE) OUT=$(ECO_ROUTE) $(ECO_OPENROAD) eco/layout.tcl > $(ECO_SLICE)/logs/layout.log 2>&1 || \
 	    { tail -20 $(ECO_SLICE)/logs/layout.log; exit 1; }
-	@grep -E "^(window gates|ECO|slow|fast):" $(ECO_SLICE)/logs/layout.log
+	@grep -E "^(window gates|ECO|router violations|antenna violations|slow|fast):" $(ECO_SLICE)/logs/layout.log
+
+# HOLD
+# The routed slice is timed again on its own SPEF, and a hold miss is mended there without new wires. The result
+# is the ECO's final database.
+$(ECO_SLICE)/hold.key: $(ECO_ROUTE)/layout.key FORCE
+	$(call key,eco/hold.tcl flow/libraries.tcl flow/slack.tcl $(SLICE_SDC) $(ECO_ROUTE)/layout.key)
+
+$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/hold.key | $(ECO_ROUTE)/6_final.odb
+	@echo "rtu_slice-eco: hold"
+	@mkdir -p $(ECO_SLICE)/logs
+	@LEVEL=rtu_slice ROUTE=$(ECO_ROUTE) OUT=$(ECO_SLICE) $(ECO_OPENROAD) eco/hold.tcl > $(ECO_SLICE)/logs/hold.log 2>&1 || \
+	    { tail -20 $(ECO_SLICE)/logs/hold.log; exit 1; }
+	@grep -E "^(hold|swapped|slow|fast):" $(ECO_SLICE)/logs/hold.log
 
 eco-slice: $(ECO_SLICE)/6_final.odb
 

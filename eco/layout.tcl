@@ -19,6 +19,18 @@ foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# ROUTING LAYERS
+# The layers and their reserve are the base route's. They are set before the incremental global route starts,
+# because it reads them then.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5 0.30
+set_global_routing_layer_adjustment M6 0.20
+source flow/route_checks.tcl
+global_route -start_incremental
+
 # PATCH
 source eco/window_gates.tcl
 global_connect
@@ -50,8 +62,9 @@ if {$moved > 0} {
     error "$moved base cells moved in legalization"
 }
 
-# WIRES
-# Each net that gained or lost a pin is routed again: the patch's own nets, its inputs and the four D pins' old nets.
+# GUIDES
+# The nets that gained or lost a pin get new guides from the incremental global route. Every other net keeps the
+# guide of the base's route.
 set touched [dict create]
 foreach inst $eco_added {
     foreach iterm [$inst getITerms] {
@@ -66,203 +79,55 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: [llength $eco_added] cells added, $moved base cells moved, [dict size $touched] nets routed again"
-
-# HELD WIRING
-# A detailed route of the whole slice reroutes every net and needed about 25 GB, more than this machine could
-# give it beside other runs. Every other net is held instead: its wiring is copied to special wiring, which both
-# routers take as fixed, and the copy is removed after the route. Its own wire is detached for the route, since
-# the detailed router drops the wire of every special net, and attached again after it.
-# Its guides from the base's route are dropped, because the detailed router stops on a guide of a special net, and
-# so are its pins' access points, because the router crashed writing its own beside them (updateDbAccessPoints).
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-
-# Each shape of a net's wire as {layer-or-via x1 y1 x2 y2 via}, with via empty for a segment.
-proc wire_shapes {net} {
-    global path path_shape
-    set shapes {}
-    set walk [odb::new_dbWirePathItr]
-    $walk begin [$net getWire]
-    while {[$walk getNextPath $path]} {
-        while {[$walk getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            set via ""
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-            }
-            lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $via \
-                [expr {$via eq "" ? [$shape getTechLayer] : ""}]]
-        }
-    }
-    odb::delete_dbWirePathItr $walk
-    return $shapes
+tee -file $reports/eco_global_route.log -quiet {global_route -end_incremental -verbose}
+set overflow [read_overflow $reports/eco_global_route.log {M1 M2 M3 M4 M5 M6}]
+if {$overflow > 0} {
+    error "the incremental global route overflows by $overflow"
 }
 
-# Boxes grown by a margin and sorted into 5 um bins, so that a shape is compared only with the boxes near it.
-set bin_size [ord::microns_to_dbu 5.0]
-proc bins_of {boxes margin} {
-    global bin_size
-    set bins [dict create]
-    foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        set grown [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-        lassign $grown x1 y1 x2 y2
-        for {set i [expr {$x1 / $bin_size}]} {$i <= $x2 / $bin_size} {incr i} {
-            for {set j [expr {$y1 / $bin_size}]} {$j <= $y2 / $bin_size} {incr j} {
-                dict lappend bins "$i $j" $grown
-            }
-        }
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
     }
-    return $bins
+}
+if {[llength $unguided] > 0} {
+    error "[llength $unguided] nets have no guide, such as [lrange $unguided 0 9]"
 }
 
-proc meets {bins shapes} {
-    global bin_size
-    foreach shape $shapes {
-        lassign $shape x1 y1 x2 y2
-        for {set i [expr {$x1 / $bin_size}]} {$i <= $x2 / $bin_size} {incr i} {
-            for {set j [expr {$y1 / $bin_size}]} {$j <= $y2 / $bin_size} {incr j} {
-                if {![dict exists $bins "$i $j"]} continue
-                foreach box [dict get $bins "$i $j"] {
-                    lassign $box bx1 by1 bx2 by2
-                    if {$x2 >= $bx1 && $x1 <= $bx2 && $y2 >= $by1 && $y1 <= $by2} {
-                        return 1
-                    }
-                }
-            }
-        }
-    }
-    return 0
-}
-
-proc hold {net shapes} {
-    global held_wires
-    set wire [$net getWire]
-    $wire detach
-    dict set held_wires [$net getName] $wire
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-        lassign $shape x1 y1 x2 y2 via layer
-        if {$via eq ""} {
-            odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
-        } else {
-            set box [$via getBBox]
-            odb::dbSBox_create $special $via [expr {$x1 - [$box xMin]}] [expr {$y1 - [$box yMin]}] NONE
-        }
+# WIRES
+# Every signal wire is destroyed and the whole slice is routed again along the guides. Routing the patch's nets
+# against the base's wiring left corner spacing faults on M2 and M3 next to the old wires, and a detailed route
+# of a routed block can stop on pins of untouched nets (DRT-1231). The clock nets keep their cells and rules and
+# lose only their wires. The stored access points go too, so that the router finds them again beside the new cells.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
     foreach iterm [$net getITerms] {
         $iterm clearPrefAccessPoints
     }
-    $net clearGuides
-    $net setSpecial
 }
+puts "ECO: [llength $eco_added] cells added, $moved base cells moved, [dict size $touched] nets with new guides,\
+    $destroyed wires destroyed"
 
-proc release {net} {
-    global held_wires
-    foreach special [$net getSWires] {
-        odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    set wire [dict get $held_wires [$net getName]]
-    dict unset held_wires [$net getName]
-    return $wire
-}
+# DETAILED ROUTE
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
-# A held net close to a pin of a rerouted net could block its access, so every net with a shape within 1.5 um of
-# such a pin is routed again as well.
-set pin_boxes {}
-dict for {name net} $touched {
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set pin_bins [bins_of $pin_boxes [ord::microns_to_dbu 1.5]]
-set held {}
-set held_shapes [dict create]
-set held_wires [dict create]
-set neighbours 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-    set shapes [wire_shapes $net]
-    if {[meets $pin_bins $shapes]} {
-        odb::dbWire_destroy [$net getWire]
-        $net clearGuides
-        dict set touched [$net getName] $net
-        incr neighbours
-        continue
-    }
-    hold $net $shapes
-    lappend held $net
-    dict set held_shapes [$net getName] $shapes
-}
-puts "ECO: [llength $held] nets held, $neighbours neighbours routed again"
-
-# ROUTE
-# The layers and their reserve are the base route's. A violation that is left after 20 iterations is usually a
-# held net in the way, so each held net within 1 um of one is released and the route repeated, twice at most.
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.35
-set_global_routing_layer_adjustment M5 0.30
-set_global_routing_layer_adjustment M6 0.20
-source flow/route_checks.tcl
-
-proc violation_boxes {report} {
-    set boxes {}
-    if {![file exists $report]} {
-        return $boxes
-    }
-    set file [open $report]
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set file [open $reports/eco_drc.rpt]
     foreach line [split [read $file] "\n"] {
-        if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x1 y1 x2 y2]} {
-            lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
         }
     }
     close $file
-    return $boxes
 }
-
-for {set round 0} {$round <= 2} {incr round} {
-    if {$round > 0} {
-        set boxes [violation_boxes $reports/eco_drc.rpt]
-        if {[llength $boxes] == 0} break
-        set bins [bins_of $boxes [ord::microns_to_dbu 1.0]]
-        set still_held {}
-        set released 0
-        foreach net $held {
-            if {[meets $bins [dict get $held_shapes [$net getName]]]} {
-                odb::dbWire_destroy [release $net]
-                incr released
-            } else {
-                lappend still_held $net
-            }
-        }
-        set held $still_held
-        puts "ECO: [llength $boxes] violations left, $released held nets near them released (round $round)"
-        if {$released == 0} break
-    }
-    tee -file $reports/eco_global_route.log -quiet {global_route -verbose}
-    set overflow [read_overflow $reports/eco_global_route.log {M1 M2 M3 M4 M5 M6}]
-    if {$overflow > 0} {
-        error "the global route of the ECO's nets overflows by $overflow"
-    }
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
-}
-
-foreach net $held {
-    set wire [release $net]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    $wire attach $net
-}
-set markers [llength [violation_boxes $reports/eco_drc.rpt]]
 puts "router violations: $markers"
 
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]

@@ -2,8 +2,8 @@ ECO window compare: patch, bench and layout on the routed slice
 ===============================================================
 
 Times are UTC on 2026-12-24. The base is the revised merge pipeline of the work tree (capture register released
-at issue, registered issue decision). OpenROAD runs up to 11:29 used ``openroad -threads 2``, and those from
-14:39 on ``-threads 4``.
+at issue, registered issue decision). OpenROAD runs up to 11:29 used ``openroad -threads 2``, those from
+14:39 on ``-threads 4`` and those from 19:13 on ``-threads 6``.
 
 Which stages to compare
 -----------------------
@@ -184,7 +184,7 @@ with STA-0511 only inside ``tee``. The path report now goes to its file by redir
 Final database
 --------------
 
-The 15:00 run (``make eco-slice`` with ``ECO_THREADS=4``, finished 15:18) is the ECO slice of record. Its log:
+The 15:00 run (``make eco-slice`` with ``ECO_THREADS=4``, finished 15:18) was the ECO slice of record until the whole route below. Its log:
 
     window gates: 63 cells added
     ECO: 63 cells added, 0 base cells moved, 116 nets routed again
@@ -267,8 +267,8 @@ again and meet the same limit at their new wires. The lasting fix is a detailed 
 as a routed net, which is a route of the whole slice with about 25 GB free beside the other runs. Neither was
 done, so ``drc`` stays failed with the figures above.
 
-Sign-off
---------
+Sign-off of the held route
+--------------------------
 
 ``signoff validate signoff/rtu_slice-eco.toml`` passed before each run. The second whole run
 (``signoff run signoff/rtu_slice-eco.toml --out build/eco_patch/so_slice_whole``, 16:22 to 16:48, on the
@@ -318,13 +318,141 @@ run with, because the run did not pass.
      - SIGNOFF PASS
      - SIGNOFF FAIL (routing, drc, record)
 
+Whole-slice route
+-----------------
+
+The held wiring could not be mended within a held route, so the stage now routes the whole slice. The
+patch and its legalization are unchanged (63 cells, no base cell moved). An incremental global route gives
+new guides to the 116 nets that gained or lost a pin, every other net keeps its guide from the base's
+route, and every signal wire is destroyed, clock nets included. The detailed router then routes the whole
+slice along the guides. The run (``make eco-slice ECO_THREADS=6``, 19:13 to 20:19, with 44 GB free at its
+start) printed::
+
+    window gates: 63 cells added
+    ECO: 63 cells added, 0 base cells moved, 116 nets with new guides, 57920 wires destroyed
+    router violations: 0
+    antenna violations: 0
+    slow: setup WNS 50.5 TNS 0.0, hold WNS 19.4 TNS 0.0 ps
+    fast: setup WNS 213.5 TNS 0.0, hold WNS -0.2 TNS -0.2 ps
+
+The incremental global route has only the 116 nets in its grid in this session, because the base's routes
+are read as guides and not as global-route demand, so its table (0 overflow, 0.05% used) says only that
+those nets fit. The stage checks that every net with two pins or more has a guide. The detailed route
+took 55 min 41 s at a peak of 27.0 GB, with 15,677 violations after its first pass, then 1,698, 831, 29,
+9, 9 and none. DRT-1231 did not occur.
+
+Hold at FF missed by 0.2 ps at one endpoint, a scan connection with no gate between the flops::
+
+    u_aggregator/g_half[1].run0_capture[24]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  233.5  233.3   -0.2 (VIOLATED)
+
+It was launched by ``u_transform/u_array/product[9]``, whose QN drives the SI pin directly. A hold buffer
+would need another detailed route of the slice, about 12 minutes even for one net. The new hold stage
+(``eco/hold.tcl``, run by ``make eco-slice`` after the route, 20:30 to 20:34) swaps the cell that drives a
+missing endpoint to its next slower threshold, which keeps footprint and pins, and undoes a swap that
+takes setup below zero. It swapped that flop from ``SDFHx1_ASAP7_75t_L`` to ``SDFHx1_ASAP7_75t_R``, placed
+the fill again and wrote the final database::
+
+    swapped: u_transform/u_array/product[9]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R for u_aggregator/g_half[1].run0_capture[24]$_DFF_P_/SI
+    hold: 1 cells swapped
+    fast: setup WNS 213.5 TNS 0.0, hold WNS 5.1 TNS 0.0 ps
+
+The hold stage was added after the route had run, so the route's database, DEF, netlist, SPEF and key were
+moved by hand from ``build/eco_patch/rtu_slice`` to ``build/eco_patch/route``, where the stage now writes
+them. The key's hash was unchanged (``eco/layout.tcl`` was not edited after 19:13), so make did not route
+again, and the 20:30 make ran the hold stage only.
+
+The GDS and the three views followed (``make eco-gds eco-views``, 20:34 to 20:38). Our own checks on the
+new database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - 20:38 ``make eco-count``
+     - ``CHECK ECO cells: 63 added, 0 moved, 1 resized (64 of 150), 0 removed; 0 new flops; 9 macros and 1716
+       clock tree cells, 0 changed``
+   * - 20:39 ``make eco-count-test``
+     - ``eco-count-test: fails as expected``
+   * - 20:39 ``make eco-stall``
+     - ``CHECK stall endpoints: 770 (72 SRAM pins), worst 190.8 ps, 0 below 150 ps``
+   * - 21:11 to 21:14 ``make eco-scan-sim``
+     - ``SHIFT PASS 8 chains in 3344 cycles``, chains of 1,605 to 1,612 flops
+   * - 21:16 ``make eco-ungrouped``, base RTL
+     - ``UNGROUPED PASS on rtl: 2 of 2 runs fail as expected``
+   * - 21:16 ``make eco-ungrouped``, ECO RTL
+     - ``UNGROUPED PASS on build/eco_patch/rtl: 2 of 2 runs pass as expected``
+   * - 21:24 to 21:33, ECO final netlist in all eight slices
+     - ``2 of 2 runs pass as expected, 533 s`` (six jobs)
+
+Sign-off of the whole route
+---------------------------
+
+``signoff run signoff/rtu_slice-eco.toml --out build/eco_patch/so_slice_whole`` ran from 20:41 to 21:10 on
+the database of 20:34 and the GDS of 20:38. It ran with the command's default core count, which is every
+core of the machine, because ``-j 6`` was left out. It ended::
+
+    FAIL  drc          3 of 4 items passed, 979 s
+            fail pending/*: nothing fails under the pending row rtu_slice-eco:drc: remove the row
+    FAIL  routing      6 of 7 items passed, 1029 s
+            fail pending/*: nothing fails under the pending row rtu_slice-eco:routing: remove the row
+    OPEN  record       0 of 1 items passed, 0 s
+    figures: ... setup_slack_ns=0.050458 hold_slack_ns=0.005108 timed_endpoints=56502 exceptions=4 excepted_endpoints=0 eco_cells=64
+    SIGNOFF FAIL rtu_slice-eco (not signed off): 28 passed; failed: routing, drc; open: record; not applicable: antenna, rebuilt, levels
+
+Every item that judges the layout passed. ``routing`` found 0 rule violations, 0 shorts and 0 of 58,036
+signal nets open, and ``drc`` 0 markers beyond a stock block's in the 97 of 484 windows that the deck ran on.
+Both fail only on their rows in the open list, which nothing fails under now and which must go. The other
+checks passed as at 16:22, among them bench (15 of 15), gatesim (24 of 24), equiv, rtl, frozen (63 added,
+1 resized, none moved or removed, 24,386 nets with new wiring), slack (36 of 36), electrical, ir (0.76% on
+VDD, 0.72% on VSS), lvs and faults (3 of 3). No run with ``--record`` was made, because the verdict was not
+a pass.
+
+.. list-table:: Held route against whole route
+   :header-rows: 1
+
+   * - figure
+     - base (06:29 whole run)
+     - ECO, held route (16:22 whole run)
+     - ECO, whole route (20:41 whole run)
+   * - setup and hold slack at SS
+     - +48.6 ps, +16.9 ps
+     - +44.4 ps, +17.3 ps
+     - +50.5 ps, +19.4 ps
+   * - setup and hold slack at FF
+     - +213.9 ps, +0.9 ps
+     - +215.4 ps, +1.5 ps
+     - +213.8 ps, +5.1 ps (-0.2 ps before the hold stage, 20:19)
+   * - cells added, moved, resized
+     - not applicable
+     - 63, 0, 0
+     - 63, 0, 1
+   * - router rule markers (``routing``)
+     - 0
+     - 100
+     - 0
+   * - kit rules beyond a stock block's (``drc``, 97 of 484 windows)
+     - none
+     - 28 (M2.S.6 7, M3.S.6 21)
+     - none
+   * - detailed route
+     - 49 min 46 s at 8 threads, 26.7 GB
+     - 14 min 41 s at 4 threads, 16.0 GB
+     - 55 min 41 s at 6 threads, 27.0 GB
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (routing, drc, record)
+     - SIGNOFF FAIL (only the stale open rows of routing and drc), record open
+
 Not run or not checked
 ----------------------
 
 * The top's ECO revision (``shama_rtu-eco``) was not run, because the base top is not routed. Its
   configuration validates.
-* No run with ``--record``, since the slice ECO does not pass.
-* The corner repair of the held wiring, as described above.
-* ``make eco`` was not run from a clean build folder as one command. Its steps ran one by one as listed.
-  At 16:49 ``make eco-sources eco-synth eco-slice eco-gds eco-views`` found nothing to do, so the synthesis
-  of the patched RTL is the one of 03:59 and the layout the one of 15:18.
+* No run with ``--record``, since the verdict was not a pass. The open rows of ``routing`` and ``drc`` must be
+  removed first, and ``record`` needs a run with ``--record``.
+* The ``drc`` deck ran on 97 of the 484 windows in the whole run. A second draw
+  (``signoff run ... --only drc --seed 7 -j 6``, 21:33 to 21:51) judged another 97 and passed
+  (``PASS drc 3 of 3 items passed``), so two draws of 97 windows each are judged (they may overlap) and the rest of the die is not.
+* ``make eco`` was not run from a clean build folder as one command. Its steps ran one by one as listed, and
+  the synthesis of the patched RTL is the one of 03:59.

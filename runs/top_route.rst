@@ -207,6 +207,78 @@ by Yosys equivalence induction, with a broken copy seen to fail on 11 cells). On
 nets at x = 100 um from 1,169 to 754 and the short route's overflow from 1,875 to 881. It is not in the design: the
 seeded placement alone brings the route within reach of the stage's overflow rounds, and the RTL stays as frozen.
 
+Layers and reserve
+------------------
+
+On the 19:58 tree (``make top-cts`` of 3988338, 5,809 hold cells) the stage's own settings still did not converge:
+the 21:19 route with ten rounds ended higher than two. The overflow by layer after the short routes (21:05 to 21:19,
+three threads each, the same database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock layers, reserve
+     - rounds
+     - M2
+     - M3
+     - M4
+     - M6
+     - M7
+     - total
+   * - M6-M7; M2 0.40, M4 0.25, M6 0.10, M7 0.10 (the stage before)
+     - 2
+     - 51
+     - 373
+     - 167
+     - 382
+     - 74
+     - 1,049
+   * - the same
+     - 10
+     - 115
+     - 1,113
+     - 216
+     - 1,067
+     - 117
+     - 2,632
+   * - M6-M7; M7 0
+     - 2
+     - 56
+     - 2
+     - 139
+     - 422
+     - 85
+     - 704
+   * - M6-M7; M2 0.30, M4 0.15, M7 0
+     - 2
+     - 1
+     - 0
+     - 3
+     - 447
+     - 56
+     - 507
+   * - M4-M7; M2 0.30, M4 0.15, M7 0
+     - 2
+     - 5
+     - 0
+     - 23
+     - 20
+     - 0
+     - 48
+   * - M2-M7; M2 0.30, M4 0.15, M6 0, M7 0
+     - 2
+     - 1
+     - 0
+     - 3
+     - 7
+     - 0
+     - 11
+
+The M3 overflow was a few long two-pin wires between repair buffers in the strip and the middle channel, which
+found M7 over slice 0 full in their column and fell to M3, where the slice leaves nothing. The M6 overflow that
+stayed with the clock on M6 and M7 was not in the two-dimensional map at all: the clock's horizontal wires had only
+M6 in the strip. The stage now routes the clock on M2 to M7 with the last row's reserve.
+
 Not done
 --------
 
