@@ -38,36 +38,6 @@ set_global_routing_layer_adjustment M5 0.30
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
 
-# HOLD BUFFERS ON INPUT PORTS
-# The tree stage repairs hold on placement estimates, and it left up to nine buffers on each ing_data input (hold
-# +134 ps at FF, setup -208.6 ps at SS, 48 endpoints). The buffers between an input port and its first register
-# are taken out before the global route, and hold is repaired again on its parasitics.
-proc port_hold_buffers {} {
-    global block
-    set found {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
-        set net [$bterm getNet]
-        while {$net ne "NULL"} {
-            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-            if {[llength $loads] != 1} break
-            set inst [[lindex $loads 0] getInst]
-            set master [[$inst getMaster] getName]
-            if {![string match BUF* $master] && ![string match HB* $master]} break
-            if {[string match hold* [$inst getName]]} {
-                lappend found [$inst getName]
-            }
-            set net [[$inst findITerm Y] getNet]
-        }
-    }
-    return $found
-}
-set port_buffers [port_hold_buffers]
-puts "hold buffers on input ports: [llength $port_buffers]"
-if {[llength $port_buffers]} {
-    remove_buffers {*}$port_buffers
-}
-
 # CLOCK NET RULES
 # The tree builder gives the root net of every tree it builds a double-spacing rule, 656 nets at the top, most of
 # them the small trees behind the slot table's clock gates. The router then spent its overflow rounds taking the
