@@ -442,7 +442,8 @@ Top back end on the signed-off slice
 
 Eight threads in ``/work/main`` unless named. The top was placed again at 14:15 (``make top``, the same scripts
 and result as 07:00 with the SDC of e4dd24d) and its scan and tree built at 14:46 (``make top-cts``, record
-``top_tree.rst``). Its global route did not pass (record ``top_route.rst``).
+``top_tree.rst``). That global route did not pass. From 19:05 the slot table is seeded in slot order before
+global placement, and the global route ends with no overflow (record ``top_route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +484,30 @@ and result as 07:00 with the SDC of e4dd24d) and its scan and tree built at 14:4
      - +13.4 / +15.0
      - 38,183
      - 14,169
+   * - 19:05 placement, slot table seeded (``make top-cts`` of e552bfc)
+     - placement, scan
+     - –
+     - –
+     - 1,875 (two-round short route, no tree)
+     - –
+   * - 19:58 ``make top-cts``, 3988338
+     - tree and repair
+     - -78.9 / -1,008.0
+     - +10.9 / +9.7
+     - –
+     - 5,809 hold cells
+   * - 21:22 ``make top-route``, 702c3b0
+     - global route, stopped in hold repair after 50 min
+     - -120.4 / -6,004.4 (before repair)
+     - -161.9 / -243.0 (before repair)
+     - 0 on every layer
+     - 837 removed from the input ports
+   * - 22:09 ``make top-route``, 8a5e12f
+     - global route, repair still running at 22:25
+     - -134.5 / -14,225.1 (before repair)
+     - -84.4 / -86.2 (before repair)
+     - 0 on every layer
+     - –
 
 ECO revision of the slice
 -------------------------
@@ -494,13 +519,20 @@ cells moved, 1,260 nets routed again, router clean after five repair passes), 15
 ``make eco-ungrouped``. The whole ``signoff run signoff/rtu_slice-eco.toml`` of 16:22 ended ``SIGNOFF FAIL
 rtu_slice-eco: 28 passed; failed: routing, drc, record`` with setup +44.4 ps at SS and hold +1.5 ps at FF.
 
+The route was then made whole (six threads): every signal wire destroyed and the slice detailed-routed on its
+guides (19:13 to 20:19 ``make eco-slice``, 55 min, 27.0 GB, no marker), one flop swapped from L to R for a 0.2 ps
+hold miss at FF (20:34), then GDS, views, count (63 added, 0 moved, 1 resized), stall (+190.8 ps), scan shift and
+ungrouped cases again. The whole run of 20:41 ended ``SIGNOFF FAIL`` only on the routing and drc pending rows,
+which the clean route had made stale: setup +50.5 ps at SS, hold +5.1 ps at FF, 0 router markers, no drc finding
+in 97 of 484 windows. The rows were removed and a run with ``--record`` started at 22:05.
+
 Pictures
 --------
 
 ``rtu_slice_final.png`` shows the routed slice of 02:17 (cells by unit, drawn from 6_final.def by
-``scripts/picture.py``). ``rtu_slice_place.png`` and ``shama_rtu_place.png`` show the placed slice and top of the 19:23
-and 19:33 runs,
-with cells coloured by unit and the macros in grey. They were made by ``make pictures``
+``scripts/picture.py``). ``rtu_slice_place.png`` shows the placed slice of the 19:23 run (2026-12-23) and
+``shama_rtu_place.png`` the placed top of 19:05 (2026-12-24, slot table seeded at the west end of the strip), with
+cells coloured by unit and the macros in grey. They were made by ``make pictures``
 (``scripts/write_def.tcl`` and ``scripts/picture.py``) and copied here.
 
 .. image:: rtu_slice_place.png

@@ -1,8 +1,9 @@
-Top global route on the first tree
-==================================
+Top global route
+================
 
-Runs of ``flow/top_route.tcl`` on the top's tree of 14:46 (``make top-cts`` on the signed-off slice's views,
-record ``top_tree.rst``), 2026-12-24 UTC. No run reached detailed routing.
+Runs of ``flow/top_route.tcl`` on the top's tree of 14:46 and, after the slot table was seeded, of 19:58 (``make
+top-cts`` on the signed-off slice's views, record ``top_tree.rst``), 2026-12-24 UTC. The global route now ends with
+no overflow on any layer; no run has reached detailed routing yet.
 
 Stage run
 ---------
@@ -279,10 +280,35 @@ found M7 over slice 0 full in their column and fell to M3, where the slice leave
 stayed with the clock on M6 and M7 was not in the two-dimensional map at all: the clock's horizontal wires had only
 M6 in the strip. The stage now routes the clock on M2 to M7 with the last row's reserve.
 
+Stage runs on the seeded placement
+----------------------------------
+
+``make top-route`` of 702c3b0 (21:22, eight threads, the 19:58 tree) ended its global route after four overflow
+rounds, about a minute, with no overflow on any layer (usage M2 13.8%, M4 18.5%, M6 18.3%, M7 5.6%;
+``top_route_overflow_2122.png`` shows the gcells at capacity, none over). It had taken the tree stage's 837 hold
+buffers off the input ports, and on global-route parasitics read setup -120.4 ps at SS and hold -243.0 ps at SS and
+-161.9 ps at FF (2,362 endpoints, the worst on ``u_ingress.input_packet``): the input registers' leaf comes late at
+SS, so those buffers were needed. Hold repair on global-route parasitics had not ended 50 minutes later, and the run
+was stopped.
+
+``make top-route`` of 8a5e12f (22:09) keeps those buffers. Its global route again ended with no overflow after
+four rounds. Before repair it read:
+
+::
+
+    slow: setup WNS -134.5 TNS -14225.1, hold WNS -86.2 TNS -6632.6 ps
+    fast: setup WNS 15.0 TNS 0.0, hold WNS -84.4 TNS -9723.5 ps
+
+against +9.7 ps (SS) and +10.9 ps (FF) of hold on placement estimates after the tree. The tree stage estimates the
+clock's wires on M7 (12.5 ohm/um), while the route now puts the leaves on M2 to M7, so the leaves' delays and their
+skew change between the stages. Setup repair left 563 endpoints failing, and hold repair on 2,071 endpoints was
+still running at 22:25.
+
 Not done
 --------
 
-No route of a tree passed, so there are no guides, repair, antenna, timing or detailed-route figures for the
-top. Whether the stage's full 50 rounds would end at zero overflow is not known; a second full run with the
-clock nets' rules taken off (15:51, eight threads) was at 20 rounds after 45 minutes and was stopped. The density
-of 0.35 is not in the flow.
+The stage has not yet written a routed database: its repair on global-route parasitics is slow and starts from the
+hold that the tree's estimate of the clock wires hides. The next run should estimate the clock in the tree stage on
+the layers it is routed on, or repair hold there with the route's layers, so that the route stage has little left to
+mend. There are no antenna, guide-over-slice, detailed-route, timing-on-extraction or GDS figures for the top. The
+density of 0.35 is not in the flow.

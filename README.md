@@ -14,12 +14,14 @@ The routed slice of 05:52 UTC on 2026-12-24 (`make slice-gds`), cells coloured b
 
 **Not signed off.** The slice `rtu_slice` is signed off: its whole `signoff run` of 06:29 on the 05:52 database
 (scripts of b7216af) ends in SIGNOFF PASS (27 checks passed), and its figures are in `runs/signoff.csv`. The top
-`shama_rtu` is placed on the signed-off slice's views with its scan chains and its own clock trunk (14:46, scripts
-of e4dd24d), but its global route has not passed (`runs/top_route.rst`), so it has no routed database, GDS or whole
-run, and the cluster is not signed off. The ECO revision's slice (`rtu_slice-eco`, `doc/eco.rst`) is built on the
-routed base with 63 added cells and no base cell moved, and its whole run of 16:22 passes 28 checks but fails
-routing and drc on corner spacing next to the held base wiring (`runs/eco_window.rst`); the top's ECO revision
-(`shama_rtu-eco`) waits for the base top. Every open item is in `signoff/pending`. RTL freeze is declared at commit 33869ac (the revised merge pipeline); after it
+`shama_rtu` is placed on the signed-off slice's views with the distributor's slot table seeded in slot order, has
+its scan chains and its own clock trunk (19:58 `make top-cts`, scripts of 3988338), and its global route ends with no
+overflow on any layer (22:09 `make top-route`, `runs/top_route.rst`). Its repair on global-route parasitics had not
+ended when this was written, so it has no routed database, GDS or whole run, and the cluster is not signed off.
+The ECO revision's slice (`rtu_slice-eco`, `doc/eco.rst`) is built on the routed base with 63 added cells and one
+resized, no base cell moved, and routed whole on its guides; its whole run of 20:41 failed only on two pending rows
+that the clean route made stale (`runs/eco_window.rst`), and a run with `--record` was started at 22:05. The top's
+ECO revision (`shama_rtu-eco`) waits for the base top. Every open item is in `signoff/pending`. RTL freeze is declared at commit 33869ac (the revised merge pipeline); after it
 an RTL change needs a reason from a report, a review or a failing test. Figures come from the runs named in
 `runs/runs.rst` and the records beside it, at the UTC times given (2026-12-23 up to midnight, 2026-12-24 after it).
 Timing through an SRAM rests on its typical-only view, so it is an estimate.
@@ -29,7 +31,7 @@ Targets
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice routed: +48.6 ps at SS; top after its tree: -208.6 ps at SS on placement estimates, not routed (open) | 06:29 whole `signoff run` of the slice; 14:46 `make top-cts` (`runs/top_tree.rst`) |
+| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice routed: +48.6 ps at SS; top after its tree: -78.9 ps at SS on placement estimates, -134.5 ps on global routes before repair, not routed (open) | 06:29 whole `signoff run` of the slice; 19:58 `make top-cts` (`runs/top_tree.rst`), 22:09 `make top-route` |
 | hold at FF, 8 ps uncertainty | slice routed: +0.9 ps at FF, +16.9 ps at SS, func and shift | 06:29 whole `signoff run` of the slice |
 | a destination every 2048 / MACS cycles | 171 cycles at MACS 12, rounded up from the mean: (171 - 1) x 12 = 2040, goal 2047 | bench run `test=workload` in the 06:29 slice run |
 | one edge per cycle | 100% of cycles accept a packet | bench run `test=workload` |
@@ -37,7 +39,7 @@ Targets
 | SLVT at most 28% of cells | slice 15.1% routed; top 6.2% placed | 05:52 `make slice-gds` (`scripts/slvt_share.tcl`); 07:00 `make top` |
 | slices near-square at 52%, M1-M6 | 210.82 x 211.68 um (0.996), 54.1% routed with the SRAMs | 06:29 slice run |
 | top twice as wide as tall, channels at most 12 um, M1-M7 | placed at 946.08 x 473.04 um (2.000) with 10.8 um channels on the frozen slice outline | 07:00 `make top`, `make check-flow-shama_rtu` |
-| zero overflow on every layer before detailed routing | slice: 0 on M1 to M6, no guide over an SRAM; detailed route ends with no marker. Top: 37,571 after two rounds on the 14:46 tree, in two strip spots (open) | 05:52 `make slice-gds`; short routes of 16:04 (`runs/top_route.rst`) |
+| zero overflow on every layer before detailed routing | slice: 0 on M1 to M6, no guide over an SRAM; detailed route ends with no marker. Top: 0 on every layer after four rounds on the 19:58 tree; not yet detail-routed (open) | 05:52 `make slice-gds`; 21:22 and 22:09 `make top-route` (`runs/top_route.rst`) |
 | at most 8 chains a slice, 4 at the top | slice: 8 chains of 1,605 to 1,612 flops, stitched by clock leaf, shifted at 100 MHz; top: 4 chains of 25,438 to 25,440 flops shifted on the placed top with the slice before the revision (a development run) | 06:04 `make scan-sim-final`; 05:40 `make scan-sim-top`, record `flat_timing.rst` |
 | stall endpoints keep 150 ps at SS (review DR-8, DR-16) | 770 endpoints, worst +191.2 ps on the routed slice's extraction; ECO trial of 58 cells fits with no base cell moved | 05:56 `make stall-final`, 05:58 `make eco-trial` |
 | static IR drop 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.76%, fed at the top's M7 strap crossings; top not measured | 06:29 slice run |
@@ -75,7 +77,7 @@ Commands
 | `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the slice through placement with its checks and their failure cases, the four-state reset run, and early sign-off of both levels |
 | `make slice`, `make top` | synthesis, floorplan, macros, pins, power grid and placement of each level, with the timing report |
 | `make slice-gds`, `make slice-views` | the slice's scan, clock tree, global and detailed route, final database and GDS; its abstract LEF and Liberty views, one corner a session |
-| `make top-cts`, `make top-route`, `make top-gds` | the top's scan, clock tree, global route, detailed route, final database and GDS (the global route has not passed yet) |
+| `make top-cts`, `make top-route`, `make top-gds` | the top's scan, clock tree, global route, detailed route, final database and GDS (the top has not been detail-routed yet) |
 | `make eco`, `make eco-signoff-top` | the ECO revision: patched RTL and bench, synthesis, the window compare built on the routed base slice, GDS, views, cell count, stall reserve, scan shift, ungrouped cases and the slice's sign-off run; the top's eco run |
 | `make handoff-slice`, `make handoff-top` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of each level under `build/handoff` |
 | `make signoff` | every level from a clean checkout, the sign-off command on the slice and the top, and our own checks |
