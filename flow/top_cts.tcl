@@ -8,8 +8,8 @@ read_db $build/scan.odb
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
 
-# The top's clock is routed on M6 and M7, since M7 is the only layer over the slices, and so it is estimated on M7
-# (12.5 ohm/um).
+# The top's clock is estimated on M7 (12.5 ohm/um), the layer of its trunk and risers over the slices. The route
+# stage puts its leaves on M2 to M7.
 set_wire_rc -clock -layer M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
