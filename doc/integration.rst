@@ -10,10 +10,11 @@ Status
 ------
 
 The slice is signed off (whole ``signoff run`` of 06:29 on the 05:52 database, SIGNOFF PASS). The top is placed
-on the slice's views with its scan chains and clock trunk (14:46) but its global route does not pass, so it has no
-routed database, GDS or whole run, the cluster is not signed off, and the top's views below do not exist yet. The
-ECO revision's slice is built (GDS, abstract and Liberty under ``build/eco_patch/rtu_slice``) and misses sign-off
-on corner spacing next to its held base wiring. Every open item is listed in ``signoff/pending``; the ones that
+on the slice's views with its scan chains and clock trunk (19:58), and its global route ends with no overflow on any
+layer (22:09), but its repair on that route had not ended, so it has no routed database, GDS or whole run, the
+cluster is not signed off, and the top's views below do not exist yet. The ECO revision's slice is built and routed
+whole (GDS, abstract and Liberty under ``build/eco_patch/rtu_slice``), and its 22:05 run passed every check but its
+own record row. Every open item is listed in ``signoff/pending``; the ones that
 matter to integration are at the end of these notes.
 
 Ports and budgets
@@ -92,5 +93,5 @@ Open items
 * The top is not routed, so it has no GDS, views or whole sign-off run, no flat timing across the
   hierarchy on routed parasitics, no measured IR drop and no scan shift run on its final netlist.
 * Timing through the SRAMs rests on their typical-only view, derated by 10%.
-* The ECO revision's slice misses sign-off on routing and drc (corner spacing, 16:22 whole run), and its top is
-  not built.
+* The ECO revision's slice has no SIGNOFF PASS yet: its 22:05 run failed only on its own record row, which was
+  then removed for a second run with ``--record``. Its top is not built.
