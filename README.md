@@ -40,7 +40,7 @@ Targets
 | slices near-square at 52%, M1-M6 | 210.82 x 211.68 um (0.996), 54.1% routed with the SRAMs | 06:29 slice run |
 | top twice as wide as tall, channels at most 12 um, M1-M7 | placed at 946.08 x 473.04 um (2.000) with 10.8 um channels on the frozen slice outline | 07:00 `make top`, `make check-flow-shama_rtu` |
 | zero overflow on every layer before detailed routing | slice: 0 on M1 to M6, no guide over an SRAM; detailed route ends with no marker. Top: 0 on every layer after four rounds on the 19:58 tree; not yet detail-routed (open) | 05:52 `make slice-gds`; 21:22 and 22:09 `make top-route` (`runs/top_route.rst`) |
-| at most 8 chains a slice, 4 at the top | slice: 8 chains of 1,605 to 1,612 flops, stitched by clock leaf, shifted at 100 MHz; top: 4 chains of 25,438 to 25,440 flops shifted on the placed top with the slice before the revision (a development run) | 06:04 `make scan-sim-final`; 05:40 `make scan-sim-top`, record `flat_timing.rst` |
+| at most 8 chains a slice, 4 at the top | slice: 8 chains of 1,605 to 1,612 flops, stitched by clock leaf, shifted at 100 MHz; top: 4 chains of 28,506 to 28,508 flops shifted through the slices' final netlists on the 19:58 tree's database, not a final top (a development run) | 06:04 `make scan-sim-final`; 22:36 `make scan-sim-top SCAN_SIM_TOP_ODB=build/top_backend/cts.odb` |
 | stall endpoints keep 150 ps at SS (review DR-8, DR-16) | 770 endpoints, worst +191.2 ps on the routed slice's extraction; ECO trial of 58 cells fits with no base cell moved | 05:56 `make stall-final`, 05:58 `make eco-trial` |
 | static IR drop 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.76%, fed at the top's M7 strap crossings; top not measured | 06:29 slice run |
 | every wide port on the south edge in bit order | held by `scripts/check_floorplan.tcl` on both placed levels | `make ci`, `make check-flow` |
