@@ -11,7 +11,7 @@ Status
 
 The slice is signed off (whole ``signoff run`` of 06:29 on the 05:52 database, SIGNOFF PASS). The top is placed
 on the slice's views with its scan chains and clock trunk (19:58), and its global route ends with no overflow on any
-layer (22:09), but its repair on that route had not ended, so it has no routed database, GDS or whole run, the
+layer (22:09), but after repair it misses hold and has guides at the slices' edges, so it has no routed database, GDS or whole run, the
 cluster is not signed off, and the top's views below do not exist yet. The ECO revision's slice is built and routed
 whole (GDS, abstract and Liberty under ``build/eco_patch/rtu_slice``), and its 22:05 run passed every check but its
 own record row. Every open item is listed in ``signoff/pending``; the ones that

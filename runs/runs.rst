@@ -503,11 +503,11 @@ global placement, and the global route ends with no overflow (record ``top_route
      - 0 on every layer
      - 837 removed from the input ports
    * - 22:09 ``make top-route``, 8a5e12f
-     - global route, repair still running at 22:25
-     - -134.5 / -14,225.1 (before repair)
-     - -84.4 / -86.2 (before repair)
+     - global route and two repair rounds; stopped at 22:54 on 1,957 guides in gcells that straddle a slice's edge
+     - -82.7 / -1,331.1 (after repair)
+     - -40.3 / -63.5 (after repair)
      - 0 on every layer
-     - –
+     - 1,206 more (1,143 and 63 in two rounds)
 
 ECO revision of the slice
 -------------------------

@@ -301,14 +301,37 @@ four rounds. Before repair it read:
 
 against +9.7 ps (SS) and +10.9 ps (FF) of hold on placement estimates after the tree. The tree stage estimates the
 clock's wires on M7 (12.5 ohm/um), while the route now puts the leaves on M2 to M7, so the leaves' delays and their
-skew change between the stages. Setup repair left 563 endpoints failing, and hold repair on 2,071 endpoints was
-still running at 22:25.
+skew change between the stages. Setup repair left 563 endpoints failing, and hold repair ran until about 22:50. After two repair rounds, each
+followed by an incremental route with no overflow:
+
+::
+
+    slow: setup WNS -82.7 TNS -1331.1, hold WNS -63.5 TNS -3992.1 ps
+    fast: setup WNS 79.7 TNS 0.0, hold WNS -40.3 TNS -5197.8 ps
+
+Hold repair stopped short of its margin (RSZ-0064) where setup would suffer, the worst on the reducer's result
+register (-63.5 ps at SS). The stage then stopped before writing its database (22:54, ``route_failed.odb`` kept):
+
+::
+
+    guides over rtu_slice on M1, M2, M3, M4, M5, M6: 1957 of 557969
+    global route not ready for detailed routing: overflow 0, guides over slices 1957, guides above M7 0
+
+All 1,957 guides (453 nets, M5 758, M6 713, M3 190, M2 161, M4 135) lie in gcells that straddle a slice's edge and
+reach at most one gcell (0.57 um) into the slice, mostly along the south row's north edge at the middle channel.
+None crosses a slice. Whether the detailed router keeps such wires off the slice's obstructions was not tried.
 
 Not done
 --------
 
-The stage has not yet written a routed database: its repair on global-route parasitics is slow and starts from the
-hold that the tree's estimate of the clock wires hides. The next run should estimate the clock in the tree stage on
-the layers it is routed on, or repair hold there with the route's layers, so that the route stage has little left to
-mend. There are no antenna, guide-over-slice, detailed-route, timing-on-extraction or GDS figures for the top. The
-density of 0.35 is not in the flow.
+The stage has not written a routed database. Two things stand before the detailed route:
+
+- The guides in gcells that straddle a slice's edge. Either keep the router out of those gcells on M2 to M6, or show
+  by a detailed route that no wire lands on the slice there.
+- Hold after repair (-63.5 ps at SS, -40.3 ps at FF), which comes from the tree stage estimating the clock on M7
+  while the leaves now route on M2 to M7. The tree stage should estimate the clock on the layers it is routed on,
+  so that its hold repair leaves the route stage little to mend. The repair on global-route parasitics took about
+  40 minutes.
+
+There are no antenna, detailed-route, timing-on-extraction or GDS figures for the top. The density of 0.35 is not
+in the flow.

@@ -16,8 +16,9 @@ The routed slice of 05:52 UTC on 2026-12-24 (`make slice-gds`), cells coloured b
 (scripts of b7216af) ends in SIGNOFF PASS (27 checks passed), and its figures are in `runs/signoff.csv`. The top
 `shama_rtu` is placed on the signed-off slice's views with the distributor's slot table seeded in slot order, has
 its scan chains and its own clock trunk (19:58 `make top-cts`, scripts of 3988338), and its global route ends with no
-overflow on any layer (22:09 `make top-route`, `runs/top_route.rst`). Its repair on global-route parasitics had not
-ended when this was written, so it has no routed database, GDS or whole run, and the cluster is not signed off.
+overflow on any layer (22:09 `make top-route`, `runs/top_route.rst`). After repair that route still misses hold
+(-63.5 ps at SS) and has 1,957 guides in gcells that straddle a slice's edge, so the stage wrote no routed database;
+the top has no detailed route, GDS or whole run, and the cluster is not signed off.
 The ECO revision's slice (`rtu_slice-eco`, `doc/eco.rst`) is built on the routed base with 63 added cells and one
 resized, no base cell moved, and routed whole on its guides; its whole run of 20:41 failed only on two pending rows
 that the clean route made stale (`runs/eco_window.rst`), and a run with `--record` was started at 22:05. The top's
@@ -31,7 +32,7 @@ Targets
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice routed: +48.6 ps at SS; top after its tree: -78.9 ps at SS on placement estimates, -134.5 ps on global routes before repair, not routed (open) | 06:29 whole `signoff run` of the slice; 19:58 `make top-cts` (`runs/top_tree.rst`), 22:09 `make top-route` |
+| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice routed: +48.6 ps at SS; top after its tree: -78.9 ps at SS on placement estimates, -82.7 ps on global routes after repair, not detail-routed (open) | 06:29 whole `signoff run` of the slice; 19:58 `make top-cts` (`runs/top_tree.rst`), 22:09 `make top-route` |
 | hold at FF, 8 ps uncertainty | slice routed: +0.9 ps at FF, +16.9 ps at SS, func and shift | 06:29 whole `signoff run` of the slice |
 | a destination every 2048 / MACS cycles | 171 cycles at MACS 12, rounded up from the mean: (171 - 1) x 12 = 2040, goal 2047 | bench run `test=workload` in the 06:29 slice run |
 | one edge per cycle | 100% of cycles accept a packet | bench run `test=workload` |
