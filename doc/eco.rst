@@ -255,9 +255,10 @@ stood at -0.2 ps on one scan connection (see Implementation). The held route of 
 markers (corner spacing 43 on M2, 45 on M3, one on M4 and one on M5, end of line 10) and 28 M2.S.6 and
 M3.S.6 markers in the GDS, and the whole route leaves none.
 
-The sign-off run ended in ``SIGNOFF FAIL`` with no failing figure. Its ``routing`` and ``drc`` checks failed
-only because the open list still names them, and ``record`` is open because the ECO has no row in
-``runs/signoff.csv`` yet. The slice ECO is therefore not yet signed off.
+The sign-off run of 20:41 ended in ``SIGNOFF FAIL`` with no failing figure, because the open list still named
+``routing`` and ``drc``. Once those rows were removed, and then the ``record`` row, the run of 22:35 with
+``--record`` ended ``SIGNOFF PASS rtu_slice-eco: 30 passed``, and its figures are in ``runs/signoff.csv``. The
+slice ECO is signed off. The top's ECO revision is not, because the base top is not routed.
 
 Verification
 ------------

@@ -13,8 +13,8 @@ The slice is signed off (whole ``signoff run`` of 06:29 on the 05:52 database, S
 on the slice's views with its scan chains and clock trunk (19:58), and its global route ends with no overflow on any
 layer (22:09), but after repair it misses hold and has guides at the slices' edges, so it has no routed database, GDS or whole run, the
 cluster is not signed off, and the top's views below do not exist yet. The ECO revision's slice is built and routed
-whole (GDS, abstract and Liberty under ``build/eco_patch/rtu_slice``), and its 22:05 run passed every check but its
-own record row. Every open item is listed in ``signoff/pending``; the ones that
+whole (GDS, abstract and Liberty under ``build/eco_patch/rtu_slice``), and signed off (22:35 run with ``--record``,
+SIGNOFF PASS). Every open item is listed in ``signoff/pending``; the ones that
 matter to integration are at the end of these notes.
 
 Ports and budgets
@@ -93,5 +93,4 @@ Open items
 * The top is not routed, so it has no GDS, views or whole sign-off run, no flat timing across the
   hierarchy on routed parasitics, no measured IR drop and no scan shift run on its final netlist.
 * Timing through the SRAMs rests on their typical-only view, derated by 10%.
-* The ECO revision's slice has no SIGNOFF PASS yet: its 22:05 run failed only on its own record row, which was
-  then removed for a second run with ``--record``. Its top is not built.
+* The ECO revision's top is not built, because the base top is not routed.

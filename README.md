@@ -20,8 +20,8 @@ overflow on any layer (22:09 `make top-route`, `runs/top_route.rst`). After repa
 (-63.5 ps at SS) and has 1,957 guides in gcells that straddle a slice's edge, so the stage wrote no routed database;
 the top has no detailed route, GDS or whole run, and the cluster is not signed off.
 The ECO revision's slice (`rtu_slice-eco`, `doc/eco.rst`) is built on the routed base with 63 added cells and one
-resized, no base cell moved, and routed whole on its guides; its whole run of 20:41 failed only on two pending rows
-that the clean route made stale (`runs/eco_window.rst`), and a run with `--record` was started at 22:05. The top's
+resized, no base cell moved, and routed whole on its guides; its whole run of 22:35 with `--record` ends in SIGNOFF PASS
+(30 checks passed, figures in `runs/signoff.csv`, record `runs/eco_window.rst`). The top's
 ECO revision (`shama_rtu-eco`) waits for the base top. Every open item is in `signoff/pending`. RTL freeze is declared at commit 33869ac (the revised merge pipeline); after it
 an RTL change needs a reason from a report, a review or a failing test. Figures come from the runs named in
 `runs/runs.rst` and the records beside it, at the UTC times given (2026-12-23 up to midnight, 2026-12-24 after it).
