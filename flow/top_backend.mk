@@ -31,14 +31,15 @@ $(eval $(call top_stage,route,flow/top_route.tcl,cts,flow/route_checks.tcl flow/
     flow/top_layers.tcl flow/slack.tcl))
 $(eval $(call top_stage,detail,flow/top_detail.tcl,route))
 
-# The ECO stage times the routed top on its extracted parasitics and repairs what is left by incremental routing.
-# With nothing to repair it passes the database on unchanged.
+# The ECO stage times the routed top on its extracted parasitics, balances the clock tree's delay chains again on
+# them (flow/top_rebalance.tcl) and repairs what is left by incremental routing. With nothing to repair it passes the
+# database on unchanged.
 $(TOP_BACKEND)/detail.spef: $(TOP_BACKEND)/detail.odb flow/extract.tcl
 	@LEVEL=shama_rtu BUILD=$(TOP_BACKEND) SOURCE=detail $(OPENROAD) flow/extract.tcl > $(TOP_BACKEND)/logs/extract.log 2>&1 || \
 	    { tail -20 $(TOP_BACKEND)/logs/extract.log; exit 1; }
 
 $(eval $(call top_stage,eco,flow/top_eco.tcl,detail,flow/route_checks.tcl flow/top_guides.tcl flow/top_layers.tcl \
-    flow/slack.tcl))
+    flow/slack.tcl flow/top_checks.tcl flow/top_rebalance.tcl))
 $(TOP_BACKEND)/eco.odb: | $(TOP_BACKEND)/detail.spef
 
 # The guide check of the route stage, seen to fail: one guide added over a slice must be counted.

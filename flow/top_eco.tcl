@@ -55,6 +55,50 @@ note $summary [format "setup %.1f ps, hold %.1f ps, %d slew, capacitance or fano
 # sees the same capacities.
 if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
     source flow/top_layers.tcl
+    est::set_parasitics_src placement
+    global_route -start_incremental
+
+    # CLOCK BALANCE
+    # The tree is balanced again on its extracted route (flow/top_rebalance.tcl) before any repair, since the
+    # repairs judge every path by the clock arrivals. The new chain buffers are legalized with every other cell
+    # locked.
+    source flow/top_checks.tcl
+    source flow/top_rebalance.tcl
+    set clock_before [llength [$block getInsts]]
+    rebalance_clock
+    set added_chain {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $rebalance_cells [$inst getName]]} {
+            lappend added_chain $inst [$inst getLocation]
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set chain_drag 0
+    foreach {inst location} $added_chain {
+        lassign $location x0 y0
+        lassign [$inst getLocation] x1 y1
+        set chain_drag [expr {max($chain_drag, abs($x1 - $x0) + abs($y1 - $y0))}]
+        $inst setPlacementStatus FIRM
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                est::estimate_parasitic_net [get_nets [$net getName]]
+            }
+        }
+    }
+    note $summary [format "clock balance: %d chain buffers added, %d removed, %d clock nets changed, chain buffers\
+        legalized within %.2f um" [dict size $rebalance_cells] \
+        [expr {$clock_before + [dict size $rebalance_cells] - [llength [$block getInsts]]}] \
+        [dict size $rebalance_nets] [ord::dbu_to_microns $chain_drag]]
+    puts "after the clock balance, extracted but for the changed clock nets"
+    report_corner_slack $summary
 
     # FROZEN CELLS
     # Cells on the clock nets only and the clock nets are marked do-not-touch. Registers, clock gates and the slices
@@ -96,9 +140,7 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
 
     # SLEW AND CAPACITANCE
     # Without a parasitics source repair_design times the nets it changes without any wire (EST-0027), as in the
-    # ECO of 03:25, so those nets get placement estimates while every other net keeps its SPEF.
-    est::set_parasitics_src placement
-    global_route -start_incremental
+    # ECO of 03:25, so those nets get placement estimates (set above) while every other net keeps its SPEF.
     repair_design -slew_margin 20
 
     # Rows exist only in the south strip and the middle channel. A buffer that repair_design puts over a slice or in
@@ -129,6 +171,53 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
         remove_buffers {*}$off_row
     }
 
+    # LONG NETS OVER THE SOUTH ROW
+    # The north row's buses run on M7 over the south row between the strip and the middle channel, about 216 um,
+    # where no row lets a repeater stand. A net that still misses the slew limit after repair_design and runs there
+    # gets a wide M7 rule (0.16 um, the next width in M7's table, with 0.072 um spacing), for about a fifth of the
+    # resistance. The rule on all 959 such nets did not fit the global route (trial of 15:52 on 2026-12-25), so only
+    # the nets that miss get it. Each is disconnected and connected again at one load, so that the incremental
+    # global route takes it up with its rule.
+    create_ndr -name bus_m7 -width {M7 0.16} -spacing {M7 0.072}
+    set bus_rule [$block findNonDefaultRule bus_m7]
+    set south_box [[$block findInst u_slice0] getBBox]
+    set south_bottom [$south_box yMin]
+    set south_top [$south_box yMax]
+    tee -file $reports/eco_slew.rpt -quiet {report_check_types -max_slew -violators}
+    set file [open $reports/eco_slew.rpt]
+    set slew_lines [split [read $file] "\n"]
+    close $file
+    set bus_nets {}
+    foreach line $slew_lines {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $bus_nets [$net getName]]} continue
+        set low 1e12
+        set high -1e12
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set low [expr {min($low, [$box yMin])}]
+            set high [expr {max($high, [$box yMax])}]
+        }
+        if {$low < $south_bottom && $high > $south_top} {
+            dict set bus_nets [$net getName] $net
+        }
+    }
+    dict for {name net} $bus_nets {
+        $net setNonDefaultRule $bus_rule
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+    }
+    note $summary "wide M7 rule on [dict size $bus_nets] nets over the south row that miss the slew limit after\
+        repair_design"
+
     # SETUP AND HOLD
     # Setup is repaired by sizing alone, so that no new cell stands away from the path that it serves.
     repair_timing -setup -setup_margin 2 -skip_buffering -skip_gate_cloning -skip_buffer_removal
@@ -143,17 +232,27 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
     report_corner_slack $summary
 
     # LEGALIZATION
-    # Only the cells that repair adds or resizes may move, so every other cell is locked while they are legalized.
+    # The cells that repair adds or resizes are legalized with the registers, latches, clock gates and clock cells
+    # locked. Unchanged logic cells may make room for them: with every unchanged cell locked, the ECO of 16:54 on
+    # 2026-12-25 found no site within 3 um for 492 of its 1,355 new buffers and removed
+    # them, and FF hold went from -17.0 ps after repair to -49.0 ps on the final extraction. An unchanged cell that
+    # moves has its nets routed again like a changed one.
     set wanted {}
     set locked {}
     set moving {}
+    set clock_names {}
+    foreach inst $clock_cells {
+        dict set clock_names [$inst getName] 1
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         dict set wanted $name [$inst getLocation]
         if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            if {[[$inst getMaster] isSequential] || [dict exists $clock_names $name]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         } else {
             lappend moving $name
         }
@@ -163,6 +262,24 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    set moving_names {}
+    foreach name $moving {
+        dict set moving_names $name 1
+    }
+    set shifted 0
+    set shift_largest 0
+    dict for {name location} $wanted {
+        if {![dict exists $placed $name] || [dict exists $moving_names $name]} continue
+        lassign $location x0 y0
+        lassign [[$block findInst $name] getLocation] x1 y1
+        set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance > 0} {
+            incr shifted
+            set shift_largest [expr {max($shift_largest, $distance)}]
+        }
+    }
+    note $summary [format "legalization: %d unchanged logic cells moved to make room, by at most %.2f um" $shifted \
+        [ord::dbu_to_microns $shift_largest]]
 
     # A new buffer that legalization carried more than 3 um from where repair put it is removed, and a resized cell
     # carried as far gets its old master and place back.
@@ -183,6 +300,11 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
             lappend reverted $inst
         }
     }
+    set kinds {}
+    foreach name $dragged {
+        dict incr kinds [regsub {x.*} [[[$block findInst $name] getMaster] getName] {}]
+    }
+    note $summary "legalization: new cells carried more than 3 um, by kind: [expr {[llength $dragged] ? $kinds : "none"}]"
     if {[llength $dragged]} {
         remove_buffers {*}$dragged
     }
@@ -278,6 +400,15 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
         }
     }
     set touched [dict merge $touched $cut_on_pin]
+
+    # Clock nets that the balance changed, and the nets with the wide M7 rule.
+    set touched [dict merge $touched $bus_nets]
+    foreach name [dict keys $rebalance_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set touched $name $net
+        }
+    }
 
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
