@@ -171,53 +171,6 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
         remove_buffers {*}$off_row
     }
 
-    # LONG NETS OVER THE SOUTH ROW
-    # The north row's buses run on M7 over the south row between the strip and the middle channel, about 216 um,
-    # where no row lets a repeater stand. A net that still misses the slew limit after repair_design and runs there
-    # gets a wide M7 rule (0.16 um, the next width in M7's table, with 0.072 um spacing), for about a fifth of the
-    # resistance. The rule on all 959 such nets did not fit the global route (trial of 15:52 on 2026-12-25), so only
-    # the nets that miss get it. Each is disconnected and connected again at one load, so that the incremental
-    # global route takes it up with its rule.
-    create_ndr -name bus_m7 -width {M7 0.16} -spacing {M7 0.072}
-    set bus_rule [$block findNonDefaultRule bus_m7]
-    set south_box [[$block findInst u_slice0] getBBox]
-    set south_bottom [$south_box yMin]
-    set south_top [$south_box yMax]
-    tee -file $reports/eco_slew.rpt -quiet {report_check_types -max_slew -violators}
-    set file [open $reports/eco_slew.rpt]
-    set slew_lines [split [read $file] "\n"]
-    close $file
-    set bus_nets {}
-    foreach line $slew_lines {
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-        set pin [get_pins -quiet $pin_name]
-        if {$pin eq ""} continue
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $bus_nets [$net getName]]} continue
-        set low 1e12
-        set high -1e12
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            set low [expr {min($low, [$box yMin])}]
-            set high [expr {max($high, [$box yMax])}]
-        }
-        if {$low < $south_bottom && $high > $south_top} {
-            dict set bus_nets [$net getName] $net
-        }
-    }
-    dict for {name net} $bus_nets {
-        $net setNonDefaultRule $bus_rule
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-                break
-            }
-        }
-    }
-    note $summary "wide M7 rule on [dict size $bus_nets] nets over the south row that miss the slew limit after\
-        repair_design"
-
     # SETUP AND HOLD
     # Setup is repaired by sizing alone, so that no new cell stands away from the path that it serves.
     repair_timing -setup -setup_margin 2 -skip_buffering -skip_gate_cloning -skip_buffer_removal
@@ -401,8 +354,7 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
     }
     set touched [dict merge $touched $cut_on_pin]
 
-    # Clock nets that the balance changed, and the nets with the wide M7 rule.
-    set touched [dict merge $touched $bus_nets]
+    # Clock nets that the balance changed.
     foreach name [dict keys $rebalance_nets] {
         set net [$block findNet $name]
         if {$net ne "NULL"} {

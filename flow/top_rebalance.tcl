@@ -2,7 +2,7 @@
 # Sourced by the ECO stage (flow/top_eco.tcl) once the routed top is timed on its extracted parasitics. The tree
 # stage (flow/top_cts.tcl) balances its delay chains on a global-route estimate, and on the routed top of 18:05 on
 # 2026-12-25 that estimate had missed by enough to leave the slices' clk pins 258 ps apart at SS (u_slice3 817.8 ps,
-# u_slice4 1,076.1 ps) and the registers of one column up to 117 ps away from those of another. This file measures
+# u_slice4 1,076.1 ps), while each column's registers follow their own slices. This file measures
 # the tree as routed and moves whole chain stages: first the delay before each slice's clk pin, so that the eight
 # slices' boundaries line up, then the tap of every leaf root, so that its registers meet the slices' common boundary,
 # then the port leaves, so that the port registers meet the mean of all registers, which the port budgets and the
