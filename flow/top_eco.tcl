@@ -11,6 +11,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 source flow/route_checks.tcl
 source flow/top_guides.tcl
+source flow/top_checks.tcl
 source flow/slack.tcl
 
 # EXTRACTED TIMING
@@ -55,6 +56,27 @@ note $summary [format "setup %.1f ps, hold %.1f ps, %d slew, capacitance or fano
 # sees the same capacities.
 if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
     source flow/top_layers.tcl
+
+    # Over a slice the router keeps some capacity on the layers that the slice blocks, where the abstract's
+    # obstructions leave its pins room, and in the ECO run of 22:12 on 2026-12-25 it took a rerouted bus net
+    # (net26251) from M7 down to M5 one gcell inside u_slice0, which the guide check below refuses. For the
+    # incremental route those layers get no capacity inside each slice beyond the gcells that its edges cut.
+    # The region starts one gcell pitch and one database unit in from each edge, so that it holds every gcell that
+    # lies wholly inside the slice and none that an edge cuts.
+    set grid [$block getGCellGrid]
+    set gcell_y [lsort -integer -unique [$grid getGridY]]
+    set inset [expr {[lindex $gcell_y 2] - [lindex $gcell_y 1] + 1}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "rtu_slice"} continue
+        set box [$inst getBBox]
+        set region [lmap value [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+            [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]] {ord::dbu_to_microns $value}]
+        foreach layer [blocked_layers rtu_slice] {
+            if {$layer ne "M1"} {
+                set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+            }
+        }
+    }
     est::set_parasitics_src placement
     global_route -start_incremental
 
@@ -62,7 +84,6 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
     # The tree is balanced again on its extracted route (flow/top_rebalance.tcl) before any repair, since the
     # repairs judge every path by the clock arrivals. The new chain buffers are legalized with every other cell
     # locked.
-    source flow/top_checks.tcl
     source flow/top_rebalance.tcl
     set clock_before [llength [$block getInsts]]
     rebalance_clock
@@ -185,27 +206,21 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
     report_corner_slack $summary
 
     # LEGALIZATION
-    # The cells that repair adds or resizes are legalized with the registers, latches, clock gates and clock cells
-    # locked. Unchanged logic cells may make room for them: with every unchanged cell locked, the ECO of 16:54 on
-    # 2026-12-25 found no site within 3 um for 492 of its 1,355 new buffers and removed
-    # them, and FF hold went from -17.0 ps after repair to -49.0 ps on the final extraction. An unchanged cell that
-    # moves has its nets routed again like a changed one.
+    # Only the cells that repair adds or resizes may move, so every other cell is locked while they are legalized.
+    # Letting unchanged logic cells make room as well (ECO run of 21:10 on 2026-12-25) removed only one new buffer
+    # for moving more than 3 um, against 125 with every unchanged cell locked, but it moved 2,562 unchanged cells,
+    # and the incremental global route of the 7,227 nets to route again had not ended after 70 minutes, where
+    # the locked run's took three.
     set wanted {}
     set locked {}
     set moving {}
-    set clock_names {}
-    foreach inst $clock_cells {
-        dict set clock_names [$inst getName] 1
-    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         dict set wanted $name [$inst getLocation]
         if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]} {
-            if {[[$inst getMaster] isSequential] || [dict exists $clock_names $name]} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         } else {
             lappend moving $name
         }
@@ -215,24 +230,6 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    set moving_names {}
-    foreach name $moving {
-        dict set moving_names $name 1
-    }
-    set shifted 0
-    set shift_largest 0
-    dict for {name location} $wanted {
-        if {![dict exists $placed $name] || [dict exists $moving_names $name]} continue
-        lassign $location x0 y0
-        lassign [[$block findInst $name] getLocation] x1 y1
-        set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$distance > 0} {
-            incr shifted
-            set shift_largest [expr {max($shift_largest, $distance)}]
-        }
-    }
-    note $summary [format "legalization: %d unchanged logic cells moved to make room, by at most %.2f um" $shifted \
-        [ord::dbu_to_microns $shift_largest]]
 
     # A new buffer that legalization carried more than 3 um from where repair put it is removed, and a resized cell
     # carried as far gets its old master and place back.
