@@ -58,23 +58,32 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
     source flow/top_layers.tcl
 
     # Over a slice the router keeps some capacity on the layers that the slice blocks, where the abstract's
-    # obstructions leave its pins room, and in the ECO run of 22:12 on 2026-12-25 it took a rerouted bus net
-    # (net26251) from M7 down to M5 one gcell inside u_slice0, which the guide check below refuses. For the
-    # incremental route those layers get no capacity inside each slice beyond the gcells that its edges cut.
-    # The region starts one gcell pitch and one database unit in from each edge, so that it holds every gcell that
-    # lies wholly inside the slice and none that an edge cuts.
+    # obstructions leave its pins room, and in the ECO runs of 22:12 and 22:24 on 2026-12-25 it took a rerouted bus
+    # net (net26251) from M7 down to M5 one gcell inside u_slice0, which the guide check below refuses. For the
+    # incremental route those layers get no capacity inside each slice beyond the gcells that its edges cut. A
+    # gcell's edge in a layer's direction is the one towards the next gcell up or east, so on that side of the
+    # region the first gcell that an edge cuts is included too: without it (22:24) the edge from that gcell into the
+    # slice kept its capacity and the route did not change. Every other side starts one gcell pitch and one database
+    # unit in from the slice's edge.
     set grid [$block getGCellGrid]
     set gcell_y [lsort -integer -unique [$grid getGridY]]
     set inset [expr {[lindex $gcell_y 2] - [lindex $gcell_y 1] + 1}]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "rtu_slice"} continue
         set box [$inst getBBox]
-        set region [lmap value [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
-            [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]] {ord::dbu_to_microns $value}]
         foreach layer [blocked_layers rtu_slice] {
-            if {$layer ne "M1"} {
-                set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+            if {$layer eq "M1"} continue
+            set x0 [expr {[$box xMin] + $inset}]
+            set y0 [expr {[$box yMin] + $inset}]
+            if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+                set x0 [$box xMin]
+            } else {
+                set y0 [$box yMin]
             }
+            set region [lmap value [list $x0 $y0 [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]] {
+                ord::dbu_to_microns $value
+            }]
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
         }
     }
     est::set_parasitics_src placement
