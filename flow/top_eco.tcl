@@ -34,6 +34,126 @@ puts "before the ECO"
 report_corner_slack $summary
 tee -file $summary -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
+# Pulls every guide on a layer that MASTER blocks out of the whole gcells of its instances' obstructions, to the
+# nearest edge of those gcells, and extends the same net's guides on the other layers that reach past that edge to
+# it. Returns the names of the nets whose guides changed.
+proc pull_guides_out {block master_name} {
+    set grid [$block getGCellGrid]
+    set xs [lsort -integer -unique [$grid getGridX]]
+    set ys [lsort -integer -unique [$grid getGridY]]
+    set pitch_x [expr {[lindex $xs 2] - [lindex $xs 1]}]
+    set pitch_y [expr {[lindex $ys 2] - [lindex $ys 1]}]
+    set boxes [macro_obstructions $block $master_name]
+    set blocked {}
+    foreach obstruction $boxes {
+        dict set blocked [lindex $obstruction 1] 1
+    }
+    set pulled {}
+    foreach net [$block getNets] {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
+                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+        # Moves of the blocked guides, and the edges that the free guides must reach: {side line low high}.
+        set moved {}
+        set edges {}
+        set index 0
+        foreach guide $guides {
+            lassign $guide layer via congested box
+            set name [$layer getName]
+            if {[dict exists $blocked $name]} {
+                foreach obstruction $boxes {
+                    lassign $obstruction slice obstruction_layer x0 y0 x1 y1
+                    if {$obstruction_layer ne $name} continue
+                    set whole_x [whole_gcells $xs $x0 $x1]
+                    set whole_y [whole_gcells $ys $y0 $y1]
+                    if {![llength $whole_x] || ![llength $whole_y]} continue
+                    lassign $whole_x rx0 rx1
+                    lassign $whole_y ry0 ry1
+                    lassign $box bx0 by0 bx1 by1
+                    if {$bx1 <= $rx0 || $bx0 >= $rx1 || $by1 <= $ry0 || $by0 >= $ry1} continue
+                    set cx [expr {($bx0 + $bx1) / 2}]
+                    set cy [expr {($by0 + $by1) / 2}]
+                    set side [lindex [lsort -integer -index 1 [list [list south [expr {$cy - $ry0}]] \
+                        [list north [expr {$ry1 - $cy}]] [list west [expr {$cx - $rx0}]] \
+                        [list east [expr {$rx1 - $cx}]]]] 0 0]
+                    switch $side {
+                        south {
+                            set box [list $bx0 [expr {min($by0, $ry0 - $pitch_y)}] $bx1 $ry0]
+                            lappend edges [list south $ry0 $bx0 $bx1 [expr {$ry0 - $pitch_y}]]
+                        }
+                        north {
+                            set box [list $bx0 $ry1 $bx1 [expr {max($by1, $ry1 + $pitch_y)}]]
+                            lappend edges [list north $ry1 $bx0 $bx1 [expr {$ry1 + $pitch_y}]]
+                        }
+                        west {
+                            set box [list [expr {min($bx0, $rx0 - $pitch_x)}] $by0 $rx0 $by1]
+                            lappend edges [list west $rx0 $by0 $by1 [expr {$rx0 - $pitch_x}]]
+                        }
+                        east {
+                            set box [list $rx1 $by0 [expr {max($bx1, $rx1 + $pitch_x)}] $by1]
+                            lappend edges [list east $rx1 $by0 $by1 [expr {$rx1 + $pitch_x}]]
+                        }
+                    }
+                    dict set moved $index $box
+                }
+            }
+            incr index
+        }
+        if {![dict size $moved]} continue
+        # A free guide that overlaps a moved guide's span along the edge and ends within the slice is extended to
+        # the cut gcells beyond the edge.
+        set index 0
+        set rebuilt {}
+        foreach guide $guides {
+            lassign $guide layer via congested box
+            if {[dict exists $moved $index]} {
+                set box [dict get $moved $index]
+            } elseif {![dict exists $blocked [$layer getName]]} {
+                foreach edge $edges {
+                    lassign $edge side line low high far
+                    lassign $box bx0 by0 bx1 by1
+                    switch $side {
+                        south {
+                            if {$bx1 > $low && $bx0 < $high && $by0 >= $line && $by0 < $line + 2 * $pitch_y} {
+                                set box [list $bx0 $far $bx1 $by1]
+                            }
+                        }
+                        north {
+                            if {$bx1 > $low && $bx0 < $high && $by1 <= $line && $by1 > $line - 2 * $pitch_y} {
+                                set box [list $bx0 $by0 $bx1 $far]
+                            }
+                        }
+                        west {
+                            if {$by1 > $low && $by0 < $high && $bx0 >= $line && $bx0 < $line + 2 * $pitch_x} {
+                                set box [list $far $by0 $bx1 $by1]
+                            }
+                        }
+                        east {
+                            if {$by1 > $low && $by0 < $high && $bx1 <= $line && $bx1 > $line - 2 * $pitch_x} {
+                                set box [list $bx0 $by0 $far $by1]
+                            }
+                        }
+                    }
+                }
+            }
+            lappend rebuilt [list $layer $via $congested $box]
+            incr index
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach guide $rebuilt {
+            lassign $guide layer via congested box
+            odb::dbGuide_create $net $layer $via [odb::new_Rect {*}$box] $congested
+        }
+        lappend pulled [$net getName]
+    }
+    return $pulled
+}
+
 proc worst_slack {side} {
     return [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] $side], \
         [sta::worst_slack_scene [sta::find_scene fast] $side])}]
@@ -57,35 +177,6 @@ note $summary [format "setup %.1f ps, hold %.1f ps, %d slew, capacitance or fano
 if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
     source flow/top_layers.tcl
 
-    # Over a slice the router keeps some capacity on the layers that the slice blocks, where the abstract's
-    # obstructions leave its pins room, and in the ECO runs of 22:12 and 22:24 on 2026-12-25 it took a rerouted bus
-    # net (net26251) from M7 down to M5 one gcell inside u_slice0, which the guide check below refuses. For the
-    # incremental route those layers get no capacity inside each slice beyond the gcells that its edges cut. A
-    # gcell's edge in a layer's direction is the one towards the next gcell up or east, so on that side of the
-    # region the first gcell that an edge cuts is included too: without it (22:24) the edge from that gcell into the
-    # slice kept its capacity and the route did not change. Every other side starts one gcell pitch and one database
-    # unit in from the slice's edge.
-    set grid [$block getGCellGrid]
-    set gcell_y [lsort -integer -unique [$grid getGridY]]
-    set inset [expr {[lindex $gcell_y 2] - [lindex $gcell_y 1] + 1}]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "rtu_slice"} continue
-        set box [$inst getBBox]
-        foreach layer [blocked_layers rtu_slice] {
-            if {$layer eq "M1"} continue
-            set x0 [expr {[$box xMin] + $inset}]
-            set y0 [expr {[$box yMin] + $inset}]
-            if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
-                set x0 [$box xMin]
-            } else {
-                set y0 [$box yMin]
-            }
-            set region [lmap value [list $x0 $y0 [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]] {
-                ord::dbu_to_microns $value
-            }]
-            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-        }
-    }
     est::set_parasitics_src placement
     global_route -start_incremental
 
@@ -377,6 +468,17 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
         ([dict size $cut_on_pin] of them for a wire cut on a pin)"
     tee -file $reports/eco_incremental.log -quiet {global_route -end_incremental -verbose}
     set overflow [read_overflow $reports/eco_incremental.log {M1 M2 M3 M4 M5 M6 M7 M8}]
+
+    # GUIDES OVER THE SLICES
+    # The incremental route counts only the nets that it routes, and in the ECO runs of 22:12, 22:24 and 22:40 on
+    # 2026-12-25 it took one rerouted bus net (net26251) from M7 down to M5 and M6 one gcell inside u_slice0, where
+    # those layers have no track. Regions of no capacity over the slices on those layers (runs of 22:24 and 22:40)
+    # did not change that route. So a guide on a layer that a slice blocks is pulled back out of the obstruction's
+    # whole gcells to the nearest edge, onto the gcells that the edge cuts, and the net's guides on the layers that
+    # the slice leaves free are extended to meet it there. The guide check then counts again and stops the stage on
+    # any guide left inside.
+    set pulled [pull_guides_out $block rtu_slice]
+    note $summary "guides pulled out of the slices' obstructions: [llength $pulled] nets[expr {[llength $pulled] ? " ([join $pulled {, }])" : ""}]"
     set crossings [guides_in_obstructions $block rtu_slice $reports/eco_guides.rpt]
     if {$overflow > 0 || $crossings > 0} {
         error "the ECO's incremental global route: overflow $overflow, guides over slices $crossings"
