@@ -136,11 +136,11 @@ The cluster has one functional clock, ``clk``, at 0.937 ns (two-thirds of the HB
 1.6 GHz), with 28 ps of setup and 8 ps of hold uncertainty. ``scan_clk`` at 10 ns is used only to shift
 the scan chains. The wrapper ``rtu_clock_mux`` at the top's root selects ``scan_clk`` when ``test_mode``
 is 1, so both clocks share one tree. The top's tree balances to the eight slices' clock pins, using the
-insertion delay in each slice's timing view. The tree stage balances its delay chains on a global-route estimate;
-the top's ECO stage measures the routed tree on its extracted parasitics and moves whole chain stages again, first
-before each slice's clk pin so that the eight slices' boundaries line up, then at every leaf root so that its
-registers meet that common boundary, and at the port leaves so that the port registers meet the mean of all
-registers (``flow/top_rebalance.tcl``, ``runs/top_closure.rst``).
+insertion delay in each slice's timing view. The tree stage balances its delay chains on a global-route estimate,
+which on the routed top left the slices' clk pins 258 ps apart at SS. A balance on the extracted route
+(``flow/top_rebalance.tcl``: whole chain stages before each slice's clk pin, then at every leaf root and port leaf)
+is written for the top's ECO stage but switched off: on the final extraction it lined the slices up, yet left
+leaves up to 116 ps later than its own estimates, and the top came out worse (``runs/top_closure.rst``).
 
 Modes:
 

@@ -548,6 +548,15 @@ global placement, and the global route ends with no overflow (record ``top_route
      - -4.9 / +15.0 (after repair); -63.8 / -30.9 (extracted); -49.0 / -6.6 (final)
      - 0 on every layer; no guide in a slice's obstruction (0 of 564,476)
      - 6 and 2 in two rounds
+   * - 2026-12-25 20:31 to 22:56, ECO stage again on chain C's detailed route of 16:50 (work trees of b2c876a,
+       6aa6726, 283387e, 21ee03b, d8aa6c5; eight threads)
+     - clock balance on the extraction (slices within 16.6 ps of their mean at SS on its estimates, was 144.4 ps);
+       five runs, four stopped in or after the incremental global route, the 22:56 run routed and came out worse
+       than chain C's 18:05 database, so the balance was switched off (``top_closure.rst``)
+     - -116.7 / -7,238.3 (after the balance, before repair); 0.0 / 0.0 (after repair, estimates); -100.6 / -4,131.2 (final, 00:20 on 2026-12-26)
+     - -32.4 / -17.1 (after the balance); -10.1 / +4.4 (after repair, estimates); -60.6 / -88.8 (final)
+     - 0 on every layer; guides of one net pulled out of u_slice0, then 0 of 572,309 inside a slice
+     - 411 inserted in the ECO's repair, 103 of them (HB4) removed again for moving more than 3 um
 
 ECO revision of the slice
 -------------------------
@@ -566,6 +575,14 @@ ungrouped cases again. The whole run of 20:41 ended ``SIGNOFF FAIL`` only on the
 which the clean route had made stale: setup +50.5 ps at SS, hold +5.1 ps at FF, 0 router markers, no drc finding
 in 97 of 484 windows. The rows were removed. The run with ``--record`` of 22:05 failed only on its own record row, and with that row
 removed the run of 22:35 ended ``SIGNOFF PASS rtu_slice-eco: 30 passed``.
+
+On 2026-12-25 the feed points of the slices' supplies were generated again (``signoff/rtu_slice.sources.toml``, which
+the ECO slice's configuration includes too), so the ECO slice was judged again on its unchanged database of
+2026-12-24: ``signoff run signoff/rtu_slice-eco.toml -j 4 --record`` from ``/work/main`` (21:11 to 21:42) ended
+``SIGNOFF PASS rtu_slice-eco: 30 passed`` with the lock compared, setup +50.5 ps at SS, hold +5.1 ps at FF, drop
+0.708% on VDD and 0.693% on VSS (at most 1%), 64 ECO cells; ``runs/signoff.csv`` came out unchanged. A first run of
+20:32 from a work tree outside ``/work`` passed the same 30 checks but could not compare the lock (no lock beside that
+work tree), so it does not count.
 
 Pictures
 --------
