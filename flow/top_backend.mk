@@ -31,10 +31,15 @@ $(eval $(call top_stage,route,flow/top_route.tcl,cts,flow/route_checks.tcl flow/
     flow/top_layers.tcl flow/slack.tcl))
 $(eval $(call top_stage,detail,flow/top_detail.tcl,route))
 
-# The ECO stage times the routed top on its extracted parasitics, balances the clock tree's delay chains again on
-# them (flow/top_rebalance.tcl) and repairs what is left by incremental routing. With nothing to repair it passes the
-# database on unchanged.
-$(TOP_BACKEND)/detail.spef: $(TOP_BACKEND)/detail.odb flow/extract.tcl
+# The ECO stage times the routed top on its extracted parasitics and repairs what is left by incremental routing;
+# its balance of the clock tree on them (flow/top_rebalance.tcl) is switched off. With nothing to repair it passes
+# the database on unchanged.
+#
+# The extraction reruns when the detailed route's key or the extraction script's content changes, not their dates.
+$(TOP_BACKEND)/extract.key: $(TOP_BACKEND)/detail.key FORCE
+	$(call key,flow/extract.tcl flow/libraries.tcl $(TOP_BACKEND)/detail.key)
+
+$(TOP_BACKEND)/detail.spef: $(TOP_BACKEND)/extract.key | $(TOP_BACKEND)/detail.odb
 	@LEVEL=shama_rtu BUILD=$(TOP_BACKEND) SOURCE=detail $(OPENROAD) flow/extract.tcl > $(TOP_BACKEND)/logs/extract.log 2>&1 || \
 	    { tail -20 $(TOP_BACKEND)/logs/extract.log; exit 1; }
 

@@ -477,3 +477,111 @@ The failed ir is the stale row alone (the run read ``signoff/pending`` before th
 committed rows the same figures leave the top open on slack, clocks, electrical and record. ``make ir-split`` on
 this run and the slice's of 16:22: ``CHECK IR split: slice 0.708%, top 0.907%, together 1.616% of 2.5%``, which
 passes, and its pending row is removed.
+
+Clock balance on the extracted route
+------------------------------------
+
+Chain C's tree was balanced on a global-route estimate, and its extraction (the detailed route of 16:50) put the
+slices' boundaries (clk pin plus the view's boundary latency) far apart. Read on that extraction (own session by
+hand, 19:57, four threads), against the mean of the eight slices:
+
+| slice | SS | FF |
+|---|---|---|
+| u_slice0 | -18.1 ps | -6.1 ps |
+| u_slice1 | +2.8 | +7.9 |
+| u_slice2 | -85.6 | -53.8 |
+| u_slice3 | -119.3 | -77.5 |
+| u_slice4 | +144.4 | +92.3 |
+| u_slice5 | +58.9 | +37.6 |
+| u_slice6 | +67.1 | +39.5 |
+| u_slice7 | -50.1 | -40.0 |
+
+Every leaf root chases its own slice, so the registers of one column sat up to 264 ps from those of another, which
+is the skew of the worst setup path (launch in column 1's strip, capture in a port register of column 2's middle
+branch). The north slices of columns 0 and 2 (u_slice4, u_slice6) hang behind the far risers' extra buffer, as the
+chain C section foresaw. The differences come from the trunk and the risers, and shrink only to about 0.64 of their
+SS value at FF, while a chain stage (BUFx4) is worth 39.7 ps at SS and 18.1 ps at FF.
+
+The ECO stage now balances the tree again on the extraction before any repair (``flow/top_rebalance.tcl``), in whole
+stages: first each slice's delay chain (4 BUFx4 each, as the tree stage left them), to the slices' mean; then every
+leaf root's tap, to that common boundary; then the port leaves, to the mean of all registers. A move is the sum of
+the errors at SS and FF over the sum of a stage's delay at the two, so that neither corner is favoured. Nets that it
+changes are timed on placement estimates (``est::estimate_parasitic_net``); every other net keeps the extraction.
+A trial of it by hand on the 16:50 route (20:10, four threads, 52 s for the balance) gave the same passes as the
+stage run below:
+
+- slices: lengths 4, 4, 7, 8, 0, 2, 2, 6 for u_slice0 to u_slice7, within 16.6 ps of their mean at SS and 25.4 ps at
+  FF (was 144.4 and 92.3 ps);
+- leaves: worst leaf 67.4 ps from the common boundary (was 153.8 ps), every leaf late at SS and early at FF by about
+  the same amount, as the different growth of the slices' latency and the top's tree requires;
+- port leaves: worst 30.4 ps from the mean of all registers (was 138.1 ps);
+- 23 chain buffers added, 16 removed, 68 clock nets changed; the trunk, the risers and the leaves below the leaf
+  roots are not touched.
+
+On the extraction with the changed nets estimated, setup at SS went from -178.9 to -116.7 ps (TNS -14,339.4 to
+-7,238.3 ps), hold at SS from -30.9 to -17.1 ps and at FF from -63.8 to -32.4 ps (TNS -6,999.4 to -1,150.5 ps).
+
+What the balance cannot remove is read in the same trial: each register's own arrival still spreads by 32.2 ps
+(standard deviation) at SS, from 66 ps before the mean to 140 ps after it, within the leaves that the builder made
+below the leaf roots (``u_column0``'s payload gate spreads its 266 registers over 122 ps at SS); and the 5% early and
+late derates on a clock path of about 1.2 ns at SS, of which the common part ends at the trunk's centre for paths
+between columns, cost such a path about 80 ps whatever the balance.
+
+ECO stage with the clock balance
+--------------------------------
+
+Four runs of the ECO stage on chain C's detailed route of 16:50, each with the balance above and then the repairs
+(eight threads unless named):
+
+| run | change beside the balance | after repair, on estimates for the changed nets | outcome |
+|---|---|---|---|
+| 20:31, work tree of b2c876a | legalization may shift unchanged logic cells; wide M7 rule on the 156 nets over the south row that still miss slew | setup +2.1 / hold +4.4 ps at SS, hold -10.1 ps at FF | incremental global route stopped after 33 min: ``GRT-0273`` on ``net26330``, then ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (377, 18) usage=65447 limit=3900`` |
+| 21:10, 6aa6726 | as 20:31 without the wide rule | setup 0.0 / hold +4.4 ps at SS, hold -10.1 ps at FF; 2,562 unchanged cells moved (4.70 um at most), 1 new buffer removed, 7,227 nets to route again | incremental global route of 4,836 nets still in its rounds after 70 min; stopped by us |
+| 22:12, own folder, 6aa6726 with every unchanged cell locked | as 21:10, unchanged cells locked | setup 0.0 / hold +4.4 ps at SS, hold -10.1 ps at FF; 125 new buffers removed for moving more than 3 um (103 HB4, 22 BUF), 2,500 nets to route again | incremental global route in three minutes with no overflow, but the guide check stopped the stage: ``net26251`` ran from M7 down to M5 one gcell inside u_slice0 |
+| 22:24, 283387e | as 22:12, and no router capacity on the slices' blocked layers inside each slice beyond the gcells that its edges cut | as 22:12 | the same guide check failure, on the same three guides of ``net26251`` |
+| 22:40, 21ee03b | as 22:24, with the regions reaching the gcells that the edges cut on the side each layer's gcell edges point from | as 22:12 | the same three guides; the regions changed nothing, and were taken out again |
+| 22:56, d8aa6c5 | as 22:12, and a guide that the incremental route puts inside a slice's obstruction on a blocked layer is pulled back to the gcells that the edge cuts, with the net's M7 guide extended to meet it | as 22:12 | guides of ``net26251`` pulled out, then 0 of 572,309 guides inside a slice; see below |
+
+The wide rule's usage figure is that of a negative count held unsigned; we did not look further, and the rule was
+taken out again. The 20:31 and 21:10 runs show what shifting unchanged cells buys (one buffer lost against 125), but
+their incremental route did not end, so the stage locks unchanged cells as before.
+
+The 22:56 run routed: incremental global route with no overflow, the guides of ``net26251`` pulled out of u_slice0
+(then 0 of 572,309 guides inside a slice), 613 cells added and 660 resized, 2,500 nets routed again, detailed route
+0 violations after 59 minutes (19,172 after its first pass), final database and GDS at 00:20 on 2026-12-26. The
+final stage's own reading of its extraction, against chain C's 18:05 database::
+
+    22:56 run  slow: setup WNS -100.6 TNS -4131.2, hold WNS -88.8 TNS -14386.6 ps
+               fast: setup WNS 107.5 TNS 0.0, hold WNS -60.6 TNS -11001.4 ps
+    18:05      slow: setup WNS -88.8 TNS -2606.3, hold WNS -6.6 TNS -45.4 ps
+               fast: setup WNS 131.0 TNS 0.0, hold WNS -49.0 TNS -2228.6 ps
+
+Read on that extraction (own session by hand, 00:22 on 2026-12-26), the slices' clk pins lay within 41.1 ps of each
+other at SS (915.4 to 956.5 ps; were 817.8 to 1,076.1 ps), so the slice balance held. The leaves did not: against
+the balance's own last estimates, most leaves of the strip in columns 0 and 1 arrived 47 to 116 ps later at SS
+(``clock_leaf_0_strip`` +65, ``clock_leaf_1_strip`` +94, the two port leaves there +116 and +111 ps), while
+``clock_leaf_1_strip_gates3`` and ``_gates4`` came within 10 ps. The worst setup path is again distributor to
+``u_column3``'s port register (-100.6 ps, launch 1,348.3 ps, capture 1,103.3 ps), and the worst FF hold is now an
+ingress input (``ing_data[178]``, -60.6 ps) whose port register arrives 140 ps after the mean that the input budget
+counts from. We have not shown why those chains came out so much slower than the estimates. What the extraction does show
+(same session, and the same reading on the 16:50 route before the balance) is that a chain stage that drives leaf
+roots takes 54 to 84 ps at SS (column 1's strip chain after the balance: 68, 77 and 84 ps on its last three stages;
+column 0's: 81, 62 and 43 ps), against 34 to 44 ps for a stage that drives only the next buffer. The balance judged
+every move by one average stage delay and timed each changed stage net on a placement estimate, which may be the
+cause; we did not compare those estimates with the extraction net by net.
+
+So the balance stays in the ECO stage's script but switched off (5e19ea2), and the ECO stage was run again from the
+same detailed route without it to give back chain C's database (below). Tried on this route for setup and hold at
+the top so far: chain A's tree, chain B's tree, chain C's tree with trunk repeaters and middle straps, and this
+balance on the extraction; each has its record above.
+
+ECO stage again without the balance
+-----------------------------------
+
+``make top-gds`` from a work tree of 5e19ea2 (from 00:25 on 2026-12-26, eight threads), on the same detailed route of
+16:50: the ECO stage's summary line is the 16:54 run's (863 cells added, 1,128 resized, 3,601 nets rerouted, 23 for
+a wire cut on a pin), no guide was pulled (0 of 575,534 inside a slice), and its detailed route was in its second
+pass at 01:26 (24,933 violations after the first). It had not ended when this record was written, so it has not
+yet been shown to give back the 18:05 database; every top figure in the README and in ``signoff/pending`` is still
+that of the 18:05 database and its whole run of 18:20.
+

@@ -22,14 +22,20 @@ obstruction. Its whole run of 18:20 passes ir (0.91%, was 3.41%), grid, lvs, rou
 sdc, constrained, exceptions, crossings, macros and every function check, and is open on slack (setup -88.8 ps at
 SS, hold -49.0 ps at FF, output hold -8.0 ps), clocks (port registers 87.2 ps from the mean, one clock pin over
 60 ps) and electrical (72 slew misses on the north row's bus nets), as listed in `signoff/pending`; it also passes drc, and the IR split
-(slice 0.708%, top 0.907%, 1.616% of 2.5%) passes. So the cluster is not signed off.
+(slice 0.708%, top 0.907%, 1.616% of 2.5%) passes. So the cluster is not signed off. A balance of the top's clock
+tree on its extracted route, in the ECO stage (2026-12-25 20:31 to 2026-12-26 00:20, `runs/top_closure.rst`), lined
+the slices' clk pins up (41.1 ps apart at SS, were 258.3 ps) but came out worse on the final extraction (setup
+-100.6 ps, hold -88.8 ps at SS); it is switched off, and the ECO stage without it was run again from the same
+detailed route (from 00:25 on 2026-12-26) to give back that database, and had not ended when this was written;
+every top figure here is that of chain C's 18:05 database.
 The ECO revision's slice (`rtu_slice-eco`, `doc/eco.rst`) is built on the routed base with 63 added cells and one
 resized, no base cell moved, and routed whole on its guides; its whole run of 22:35 with `--record` ends in SIGNOFF PASS
-(30 checks passed, figures in `runs/signoff.csv`, record `runs/eco_window.rst`). The top's
+(30 checks passed, figures in `runs/signoff.csv`, record `runs/eco_window.rst`), and so does its run with `--record`
+of 21:42 on 2026-12-25 on the regenerated feed points (30 passed, drop 0.708%, `runs/runs.rst`). The top's
 ECO revision (`shama_rtu-eco`) waits for the base top. Every open item is in `signoff/pending`. RTL freeze is declared at commit 33869ac (the revised merge pipeline); after it
 an RTL change needs a reason from a report, a review or a failing test. Figures come from the runs named in
 `runs/runs.rst` and the records beside it, at the UTC times given (2026-12-23 up to midnight, 2026-12-24 after it,
-and 2026-12-25 where a record says so).
+2026-12-25 where a record says so, and 2026-12-26 where it names that day).
 Timing through an SRAM rests on its typical-only view, so it is an estimate.
 
 Targets
