@@ -581,7 +581,8 @@ ECO stage again without the balance
 ``make top-gds`` from a work tree of 5e19ea2 (from 00:25 on 2026-12-26, eight threads), on the same detailed route of
 16:50: the ECO stage's summary line is the 16:54 run's (863 cells added, 1,128 resized, 3,601 nets rerouted, 23 for
 a wire cut on a pin), no guide was pulled (0 of 575,534 inside a slice), and its detailed route was in its second
-pass at 01:26 (24,933 violations after the first). It had not ended when this record was written, so it has not
-yet been shown to give back the 18:05 database; every top figure in the README and in ``signoff/pending`` is still
-that of the 18:05 database and its whole run of 18:20.
+pass at 01:26 (24,933 violations after the first, 1,052 after the second). We stopped it at 01:43 in its fourth
+pass (412 violations at 20%) to land, so it has not been shown to give back the 18:05 database, and the build's
+final database is still the 22:56 run's. Every top figure in the README and in ``signoff/pending`` is that of the
+18:05 database and its whole run of 18:20; the next ``make top-gds`` runs the ECO stage again.
 

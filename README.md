@@ -26,8 +26,8 @@ SS, hold -49.0 ps at FF, output hold -8.0 ps), clocks (port registers 87.2 ps fr
 tree on its extracted route, in the ECO stage (2026-12-25 20:31 to 2026-12-26 00:20, `runs/top_closure.rst`), lined
 the slices' clk pins up (41.1 ps apart at SS, were 258.3 ps) but came out worse on the final extraction (setup
 -100.6 ps, hold -88.8 ps at SS); it is switched off, and the ECO stage without it was run again from the same
-detailed route (from 00:25 on 2026-12-26) to give back that database, and had not ended when this was written;
-every top figure here is that of chain C's 18:05 database.
+detailed route (from 00:25 on 2026-12-26) to give back that database; it was stopped in its detailed route at
+01:43, so every top figure here is that of chain C's 18:05 database.
 The ECO revision's slice (`rtu_slice-eco`, `doc/eco.rst`) is built on the routed base with 63 added cells and one
 resized, no base cell moved, and routed whole on its guides; its whole run of 22:35 with `--record` ends in SIGNOFF PASS
 (30 checks passed, figures in `runs/signoff.csv`, record `runs/eco_window.rst`), and so does its run with `--record`
