@@ -22,10 +22,11 @@ TOP_RTL = $(call design_rtl,$(TOP_DESIGN))
 # STAGE KEYS
 # A stage reruns when the hash of its inputs changes, never because of a file date. Each key holds the hash of the
 # stage's own files and settings and the key of the stage before it.
+# The hash is written to a file named after the shell's process, and renamed only when it changed, so that two makes
+# side by side (make signoff runs its steps in parallel) can check the same key.
 define key
-@mkdir -p $(@D)
-@{ cat $(1); echo '$(2)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@mkdir -p $(@D) && { cat $(1); echo '$(2)'; } | sha256sum > $@.$$$$.new && \
+    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # $(call stage,LEVEL,STAGE,SCRIPT,PREVIOUS STAGE,PREVIOUS OUTPUT,MORE INPUTS,SETTINGS)
@@ -257,7 +258,8 @@ ci-flow: slice check-flow-rtu_slice test-flow-checks
 # early on its synthesized netlist, since CI places only the slice.
 CI = build/ci
 CI_JOBS ?= 8
-CI_STEPS = function-slice function-top place-slice checks-slice check-tests early-slice synth-top early-top reset-x
+CI_STEPS = function-slice function-top place-slice checks-slice check-tests early-slice synth-top early-top reset-x \
+    signoff-steps
 FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 # $(call signoff_step,ARGUMENTS)
@@ -293,6 +295,9 @@ $(CI)/check-tests.pass: test-flow-checks
 $(CI)/reset-x.pass: reset-sim
 	$(pass_step)
 
+$(CI)/signoff-steps.pass: test-signoff-steps
+	$(pass_step)
+
 $(CI)/early-slice.pass: build/rtu_slice/place.odb
 	$(call signoff_step,signoff/rtu_slice.toml --early $<)
 
@@ -314,32 +319,82 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Every level from a clean checkout, then the sign-off command on the slice and on the top, then our own checks,
-# then the ECO revision at both levels.
-# Each step runs even when one before it failed, and the last line counts the steps that failed.
+# Every level from a clean checkout, then the sign-off command on the slice and on the top, our own checks, the ECO
+# revision at both levels and the hand-off views of both revisions. The steps run SIGNOFF_JOBS at a time, each after
+# the steps whose results it reads (the prerequisites below), and each leaves build/signoff/steps/STEP.log, and
+# STEP.pass when it passed. A step runs even when one before it failed, and the last line counts the steps that
+# failed. Every back-end stage keeps its own pinned thread count, so the results do not depend on SIGNOFF_JOBS.
 SIGNOFF_OUT = build/signoff
-SIGNOFF_STEPS = slice-gds slice-views signoff-slice top-gds signoff-top stall-final check-scan-in-path \
-    check-scan-in-path-top eco-trial scan-sim-final scan-sim-top flat-timing reset-sim ir-split eco eco-signoff-top
+SIGNOFF_STEPS = slice-gds slice-views top-gds signoff-top eco eco-signoff-top signoff-slice stall-final \
+    check-scan-in-path check-scan-in-path-top eco-trial scan-sim-final scan-sim-top flat-timing reset-sim ir-split \
+    eco-top-layout-test handoff eco-handoff
+# Steps start in this order as their prerequisites allow: the two top runs, the longest chain, go first.
+SIGNOFF_JOBS ?= 2
+# Cores of each sign-off run: a top run and a slice run side by side fill the machine's 15 cores.
+SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_SLICE_CORES ?= 6
+STEPS = $(SIGNOFF_OUT)/steps
 
-.PHONY: signoff signoff-slice signoff-top scan-sim-final
+$(STEPS)/slice-views.done $(STEPS)/stall-final.done $(STEPS)/check-scan-in-path.done $(STEPS)/eco-trial.done \
+    $(STEPS)/scan-sim-final.done: $(STEPS)/slice-gds.done
+$(STEPS)/signoff-slice.done $(STEPS)/top-gds.done $(STEPS)/eco.done: $(STEPS)/slice-views.done
+$(STEPS)/signoff-top.done $(STEPS)/check-scan-in-path-top.done $(STEPS)/scan-sim-top.done $(STEPS)/flat-timing.done \
+    $(STEPS)/handoff.done: $(STEPS)/top-gds.done
+$(STEPS)/ir-split.done: $(STEPS)/signoff-slice.done $(STEPS)/signoff-top.done
+# The two top runs follow each other, so that the machine runs one top sign-off at a time.
+$(STEPS)/eco-signoff-top.done: $(STEPS)/eco.done $(STEPS)/signoff-top.done
+$(STEPS)/eco-top-layout-test.done: $(STEPS)/eco.done $(STEPS)/top-gds.done
+# The ECO top's layout and GDS are made by its sign-off step, so its hand-off follows that step.
+$(STEPS)/eco-handoff.done: $(STEPS)/eco-signoff-top.done
+
+$(STEPS)/%.done:
+	@mkdir -p $(@D); start=$$(date +%s); echo "== $* from $$(date -u +%H:%M)"; \
+	if $(MAKE) --no-print-directory $* > $(@D)/$*.log 2>&1; then result=PASS; touch $(@D)/$*.pass; else result=FAIL; fi; \
+	tail -n 4 $(@D)/$*.log | sed 's/^/    /'; \
+	echo "SIGNOFF STEP $$result $* in $$(( $$(date +%s) - start )) s"; touch $@
+
+.PHONY: signoff signoff-slice signoff-top scan-sim-final test-signoff-steps
 signoff-slice:
-	@signoff run signoff/rtu_slice.toml --out $(SIGNOFF_OUT)/rtu_slice > $(SIGNOFF_OUT)/rtu_slice.log 2>&1; \
+	@signoff run signoff/rtu_slice.toml -j $(SIGNOFF_SLICE_CORES) --out $(SIGNOFF_OUT)/rtu_slice > $(SIGNOFF_OUT)/rtu_slice.log 2>&1; \
 	    status=$$?; tail -1 $(SIGNOFF_OUT)/rtu_slice.log; exit $$status
 
 signoff-top:
-	@signoff run signoff/shama_rtu.toml --out $(SIGNOFF_OUT)/shama_rtu > $(SIGNOFF_OUT)/shama_rtu.log 2>&1; \
+	@signoff run signoff/shama_rtu.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/shama_rtu > $(SIGNOFF_OUT)/shama_rtu.log 2>&1; \
 	    status=$$?; tail -1 $(SIGNOFF_OUT)/shama_rtu.log; exit $$status
 
 scan-sim-final:
 	@$(MAKE) --no-print-directory scan-sim-slice SCAN_SIM_ODB=build/rtu_slice/6_final.odb
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT)
+	@rm -rf $(STEPS) && mkdir -p $(STEPS) && date +%s > $(STEPS)/start
+	@$(MAKE) --no-print-directory --keep-going --jobs $(SIGNOFF_JOBS) $(addprefix $(STEPS)/,$(addsuffix .done,$(SIGNOFF_STEPS))) || true
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then echo "SIGNOFF STEP PASS $$step"; \
+	    if [ -f $(STEPS)/$$step.pass ]; then echo "SIGNOFF STEP PASS $$step"; \
 	    else echo "SIGNOFF STEP FAIL $$step"; failed=$$((failed + 1)); fi; \
-	done; echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
+	done; echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed in $$(( $$(date +%s) - $$(cat $(STEPS)/start) )) s"; \
+	test $$failed -eq 0
+
+# The count must fail on a step that fails and on one that is missing, and a step must still run after one before
+# it failed.
+SIGNOFF_TEST = build/signoff_test
+test-signoff-steps:
+	@rm -rf $(SIGNOFF_TEST)
+	@if $(MAKE) --no-print-directory signoff SIGNOFF_OUT=$(SIGNOFF_TEST) \
+	    SIGNOFF_STEPS="signoff-test-fails signoff-test-after no-such-step" > $(SIGNOFF_TEST).log 2>&1; then \
+	    echo "test-signoff-steps: passed failing steps"; exit 1; fi
+	@grep -E "^(SIGNOFF STEP|[0-9]+ of)" $(SIGNOFF_TEST).log
+	@for finding in "SIGNOFF STEP FAIL signoff-test-fails" "SIGNOFF STEP PASS signoff-test-after" \
+	    "SIGNOFF STEP FAIL no-such-step" "2 of 3 steps failed"; do \
+	    grep -qF "$$finding" $(SIGNOFF_TEST).log || { echo "test-signoff-steps: no finding '$$finding'"; exit 1; }; \
+	done
+	@echo "test-signoff-steps: fails as expected"
+
+.PHONY: signoff-test-fails signoff-test-after
+signoff-test-fails:
+	@false
+signoff-test-after:
+	@test -f $(SIGNOFF_TEST)/steps/signoff-test-fails.done
+$(SIGNOFF_TEST)/steps/signoff-test-after.done: $(SIGNOFF_TEST)/steps/signoff-test-fails.done
 
 # PICTURES
 # KLayout draws each placed level from a DEF, with cells coloured by unit.

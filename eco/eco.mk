@@ -151,13 +151,73 @@ eco-ungrouped: eco-sources
 # SIGN-OFF
 eco-signoff-slice: eco-sources
 	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run signoff/rtu_slice-eco.toml --out $(SIGNOFF_OUT)/rtu_slice-eco > $(SIGNOFF_OUT)/rtu_slice-eco.log 2>&1; \
+	@signoff run signoff/rtu_slice-eco.toml -j $(SIGNOFF_SLICE_CORES) --out $(SIGNOFF_OUT)/rtu_slice-eco > $(SIGNOFF_OUT)/rtu_slice-eco.log 2>&1; \
 	    status=$$?; tail -1 $(SIGNOFF_OUT)/rtu_slice-eco.log; exit $$status
 
-eco-signoff-top: eco-sources
+eco-signoff-top: eco-sources $(ECO_TOP)/6_final.gds
 	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run signoff/shama_rtu-eco.toml --out $(SIGNOFF_OUT)/shama_rtu-eco > $(SIGNOFF_OUT)/shama_rtu-eco.log 2>&1; \
+	@signoff run signoff/shama_rtu-eco.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/shama_rtu-eco > $(SIGNOFF_OUT)/shama_rtu-eco.log 2>&1; \
 	    status=$$?; tail -1 $(SIGNOFF_OUT)/shama_rtu-eco.log; exit $$status
+
+# THE TOP'S ECO REVISION
+# The top keeps the base's netlist, placement, tree and wiring. Its database is the base top's final layout read
+# again on the ECO slice's abstract, whose outline and pins must be the base slice's; its GDS is that layout
+# streamed with the ECO slice's GDS in each slice instance, and its views are written from the base top's final
+# database timed with the ECO slice's views, one corner a session. Its SPEF is the base top's.
+ECO_TOP = $(ECO)/shama_rtu
+ECO_TOP_VIEWS = $(ECO_TOP)/views
+ECO_TOP_STREAM_LEFS = $(STREAM_LEFS) $(CURDIR)/$(ECO_VIEWS)/rtu_slice.lef
+ECO_TOP_LAYOUT = BASE=$(TOP_FINAL) SLICE_LEF=$(ECO_VIEWS)/rtu_slice.lef $(ECO_OPENROAD) eco/top_layout.tcl
+
+$(ECO_TOP)/6_final.odb: $(TOP_FINAL)/6_final.odb $(ECO_VIEWS)/rtu_slice.lef eco/top_layout.tcl
+	@echo "shama_rtu-eco: layout"
+	@mkdir -p $(ECO_TOP)/logs
+	@OUT=$(ECO_TOP) $(ECO_TOP_LAYOUT) > $(ECO_TOP)/logs/layout.log 2>&1 || { grep -E "^FAIL" $(ECO_TOP)/logs/layout.log; \
+	    tail -5 $(ECO_TOP)/logs/layout.log; exit 1; }
+	@grep -E "^ECO top" $(ECO_TOP)/logs/layout.log
+	@ln -sfn ../../shama_rtu/6_final.spef $(ECO_TOP)/6_final.spef
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_SLICE)/6_final.gds
+	@echo "shama_rtu-eco: gds"
+	$(call stream,shama_rtu,$(ECO_TOP),$(ECO_TOP_STREAM_LEFS),$(STREAM_GDS) $(ECO_SLICE)/6_final.gds,$(ECO_TOP)/logs/gds.log)
+
+# The layout must stop on an ECO slice abstract whose pin has moved.
+eco-top-layout-test: $(ECO_VIEWS)/rtu_slice.lef
+	@mkdir -p $(ECO_CASES)
+	@awk '/^ *PIN /{pin++} pin == 3 && /^ *RECT / && !done {$$2 = $$2 + 0.1; $$4 = $$4 + 0.1; done = 1} {print}' $< \
+	    > $(ECO_CASES)/moved_pin.lef
+	@if OUT=$(ECO_CASES)/top_layout SLICE_LEF=$(ECO_CASES)/moved_pin.lef BASE=$(TOP_FINAL) $(ECO_OPENROAD) \
+	    eco/top_layout.tcl > $(ECO_CASES)/top_layout.log 2>&1; then echo "eco-top-layout-test: passed a moved pin"; exit 1; fi
+	@grep -E "^(FAIL|ECO top)" $(ECO_CASES)/top_layout.log
+	@grep -q "^FAIL ECO top: the ECO slice's abstract lacks" $(ECO_CASES)/top_layout.log || \
+	    { echo "eco-top-layout-test: no finding"; exit 1; }
+	@echo "eco-top-layout-test: fails as expected"
+
+# $(call eco_top_view,CORNER)
+define eco_top_view
+	@mkdir -p $(ECO_TOP)/logs
+	@LEVEL=shama_rtu CORNERS=$(1) VIEWS=$(ECO_TOP_VIEWS) SLICE_VIEWS=$(ECO_VIEWS) $(OPENROAD) flow/top_views.tcl \
+	    > $(ECO_TOP)/logs/views_$(1).log 2>&1 || { tail -5 $(ECO_TOP)/logs/views_$(1).log; exit 1; }
+endef
+
+ECO_SLICE_LIBS = $(ECO_VIEWS)/rtu_slice_SS.lib $(ECO_VIEWS)/rtu_slice_TT.lib $(ECO_VIEWS)/rtu_slice_FF.lib
+$(ECO_TOP_VIEWS)/shama_rtu_SS.lib $(ECO_TOP_VIEWS)/shama_rtu.lef &: $(TOP_FINAL)/6_final.odb flow/top_views.tcl $(ECO_SLICE_LIBS)
+	$(call eco_top_view,slow)
+$(ECO_TOP_VIEWS)/shama_rtu_TT.lib: $(TOP_FINAL)/6_final.odb flow/top_views.tcl $(ECO_SLICE_LIBS)
+	$(call eco_top_view,typical)
+$(ECO_TOP_VIEWS)/shama_rtu_FF.lib: $(TOP_FINAL)/6_final.odb flow/top_views.tcl $(ECO_SLICE_LIBS)
+	$(call eco_top_view,fast)
+
+.PHONY: eco-top-gds eco-top-views eco-handoff eco-top-layout-test
+eco-top-gds: $(ECO_TOP)/6_final.gds
+eco-top-views: $(ECO_TOP_VIEWS)/shama_rtu.lef $(ECO_TOP_VIEWS)/shama_rtu_SS.lib $(ECO_TOP_VIEWS)/shama_rtu_TT.lib \
+    $(ECO_TOP_VIEWS)/shama_rtu_FF.lib
+
+# HAND-OFF
+# Each level of the ECO revision under build/handoff/eco, as the base's are under build/handoff.
+eco-handoff: $(ECO_SLICE)/6_final.gds eco-views eco-top-gds eco-top-views
+	$(call handoff,rtu_slice,$(ECO_SLICE),$(ECO_VIEWS),$(HANDOFF)/eco/rtu_slice)
+	$(call handoff,shama_rtu,$(ECO_TOP),$(ECO_TOP_VIEWS),$(HANDOFF)/eco/shama_rtu)
 
 # Every step of the ECO slice in order. The top's ECO revision follows the routed base top (eco-signoff-top).
 ECO_STEPS = eco-sources eco-synth eco-slice eco-gds eco-views eco-count eco-count-test eco-stall eco-scan-sim \

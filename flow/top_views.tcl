@@ -1,8 +1,19 @@
-set views build/shama_rtu/views
+# VIEWS names the folder for the views, build/shama_rtu/views by default. SLICE_VIEWS names the folder of the slice
+# views that the top is timed with; the top's ECO revision gives the ECO slice's, and the base reads the base's.
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/shama_rtu/views"}]
 file mkdir $views
 set final build/shama_rtu
 
-source flow/libraries.tcl
+if {[info exists ::env(SLICE_VIEWS)]} {
+    # As for the slice, the libraries hold the standard cells and the SRAM only; the slice's views follow.
+    set ::env(LEVEL) rtu_slice
+    source flow/libraries.tcl
+    foreach corner $corners {
+        read_liberty -corner $corner $::env(SLICE_VIEWS)/rtu_slice_[dict get $kit_corner $corner].lib
+    }
+} else {
+    source flow/libraries.tcl
+}
 read_db $final/6_final.odb
 read_spef $final/6_final.spef
 

@@ -2,12 +2,13 @@ include = "signoff/shama_rtu.limits.toml"
 design = "designs/shama_rtu-eco.json"
 patience = 4
 
-# The top's netlist and layout are the base revision's. Only the slices change, so the top is judged again on the
-# ECO slice's views and GDS.
+# The top's netlist and layout are the base revision's. Only the slices change, so the top's database is the base
+# top's final layout read again on the ECO slice's abstract (eco/top_layout.tcl), its GDS holds the ECO slice's
+# GDS, and the top is judged on the ECO slice's views.
 [files]
 synth = "build/shama_rtu/1_synth.v"
-odb = "build/shama_rtu/6_final.odb"
-gds = "build/shama_rtu/6_final.gds"
+odb = "build/eco_patch/shama_rtu/6_final.odb"
+gds = "build/eco_patch/shama_rtu/6_final.gds"
 
 [frozen]
 start = "build/shama_rtu/6_final.odb"
