@@ -194,7 +194,14 @@ gate between the flops), and its launching flop was swapped from ``SDFHx1_ASAP7_
 ``SDFHx1_ASAP7_75t_R``.
 
 The top's ECO revision keeps the base top's netlist and layout, and reads the ECO slice's abstract,
-Liberty and GDS. Its configuration freezes the whole top against the base top's database.
+Liberty and GDS. Its database (``eco/top_layout.tcl``, ``make eco-top-gds``) is the base top's final DEF
+read again on the ECO slice's abstract. The session first compares that abstract's outline and pins with the
+base slice's, as the base top's database holds it, and stops on any difference (``make eco-top-layout-test``
+moves one pin by 0.1 um and must see it stop); then it checks that the instance, net and port counts match
+the base's and gives the block the base's core area, which a DEF does not carry. Its GDS is that layout
+streamed with the ECO slice's GDS, and its views are written from the base top's final database timed with
+the ECO slice's Liberty, one corner a session (``make eco-top-views``). Its netlist and SPEF are the base
+top's. Its configuration freezes the whole top against the base top's database.
 
 Layout results
 --------------

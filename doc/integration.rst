@@ -9,15 +9,13 @@ test it. The ports and the protocol are in the interface specification. Figures 
 Status
 ------
 
-The slice is signed off (whole ``signoff run`` with ``--record`` of 16:22 on 2026-12-25, on the 05:52 database,
-SIGNOFF PASS). The top is placed on the slice's views with its scan chains and clock trunk, routed with no overflow
-and no detailed-route violation, repaired by the ECO stage, and has a final database and GDS (18:05 on 2026-12-25,
-``runs/top_closure.rst``). Its whole run of 18:20 passes IR drop, lvs and routing and fails on timing, slew and
-clock skew, so the cluster is not signed off, and the top's views below have not been
-written. The ECO revision's slice is built and routed
-whole (GDS, abstract and Liberty under ``build/eco_patch/rtu_slice``), and signed off (22:35 run with ``--record``,
-SIGNOFF PASS). Every open item is listed in ``signoff/pending``; the ones that
-matter to integration are at the end of these notes.
+Release 1.0 is not signed off. The slice is signed off in both revisions (base: whole ``signoff run`` with
+``--record`` of 16:22 on 2026-12-25, on the 05:52 database; ECO: 21:42 on 2026-12-25; both SIGNOFF PASS). The top
+is routed with no overflow and no detailed-route violation, repaired by the ECO stage, and has a final database,
+GDS and views (chain C, final database of 18:05 on 2026-12-25, ``runs/top_closure.rst``). Its whole run passes IR
+drop, lvs, drc and routing and stays open on timing, slew and clock skew, which are listed misses in
+``signoff/pending``; the top's ECO revision carries the same misses. The open items that matter to integration are
+at the end of these notes.
 
 Ports and budgets
 -----------------
@@ -41,7 +39,12 @@ Clocks
 * Inside the slice the clock reaches its registers 359 ps after the slice's ``clk`` pin at SS (205 ps at FF),
   with 117 ps of skew (06:29 slice run). The top's own tree taps the slices' pins earlier than its own flops
   by that insertion delay.
-* The top's insertion delay and skew are not known until its tree is closed.
+* The top's own tree runs from the clock mux at ``clk``'s port along the strip to one tap a column (a trunk
+  of BUFx24 with repeaters on its long wires), then up the channels. On chain C's final database the top's
+  port registers reach their mean clock arrival 1,129 ps after the ``clk`` port at SS, 872 ps at TT and 711 ps
+  at FF (the clocks check of the whole run of 18:20 on 2026-12-25), and the slices' ``clk`` pins are reached
+  817.8 to 1,076.1 ps after it at SS (own timing session on that extraction). Those spreads are the listed clock
+  misses at the end of these notes. The top's Liberty views hold its insertion delay in their arcs.
 
 Reset
 -----
@@ -91,15 +94,33 @@ Abstract and views
   SRAM cell in the GDS is empty, since the platform ships no layout for it.
 * ``make handoff-slice`` collects the slice's GDS, abstract, Liberty at SS, TT and FF, final netlist, SPEF
   and the SDC of each mode (``func``, ``shift``) under ``build/handoff/rtu_slice`` with their checksums.
-  ``make handoff-top`` does the same for the top, with its own abstract and Liberty written from its final
-  database one corner a session (``flow/top_views.tcl``). It has not run, because the top's final database
-  does not pass sign-off yet.
+  ``make handoff-top`` does the same for the top under ``build/handoff/shama_rtu``, with its own abstract and
+  Liberty written from its final database one corner a session (``flow/top_views.tcl``). ``make eco-handoff``
+  collects both levels of the ECO revision under ``build/handoff/eco``: the ECO slice's own files, and for the
+  top the base top's netlist and SPEF with the ECO revision's GDS (the ECO slice's GDS in each slice instance)
+  and views timed with the ECO slice's Liberty. ``make signoff`` makes all of them.
+* The top's abstract (``shama_rtu.lef``, written from its final database) is 946.08 x 473.04 um, with its 570
+  signal pins on the south edge on M5, in the interface specification's order (``make check-top-final``), and
+  ``VDD`` and ``VSS`` on its M7 straps. Read from the views of the 22:56 ECO run of 2026-12-25 in a test of
+  ``make eco-handoff``; the release run writes them again.
+* Each hand-off SDC is the project's mode SDC with the project's own sourced files written in. The port budgets
+  in it count from the mean clock arrival at the port registers, through ``at_mean_arrival``, a procedure that
+  the sign-off command's install provides (``source /opt/signoff/sdc.tcl``). Where that procedure is not there,
+  put the measured mean arrival above in its place.
 
 Open items
 ----------
 
-* The routed top misses setup, hold, slew and port-register skew in its whole run of 18:20
-  (``signoff/pending``), and flat timing across the hierarchy misses setup and hold at the top and across the
-  slices' edges. Its scan chains shift on its final netlist.
+Each is a row of ``signoff/pending`` with its figure.
+
+* The routed top misses setup (-88.8 ps at SS, 147 endpoints), hold (-49.0 ps at FF, -6.6 ps at SS, output hold
+  -8.0 ps at FF on ``res_data[211]``), port-register skew (87.2 ps from the mean at SS against 46.85 ps), one
+  register clock pin's slew (197.1 ps at TT) and 72 slew limits at SS on the north row's bus nets (chain C,
+  whole run of 18:20 on 2026-12-25). They are listed misses after four attempts at the top's tree
+  (``runs/top_closure.rst``). The cause is in the tree: its delay chains are balanced on global-route estimates
+  that miss the extracted trunk's delay, so the columns' clocks end up to 264 ps apart.
+* Flat timing across the hierarchy misses setup and hold at the top and across the slices' edges (``make
+  flat-timing``); inside the slices every session passes.
+* The top's ECO revision keeps the base top's layout, so it carries the same misses.
 * Timing through the SRAMs rests on their typical-only view, derated by 10%.
-* The ECO revision's top is not built, because the base top does not pass.
+* ``ing_*`` output and ``res_*`` input budgets are the plan's, not the requirements'.

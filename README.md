@@ -90,9 +90,9 @@ Commands
 | `make slice`, `make top` | synthesis, floorplan, macros, pins, power grid and placement of each level, with the timing report |
 | `make slice-gds`, `make slice-views` | the slice's scan, clock tree, global and detailed route, final database and GDS; its abstract LEF and Liberty views, one corner a session |
 | `make top-cts`, `make top-route`, `make top-detail`, `make top-eco`, `make top-gds` | the top's scan, clock tree, global route, detailed route, ECO stage on the extracted route, final database and GDS (the final database is made from the ECO stage while `TOP_FINAL_SOURCE = eco`, its default, and straight from the detailed route with `TOP_FINAL_SOURCE=detail`); `make check-guides-broken` shows the route stage's guide check failing on one guide added over a slice |
-| `make eco`, `make eco-signoff-top` | the ECO revision: patched RTL and bench, synthesis, the window compare built on the routed base slice, GDS, views, cell count, stall reserve, scan shift, ungrouped cases and the slice's sign-off run; the top's eco run |
-| `make handoff-slice`, `make handoff-top` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of each level under `build/handoff` |
-| `make signoff` | every level from a clean checkout, the sign-off command on the slice and the top, and our own checks |
+| `make eco`, `make eco-top-gds`, `make eco-signoff-top` | the ECO revision: patched RTL and bench, synthesis, the window compare built on the routed base slice, GDS, views, cell count, stall reserve, scan shift, ungrouped cases and the slice's sign-off run; the top's ECO database (the base top's layout on the ECO slice's abstract) and GDS, and its sign-off run |
+| `make handoff-slice`, `make handoff-top`, `make eco-handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of each level under `build/handoff`, and of the ECO revision's levels under `build/handoff/eco` |
+| `make signoff` | every level from a clean checkout, the sign-off command on both levels of both revisions, our own checks and the hand-off of both revisions, two steps at a time in the order of their results (`SIGNOFF_JOBS`), each logged in `build/signoff/steps`; the last line counts the steps that failed |
 | `make check-flow` | floorplan, pin, scan, SLVT and stall-reserve checks on both placed levels |
 | `make scan-sim-slice`, `make scan-sim-top`, `make flat-timing`, `make reset-sim`, `make stall-final`, `make check-scan-in-path`, `make eco-trial`, `make ir-split` | our own checks: scan shift simulation of each level, flat timing across the hierarchy, four-state reset run, stall reserve on the routed slice, the proof behind the top's cut scan_in paths, ECO trial placement, IR split |
 | `make pictures` | layout pictures of the placed levels |
