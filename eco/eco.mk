@@ -36,7 +36,11 @@ eco-sources: $(ECO)/rtl/rtu_bank_scheduler.v $(ECO)/tb/shama_rtu_tb.sv
 # Sign-off proves the ECO's netlist against this synthesis. It runs as the base's does, in a work folder of its own.
 ECO_SLICE_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(SLICE_RTL))
 
-$(ECO_SLICE)/1_synth.v: $(ECO)/rtl/rtu_bank_scheduler.v flow/rtu_slice/config.mk constraints/rtu_slice_budgets.sdc
+# Synthesis reruns when the content of the patched RTL, the slice's synthesis settings or its budgets changes.
+$(ECO_SLICE)/synth.key: $(ECO)/rtl.key FORCE
+	$(call key,$(ECO)/rtl.key flow/rtu_slice/config.mk constraints/rtu_slice_budgets.sdc,$(DONT_USE))
+
+$(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/synth.key | $(ECO)/rtl/rtu_bank_scheduler.v
 	@echo "rtu_slice-eco: synthesis"
 	@rm -rf $(ECO)/orfs && mkdir -p $(ECO_SLICE)/logs
 	@$(MAKE) --no-print-directory --jobs 1 -C $(FLOW_HOME) WORK_HOME=$(CURDIR)/$(ECO)/orfs \
