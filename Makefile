@@ -320,32 +320,38 @@ ci:
 
 # SIGN-OFF
 # Every level from a clean checkout, then the sign-off command on the slice and on the top, our own checks, the ECO
-# revision at both levels and the hand-off views of both revisions. The steps run SIGNOFF_JOBS at a time, each after
-# the steps whose results it reads (the prerequisites below), and each leaves build/signoff/steps/STEP.log, and
-# STEP.pass when it passed. A step runs even when one before it failed, and the last line counts the steps that
-# failed. Every back-end stage keeps its own pinned thread count, so the results do not depend on SIGNOFF_JOBS.
+# revision at both levels and the hand-off views of both revisions. The steps run in two lanes (below), and each
+# leaves build/signoff/steps/STEP.log, and STEP.pass when it passed. A step runs even when one before it failed, and
+# the last line counts the steps that failed. Every back-end stage keeps its own pinned thread count, so the results
+# do not depend on SIGNOFF_JOBS.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_STEPS = slice-gds slice-views top-gds signoff-top eco eco-signoff-top signoff-slice stall-final \
-    check-scan-in-path check-scan-in-path-top eco-trial scan-sim-final scan-sim-top flat-timing reset-sim ir-split \
-    eco-top-layout-test handoff eco-handoff
-# Steps start in this order as their prerequisites allow: the two top runs, the longest chain, go first.
+    check-scan-in-path eco-trial scan-sim-final reset-sim flat-timing scan-sim-top check-scan-in-path-top \
+    eco-top-layout-test handoff ir-split eco-handoff
 SIGNOFF_JOBS ?= 2
 # Cores of each sign-off run: a top run and a slice run side by side fill the machine's 15 cores.
 SIGNOFF_TOP_CORES ?= 8
 SIGNOFF_SLICE_CORES ?= 6
 STEPS = $(SIGNOFF_OUT)/steps
 
-$(STEPS)/slice-views.done $(STEPS)/stall-final.done $(STEPS)/check-scan-in-path.done $(STEPS)/eco-trial.done \
-    $(STEPS)/scan-sim-final.done: $(STEPS)/slice-gds.done
-$(STEPS)/signoff-slice.done $(STEPS)/top-gds.done $(STEPS)/eco.done: $(STEPS)/slice-views.done
-$(STEPS)/signoff-top.done $(STEPS)/check-scan-in-path-top.done $(STEPS)/scan-sim-top.done $(STEPS)/flat-timing.done \
-    $(STEPS)/handoff.done: $(STEPS)/top-gds.done
-$(STEPS)/ir-split.done: $(STEPS)/signoff-slice.done $(STEPS)/signoff-top.done
-# The two top runs follow each other, so that the machine runs one top sign-off at a time.
-$(STEPS)/eco-signoff-top.done: $(STEPS)/eco.done $(STEPS)/signoff-top.done
-$(STEPS)/eco-top-layout-test.done: $(STEPS)/eco.done $(STEPS)/top-gds.done
-# The ECO top's layout and GDS are made by its sign-off step, so its hand-off follows that step.
+# Two lanes, one a job: the top's lane (its back end, its sign-off run, then the ECO top's run and hand-off), and
+# the slice's lane, every other step one after another in the order above. Each step waits for the steps whose
+# results it reads, and a step of the slice's lane also for the one before it, so that the top's lane, the longest,
+# never waits for a free job.
+$(STEPS)/slice-views.done: $(STEPS)/slice-gds.done
+$(STEPS)/top-gds.done: $(STEPS)/slice-views.done
+$(STEPS)/signoff-top.done: $(STEPS)/top-gds.done
+$(STEPS)/eco-signoff-top.done: $(STEPS)/signoff-top.done $(STEPS)/eco.done
 $(STEPS)/eco-handoff.done: $(STEPS)/eco-signoff-top.done
+SLICE_LANE = slice-views eco signoff-slice stall-final check-scan-in-path eco-trial scan-sim-final reset-sim \
+    flat-timing scan-sim-top check-scan-in-path-top eco-top-layout-test handoff ir-split
+# $(call lane,STEPS): each step waits for the one before it
+lane = $(if $(word 2,$(1)),$(eval $(STEPS)/$(word 2,$(1)).done: $(STEPS)/$(word 1,$(1)).done)$(call lane,$(wordlist 2,$(words $(1)),$(1))))
+$(call lane,$(SLICE_LANE))
+# The top's results come from its lane.
+$(STEPS)/flat-timing.done $(STEPS)/scan-sim-top.done $(STEPS)/check-scan-in-path-top.done \
+    $(STEPS)/eco-top-layout-test.done $(STEPS)/handoff.done: $(STEPS)/top-gds.done
+$(STEPS)/ir-split.done: $(STEPS)/signoff-top.done
 
 $(STEPS)/%.done:
 	@mkdir -p $(@D); start=$$(date +%s); echo "== $* from $$(date -u +%H:%M)"; \
