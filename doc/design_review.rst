@@ -121,7 +121,7 @@ north row's buses fit on M7 over the south row. Its findings are DR-19 and DR-20
        issue on consecutive cycles and the bank-conflict stall is the base's only hazard stall. With
        ungrouped input the base then loses updates, which the ECO's compare prevents.
      - bench runs ``test=conflicts`` and ``test=one_edge`` on the base; the ungrouped case
-       ``eco_lost_update`` in ``tests/cases``, run once on the base (record ``ungrouped_base.rst``); the
+       ``eco_lost_update`` in ``tests/cases``, run once on the base (record *Ungrouped runs on the base revision*); the
        pipeline model's base, ungrouped and ECO runs (``make model``)
    * - DR-15
      - Second review. The gather engine resets alone while the ingress FIFO is full behind a waiting slot.

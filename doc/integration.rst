@@ -12,7 +12,7 @@ Status
 Release 1.0 is not signed off. The slice is signed off in both revisions (base: whole ``signoff run`` with
 ``--record`` of 16:22 on 2026-12-25, on the 05:52 database; ECO: 21:42 on 2026-12-25; both SIGNOFF PASS). The top
 is routed with no overflow and no detailed-route violation, repaired by the ECO stage, and has a final database,
-GDS and views (chain C, final database of 18:05 on 2026-12-25, ``runs/top_closure.rst``). Its whole run passes IR
+GDS and views (chain C, final database of 18:05 on 2026-12-25, record *Top closure, 2026-12-25*, section Chain C's ECO stage and final database). Its whole run passes IR
 drop, lvs, drc and routing and stays open on timing, slew and clock skew, which are listed misses in
 ``signoff/pending``; the top's ECO revision carries the same misses. The open items that matter to integration are
 at the end of these notes.
@@ -117,7 +117,7 @@ Each is a row of ``signoff/pending`` with its figure.
   -8.0 ps at FF on ``res_data[211]``), port-register skew (87.2 ps from the mean at SS against 46.85 ps), one
   register clock pin's slew (197.1 ps at TT) and 72 slew limits at SS on the north row's bus nets (chain C,
   whole run of 18:20 on 2026-12-25). They are listed misses after four attempts at the top's tree
-  (``runs/top_closure.rst``). The cause is in the tree: its delay chains are balanced on global-route estimates
+  (record *Top closure, 2026-12-25*). The cause is in the tree: its delay chains are balanced on global-route estimates
   that miss the extracted trunk's delay, so the columns' clocks end up to 264 ps apart.
 * Flat timing across the hierarchy misses setup and hold at the top and across the slices' edges (``make
   flat-timing``); inside the slices every session passes.

@@ -4,7 +4,7 @@ Shama-RTU implementation plan
 Shama-RTU is the relation transform cluster of the graph inference accelerator, built in ASAP7 for
 1.067 GHz (``clk`` = 0.937 ns) at the SS corner (0.63 V, 100 C), with hold checked at FF too. It is eight
 hardened slices ``rtu_slice`` under a flat top ``shama_rtu`` of shared logic. The ports, packets,
-registers and outcomes are in the interface specification (``doc/interface.rst``). This plan is the rest
+registers and outcomes are in the *Shama-RTU interface specification*. This plan is the rest
 of the specification: the units, their sizes, the memories, clocks, reset, scan, floorplans, power grid
 and timing budgets, with the margins derived.
 
@@ -30,8 +30,8 @@ Units
 -----
 
 Each unit's pipeline, queues, stalls and reset are in its own note: the slice's input, aggregator and
-bank scheduler in ``doc/slice.rst``, the transform in ``doc/transform.rst``, and the top in
-``doc/top.rst``. In short:
+bank scheduler in *Slice pipeline*, the transform in *Transform*, and the top in
+*Top pipeline*. In short:
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ Sizes
 -----
 
 MACS sets the slice's size. The transform was synthesized at every MACS from 12 to 20
-(``doc/transform.rst``), and odd values and 14 and 18 cost more than their neighbours because the byte
+(*Transform*, section Cell counts), and odd values and 14 and 18 cost more than their neighbours because the byte
 rotator widens. We chose MACS = 12, the value nearest the planned 27,000 cells, which retires a
 destination every ceil(2048 / 12) = 171 cycles as the specification allows.
 
@@ -140,7 +140,7 @@ insertion delay in each slice's timing view. The tree stage balances its delay c
 which on the routed top left the slices' clk pins 258 ps apart at SS. A balance on the extracted route
 (``flow/top_rebalance.tcl``: whole chain stages before each slice's clk pin, then at every leaf root and port leaf)
 is written for the top's ECO stage but switched off: on the final extraction it lined the slices up, yet left
-leaves up to 116 ps later than its own estimates, and the top came out worse (``runs/top_closure.rst``).
+leaves up to 116 ps later than its own estimates, and the top came out worse (record *Top closure, 2026-12-25*, section ECO stage with the clock balance).
 
 Modes:
 
@@ -328,7 +328,7 @@ Verification
 * The self-checking top-level bench ``tb/shama_rtu_tb.sv`` was written from the interface specification
   and the reference model, not from the RTL. It tests every slice where it stands. Its runs are listed in
   ``designs/shama_rtu.json``, and the workload run prints the throughput figures held to the locked goals.
-* Murphi models of the link and of the slice pipeline (``doc/model_checking.rst``), run by ``make model``
+* Murphi models of the link and of the slice pipeline (*Model checking*), run by ``make model``
   outside CI.
 * Sign-off (``signoff run``) on each level, with our own scripts for what it does not judge: the
   floorplan, pin and scan targets, the SLVT share, a scan shift simulation, a four-state simulation after

@@ -1,7 +1,7 @@
 Top pipeline
 ============
 
-The top ``shama_rtu`` holds the link ingress, the configuration decoder, the distributor with its slot table, four column repeaters, the reducer and the result port. The eight slices sit in two rows of four above the 35 um strip along the south edge. Slices 0 to 3 form the south row from west to east and slices 4 to 7 the north row. Repeater group c (``u_column<c>``) serves slices 2c and 2c+1, which are neighbours in one row, and cluster scan chain k runs through the same pair. We also placed the pairs stacked in columns (slice 2c south, 2c+1 above it): the placed top was 67 ps worse, on the reducer's first adder stage (runs/runs.rst). The ingress and distributor belong in the west half of the strip beside ``ing_*``, the reducer and result register in the east half beside ``res_*``.
+The top ``shama_rtu`` holds the link ingress, the configuration decoder, the distributor with its slot table, four column repeaters, the reducer and the result port. The eight slices sit in two rows of four above the 35 um strip along the south edge. Slices 0 to 3 form the south row from west to east and slices 4 to 7 the north row. Repeater group c (``u_column<c>``) serves slices 2c and 2c+1, which are neighbours in one row, and cluster scan chain k runs through the same pair. We also placed the pairs stacked in columns (slice 2c south, 2c+1 above it): the placed top was 67 ps worse, on the reducer's first adder stage (the run table *Runs*). The ingress and distributor belong in the west half of the strip beside ``ing_*``, the reducer and result register in the east half beside ``res_*``.
 
 Units
 -----

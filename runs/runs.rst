@@ -42,7 +42,7 @@ plus uncommitted changes that a later commit took in.
      - 43,897
      - 4.4%
      - –
-     - top_first_placement.rst
+     - *First placed top*
    * - 17:11 ``make slice``, work tree before a4e5981
      - slice
      - placement
@@ -56,7 +56,7 @@ plus uncommitted changes that a later commit took in.
      - 47,204
      - 21.1%
      - 23 of 100 below 150
-     - slice_first_placement.rst
+     - *First placed slice*
    * - 18:06 ``make slice``, work tree after a4e5981
      - slice
      - placement
@@ -70,7 +70,7 @@ plus uncommitted changes that a later commit took in.
      - –
      - –
      - +250.5, 0 of 118
-     - slice_first_placement.rst
+     - *First placed slice*
    * - 18:13 ``make slice``, work tree after a4e5981
      - slice
      - placement
@@ -98,7 +98,7 @@ plus uncommitted changes that a later commit took in.
      - –
      - –
      - –
-     - top_test_controls.rst
+     - *Test controls at the top*
    * - 18:45 ``make ci``, 25fbec2
      - slice
      - synthesis failed
@@ -112,7 +112,7 @@ plus uncommitted changes that a later commit took in.
      - –
      - –
      - –
-     - ci_parallel_synthesis.rst
+     - *Synthesis under make ci*
    * - 18:59 ``make ci``, 25fbec2, outline frozen
      - slice
      - placement
@@ -140,7 +140,7 @@ plus uncommitted changes that a later commit took in.
      - 32,467
      - 6.9%
      - –
-     - top_test_controls.rst
+     - *Test controls at the top*
    * - 19:23 ``make slice``, 25fbec2, repair after legalization
      - slice
      - placement
@@ -154,7 +154,7 @@ plus uncommitted changes that a later commit took in.
      - 44,020
      - 19.3%
      - +354.3, 0 of 111
-     - top_repair_after_legalization.rst
+     - *Repair after legalization*
    * - 19:33 ``make top``, 25fbec2, repair after legalization
      - top
      - placement
@@ -168,7 +168,7 @@ plus uncommitted changes that a later commit took in.
      - 32,713
      - 6.9%
      - –
-     - top_repair_after_legalization.rst
+     - *Repair after legalization*
    * - 21:18 ``make slice``, 447fc87 (rebuilt on a new machine, same RTL)
      - slice
      - placement
@@ -226,7 +226,7 @@ plus uncommitted changes that a later commit took in.
      - 31,408
      - 6.4%
      - –
-     - top_backend_first.rst
+     - *Top back end, first scan, clock tree and global route*
    * - 01:39 ``make top``, the same with slices in rows (the committed floorplan), second checkout
      - top
      - placement
@@ -240,7 +240,7 @@ plus uncommitted changes that a later commit took in.
      - 31,965
      - 6.2%
      - –
-     - top_backend_first.rst
+     - *Top back end, first scan, clock tree and global route*
 
 The 21:18 slice run repeats the 19:23 one exactly (same RTL, settings and thread count). Its stall figure comes from
 the new check, which takes every endpoint in the stall's fanout (243) where the timing report took 111. The 21:48
@@ -264,7 +264,7 @@ Slice back end
 
 The first scan, clock tree and global route of the slice ran on a copy of the 18:35 placed slice in
 ``build/backend`` (``make slice-scan``, ``slice-cts``, ``slice-route``, at four threads). The record is
-``slice_backend_first.rst``. Detailed routing has not been run.
+*Slice back end, first scan, clock tree and global route*. Detailed routing has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ The first scan, clock tree and global route of the slice ran on a copy of the 18
      - 22,099, 53%
      - 48,976
 
-The second pass of the slice back end (record ``slice_backend_route.rst``) ran on the 22:46 placement of commit
+The second pass of the slice back end (record *Slice back end, hold at global route, detailed route and GDS*) ran on the 22:46 placement of commit
 4b27125 at six threads. Times after midnight are on 2026-12-24.
 
 .. list-table::
@@ -385,7 +385,7 @@ and failed routing only on the pending row for the markers, which has since been
 Revised merge pipeline
 ----------------------
 
-The slice with the revised merge pipeline of DR-14 (record ``slice_revision.rst``) ran in ``/work/main`` at eight
+The slice with the revised merge pipeline of DR-14 (record *Slice with the revised merge pipeline*) ran in ``/work/main`` at eight
 threads, on the outline derived again by the area rule (die 210.82 x 211.68 um).
 
 .. list-table::
@@ -442,8 +442,8 @@ Top back end on the signed-off slice
 
 Eight threads in ``/work/main`` unless named. The top was placed again at 14:15 (``make top``, the same scripts
 and result as 07:00 with the SDC of e4dd24d) and its scan and tree built at 14:46 (``make top-cts``, record
-``top_tree.rst``). That global route did not pass. From 19:05 the slot table is seeded in slot order before
-global placement, and the global route ends with no overflow (record ``top_route.rst``).
+*Top clock tree: a trunk of its own*). That global route did not pass. From 19:05 the slot table is seeded in slot order before
+global placement, and the global route ends with no overflow (record *Top global route*).
 
 .. list-table::
    :header-rows: 1
@@ -510,20 +510,20 @@ global placement, and the global route ends with no overflow (record ``top_route
      - 1,206 more (1,143 and 63 in two rounds)
    * - 2026-12-25 00:49 ``make top-cts`` (rerun on a comment change), then 01:08 ``make top-route``, 91ed354
      - tree unchanged (spread 192.3 / 133.5 ps); trunk on M4 to M7, slew repair margin 20%, one far chain sink moved;
-       routed database written at 01:50 (``top_route.rst``)
+       routed database written at 01:50 (record *Top global route*, section Route stage of 01:08 on 2026-12-25)
      - -93.4 / -833.5 (after repair)
      - -14.6 / -7.8 (after repair)
      - 0 on every layer; no guide in a slice's obstruction
      - 111 (47 and 64 in two rounds)
    * - 2026-12-25 01:52 ``make top-detail``, 91ed354
-     - detailed route, 1 h 22 min, 0 violations, 0 antenna violations (``top_detail.rst``)
+     - detailed route, 1 h 22 min, 0 violations, 0 antenna violations (record *Top detailed route, ECO and final database*, section Detailed route)
      - -108.1 / -3,040.4 (extracted, 03:24)
      - -52.5 / -42.6 (extracted)
      - –
      - –
    * - 2026-12-25 07:20 ``make top-detail``, work tree of ca3a0e8
      - rows below the slices cut; tree unchanged (spread 233.0 / 141.1 ps); route stage with M3 and M5 blocked in the
-       gaps beside the slices stopped after 52 min in its first overflow rounds (``top_closure.rst``)
+       gaps beside the slices stopped after 52 min in its first overflow rounds (record *Top closure, 2026-12-25*, section Routing the new placement)
      - -157.6 / -4,494.9 (end of tree stage)
      - -9.0 / +15.0 (end of tree stage)
      - not cleared
@@ -543,7 +543,7 @@ global placement, and the global route ends with no overflow (record ``top_route
      - 7 and 280 in two rounds
    * - 2026-12-25 14:13 ``make top-gds``, work tree of 61bc235, ECO stage from ecf8f4e at 16:54 (chain C)
      - middle straps, trunk repeaters; detailed route 0 violations at 16:50; ECO stage 863 cells added, 1,128
-       resized, 3,601 nets rerouted, 0 violations; final database and GDS at 18:07 (``top_closure.rst``)
+       resized, 3,601 nets rerouted, 0 violations; final database and GDS at 18:07 (record *Top closure, 2026-12-25*, sections Chain C and Chain C's ECO stage and final database)
      - -19.6 / -80.1 (after repair); -178.9 / -14,339.4 (extracted detailed route); -88.8 / -2,606.3 (final)
      - -4.9 / +15.0 (after repair); -63.8 / -30.9 (extracted); -49.0 / -6.6 (final)
      - 0 on every layer; no guide in a slice's obstruction (0 of 564,476)
@@ -552,7 +552,7 @@ global placement, and the global route ends with no overflow (record ``top_route
        6aa6726, 283387e, 21ee03b, d8aa6c5; eight threads)
      - clock balance on the extraction (slices within 16.6 ps of their mean at SS on its estimates, was 144.4 ps);
        five runs, four stopped in or after the incremental global route, the 22:56 run routed and came out worse
-       than chain C's 18:05 database, so the balance was switched off (``top_closure.rst``)
+       than chain C's 18:05 database, so the balance was switched off (record *Top closure, 2026-12-25*, section ECO stage with the clock balance)
      - -116.7 / -7,238.3 (after the balance, before repair); 0.0 / 0.0 (after repair, estimates); -100.6 / -4,131.2 (final, 00:20 on 2026-12-26)
      - -32.4 / -17.1 (after the balance); -10.1 / +4.4 (after repair, estimates); -60.6 / -88.8 (final)
      - 0 on every layer; guides of one net pulled out of u_slice0, then 0 of 572,309 inside a slice
@@ -561,7 +561,7 @@ global placement, and the global route ends with no overflow (record ``top_route
 ECO revision of the slice
 -------------------------
 
-Four threads in ``build/eco_patch`` (record ``eco_window.rst``): 15:00 ``make eco-slice`` (63 cells added, 0 base
+Four threads in ``build/eco_patch`` (record *ECO window compare: patch, bench and layout on the routed slice*): 15:00 ``make eco-slice`` (63 cells added, 0 base
 cells moved, 1,260 nets routed again, router clean after five repair passes), 15:19 ``make eco-gds``, 15:21
 ``make eco-views``, 15:22 ``make eco-count`` (63 of 150) and ``make eco-count-test``, 15:24 ``make eco-stall``
 (770 endpoints, worst +190.1 ps), 15:45 ``make eco-scan-sim`` (8 chains of 1,605 to 1,612 flops), 15:48

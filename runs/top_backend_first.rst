@@ -269,7 +269,7 @@ After these runs
 
 Two findings of this record led to changes:
 
-* The top placed u_slice0 to u_slice3 in the south row, while doc/top.rst assumed that slice 2c + 1 sits above
+* The top placed u_slice0 to u_slice3 in the south row, while *Top pipeline* assumed that slice 2c + 1 sits above
   slice 2c. We placed the top both ways, with the routed slice's views of 00:30, in second checkouts at 01:30
   (pairs stacked in columns) and 01:39 (rows, as before). Stacked pairs gave -83.3 ps (TNS -329.0) and rows
   -16.4 ps (TNS -16.4), both on the reducer's first adder stage, whose operands cross the strip from the join

@@ -1,7 +1,7 @@
 Top closure, 2026-12-25
 =======================
 
-This record follows the first whole run of the routed top (03:50 on 2026-12-25, ``runs/top_detail.rst``) class
+This record follows the first whole run of the routed top (03:50 on 2026-12-25, record *Top detailed route, ECO and final database*, section Whole sign-off run of the routed top) class
 by class. Times are UTC on 2026-12-25.
 
 Supply of the rows under the slices

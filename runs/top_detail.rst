@@ -1,7 +1,7 @@
 Top detailed route, ECO and final database
 ==========================================
 
-Runs of 2026-12-25 UTC on the routed database of the 01:08 ``make top-route`` (``top_route.rst``), eight threads,
+Runs of 2026-12-25 UTC on the routed database of the 01:08 ``make top-route`` (record *Top global route*, section Route stage of 01:08 on 2026-12-25), eight threads,
 scripts of 91ed354 and after.
 
 Detailed route
@@ -67,7 +67,7 @@ next to a legalized new cell::
 So the final database was made from the detailed route (``TOP_FINAL_SOURCE = detail``): ``make top-gds`` of 03:40
 placed 1,092,427 fillers, extracted, and streamed 6_final.gds (285 MB, merged with the slice's GDS, no orphan cell).
 Its timing is that of the ECO stage's reading above (``reports/final_timing.rpt``, 366,573 um2 of cells, 83% of the
-core outside the slices). ``runs/shama_rtu_final.png`` drew its cells by unit; that picture now shows the top of 18:05 on 2026-12-25 (``top_closure.rst``).
+core outside the slices). ``runs/shama_rtu_final.png`` drew its cells by unit; that picture now shows the top of 18:05 on 2026-12-25 (record *Top closure, 2026-12-25*, section Chain C's ECO stage and final database).
 
 The worst setup paths at SS run from the distributor's ``dispatch_data`` to column 3's ``dist_data`` (-108.1 ps) and
 from the reset register to column 3 (-78.7 ps): column 3 serves the north slices 6 and 7 from the middle channel's

@@ -2,7 +2,7 @@ Top global route
 ================
 
 Runs of ``flow/top_route.tcl`` on the top's tree of 14:46 and, after the slot table was seeded, of 19:58 (``make
-top-cts`` on the signed-off slice's views, record ``top_tree.rst``), 2026-12-24 UTC. The global route now ends with
+top-cts`` on the signed-off slice's views, record *Top clock tree: a trunk of its own*), 2026-12-24 UTC. The global route now ends with
 no overflow on any layer, and the run of 01:08 on 2026-12-25 wrote the first routed database.
 
 Stage run
@@ -112,7 +112,7 @@ overflow, so the command did not do what was meant and the result was not read f
 
 The same short route of the database before the tree (the 14:34 scan stage, no tree and no hold buffers; 17:10)
 gave 14,998 of overflow (M2 4,843, M4 5,024, M6 4,315), against 37,571 with the tree. The 05:04 placement of the
-earlier slice, routed with 20 rounds, had reached zero (``top_congestion.rst``). So the tree and its 12,445 hold
+earlier slice, routed with 20 rounds, had reached zero (record *Top congestion: north row buses, channels and the router's top layer*, section After). So the tree and its 12,445 hold
 buffers bring about 60% of the overflow, and a tree with less skew, which needs fewer hold buffers, is the other
 lever.
 
@@ -381,4 +381,4 @@ For comparison the same stage without the far-sink move (own folder, four thread
 Detailed route and ECO
 ----------------------
 
-The detailed route of that database and the ECO stage after it are in ``top_detail.rst``.
+The detailed route of that database and the ECO stage after it are in *Top detailed route, ECO and final database*.

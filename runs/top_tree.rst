@@ -9,7 +9,7 @@ None of these is a sign-off figure.
 Before
 ------
 
-The first tree (01:10 ``make top-cts``, record ``top_backend_first.rst``) balanced the slices and the top's clock
+The first tree (01:10 ``make top-cts``, record *Top back end, first scan, clock tree and global route*, section Clock tree) balanced the slices and the top's clock
 gates as macros. It spread the top's flops over 1,425 to 2,285 ps at SS behind 188 delay buffers, and its hold
 repair did not converge.
 
