@@ -229,7 +229,7 @@ Own checks
      - ``UNGROUPED FAIL on rtl: 0 of 2 runs pass as expected``, so the check fails on a bad input
 
 The target's own gate-level run was stopped at 15:53 to stay within four threads beside a second layout run,
-and was started again by hand with ``--jobs 1`` on the same database.
+and was started again outside make with ``--jobs 1`` on the same database.
 
 Corner spacing beside the held wiring
 -------------------------------------
@@ -357,7 +357,7 @@ the fill again and wrote the final database::
     fast: setup WNS 213.5 TNS 0.0, hold WNS 5.1 TNS 0.0 ps
 
 The hold stage was added after the route had run, so the route's database, DEF, netlist, SPEF and key were
-moved by hand from ``build/eco_patch/rtu_slice`` to ``build/eco_patch/route``, where the stage now writes
+moved from ``build/eco_patch/rtu_slice`` to ``build/eco_patch/route``, where the stage now writes
 them. The key's hash was unchanged (``eco/layout.tcl`` was not edited after 19:13), so make did not route
 again, and the 20:30 make ran the hold stage only.
 

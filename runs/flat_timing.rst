@@ -87,7 +87,7 @@ Inside the slices the worst hold at FF is the scan input of ``u_scheduler/bank_a
 misses by 8.2 ps in the slice's own sign-off run. Here it reads -73.5 ps because the slices' clock pins see the
 unbuffered top net.
 
-One session was also run without the development switch (05:47, func at SS, by hand), on the same placed netlist with a top
+One session was also run without the development switch (05:47, func at SS, outside make), on the same placed netlist with a top
 SPEF estimated by ``estimate_parasitics -placement -spef_file`` (build/flat/estimate). Every loaded driver was then
 annotated (0 partly), so the full path of the script is exercised before the routed top exists. Its timing is
 meaningless for the same reason as above.
@@ -136,7 +136,7 @@ trace alone.
      - the same, chains 1 and 2 crossed 500 flops before the latch
      - chain 1 traces back to scan_in[2]
      - SCAN SHIFT FAIL as expected, 209 s with the library reused
-   * - 05:40, by hand with the same command
+   * - 05:40, outside make with the same command
      - top_build/top_backend/scan.odb of 05:18
      - 25,440, 25,440, 25,440, 25,438
      - SCAN SHIFT PASS, 220 s
@@ -148,7 +148,7 @@ The broken copy failed with every expected finding::
     FAIL 2278 of 11110 scan flops are on no chain, such as u_column0.beat_data\[164\]$_DFF_P_
     FAIL chain 1: marker reached scan_out[1] after 25441 cycles, 25440 flops traced
 
-The slice's own runs still pass and fail as before with the changed script, run by hand into build/scan_sim_top
+The slice's own runs still pass and fail as before with the changed script, run outside make into build/scan_sim_top
 at 06:31: the routed slice shifts its 8 chains (230 s), and the copy with chains 3 and 5 crossed fails with the three
 findings of ``make test-scan-sim`` (241 s).
 

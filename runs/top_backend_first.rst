@@ -5,7 +5,7 @@ Input: a copy of build/shama_rtu/place.odb (21:48 UTC build, 53,195 instances, W
 report) into build/top_backend/, timed with the slice views in build/rtu_slice/views that were written at 21:43
 from the placed slice, and in run F with the views written at 00:30 from the routed slice. Every run was at
 ``openroad -threads 4`` with LEVEL=shama_rtu BUILD=build/top_backend, the command line of the make fragment
-flow/top_backend.mk, started by hand except run F. Scripts:
+flow/top_backend.mk, started outside make except run F. Scripts:
 flow/top_scan.tcl, top_cts.tcl, top_route.tcl and top_checks.tcl, with flow/slack.tcl and flow/route_checks.tcl
 from the slice's back end. The slice arcs come from views of a slice without a clock tree, so every timing figure
 below is an estimate, and the figures at the slice pins say more about those views than about the top.

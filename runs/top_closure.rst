@@ -39,7 +39,7 @@ The func setup miss of 03:50 (-485.4 ps at SS from ``scan_in[3]``) and the func 
 outside), which paths built for shift cannot meet. Both are now constrained for what they are in func:
 
 - ``set_false_path -setup -from scan_in[*]``. In func ``scan_en`` is 0, and each scan_in port reaches only SI pins of
-  scan flops whose SE comes from ``scan_en``. scripts/check_scan_in_path.tcl, run by hand at 07:21 on the top's
+  scan flops whose SE comes from ``scan_en``. scripts/check_scan_in_path.tcl, run outside make at 07:21 on the top's
   final database of 03:40, prints ``CHECK scan_in paths: 4 ports reach only SI pins of 4 scan flops selected by
   scan_en``; ``make check-scan-in-path-top`` runs the same on build/shama_rtu/6_final.odb. That script is seen
   to fail on a moved select (``make test-check-scan-in-path``). Hold stays timed.
@@ -70,7 +70,7 @@ of each slice chain is left unconstrained (the first try, 07:29, failed check_se
 endpoints). Any other 1551 still fails: a copy of the func SDC with ``set_false_path -to u_slice0/dist_valid`` added
 stopped the session (07:46, ``FAIL read_sdc: Warning 1551: ... 'u_slice0/dist_valid' is not a valid endpoint``).
 
-The func session at SS on the 03:40 databases (07:35, by hand with three threads) now times::
+The func session at SS on the 03:40 databases (07:35, outside make with three threads) now times::
 
     func slow setup inside: WNS 57.21 ps, TNS 0.00 ps, 0 violators
     func slow setup crossing: WNS -83.36 ps, TNS -352.27 ps, 10 violators, worst at u_slice7/u_input/port_packet[191]$_DFF_P_/D
@@ -320,7 +320,7 @@ um). That is the east-west gradient of the 12:00 record, and the via count was n
 
 The power stage (``flow/shama_rtu/power.tcl``) now adds one VDD and one VSS M7 strap astride the middle of each
 column, over both rows, 0.2 um apart and 0.544 um wide (the widest width that M7's width table allows; 0.8 and
-1.088 um are not in it). An analysis of our own, by hand at 14:05 (OpenROAD's ``analyze_power_grid`` on the power
+1.088 um are not in it). An analysis of our own, outside make at 14:05 (OpenROAD's ``analyze_power_grid`` on the power
 stage's database, the kit's resistances as the sign-off log lists them, the slices' 74.2 mW each and no other
 cell, fed over every M7 strap), first gave the 12:00 figures back exactly on the old grid (3.41% / 3.09%) and
 then, for the variants tried:
@@ -371,10 +371,10 @@ so no repeater can split them, and 959 nets run between the strip and the middle
 in columns 0 to 3). A wider M7 wire is the fix that keeps the plan: M7's width table allows 0.16 um, five times
 the default width, for about a fifth of the resistance.
 
-We tried it by hand (14:22) on the ECO's result: a rule of 0.16 um width and 0.072 um spacing on M7 for all 959
+It was tried outside make (14:22) on the ECO's result: a rule of 0.16 um width and 0.072 um spacing on M7 for all 959
 nets, their wires destroyed, then an incremental global and detailed route at four threads. The incremental global
 route rerouted none of them (the rule change does not mark a net for it), so the detailed router worked on the old
-guides, and its first pass had reached 40% with 2,594 violations after 76 minutes when we stopped it. Nothing was
+guides, and its first pass had reached 40% with 2,594 violations after 76 minutes when it was stopped. Nothing was
 learned about the slew. A second attempt (15:52, own folder, four threads at low priority) gave the rule to the
 same 959 nets in a copy of the route stage on chain C's tree, before its first global route and again before each
 incremental one. That global route had not ended its overflow rounds after 1 h 51 min, and had taken the rule off
@@ -423,7 +423,7 @@ stage at 16:54.
 Extraction moved chain C much further from its global-route estimate than chain A. Its worst setup path
 (``u_distributor.dispatch_data[199]`` to ``u_column3.dist_data[199]``, -178.9 ps) has a launch clock of
 1,271.2 ps against a capture clock of 1,006.9 ps, 264 ps of skew against it, and ends in a wire whose far end
-switches in 396.1 ps. Traced on the extracted route at SS (own session by hand, 17:05), each BUFx24 of the trunk
+switches in 396.1 ps. Traced on the extracted route at SS (own session outside make, 17:05), each BUFx24 of the trunk
 takes 105 to 149 ps with its wire (``clock_trunk_feed`` 127.5, ``clock_trunk_centre`` 136.9, ``clock_tap_1``
 148.5 ps), so the trunk alone holds about 700 ps of the launch clock's 1,271 ps, and 5% of derate on that is
 already 35 ps. The launch flop then sits behind five delay buffers of column 1's strip leaf (320 ps), while the
@@ -507,7 +507,7 @@ stages: first each slice's delay chain (4 BUFx4 each, as the tree stage left the
 leaf root's tap, to that common boundary; then the port leaves, to the mean of all registers. A move is the sum of
 the errors at SS and FF over the sum of a stage's delay at the two, so that neither corner is favoured. Nets that it
 changes are timed on placement estimates (``est::estimate_parasitic_net``); every other net keeps the extraction.
-A trial of it by hand on the 16:50 route (20:10, four threads, 52 s for the balance) gave the same passes as the
+A trial of it outside make on the 16:50 route (20:10, four threads, 52 s for the balance) gave the same passes as the
 stage run below:
 
 - slices: lengths 4, 4, 7, 8, 0, 2, 2, 6 for u_slice0 to u_slice7, within 16.6 ps of their mean at SS and 25.4 ps at
@@ -536,7 +536,7 @@ Four runs of the ECO stage on chain C's detailed route of 16:50, each with the b
 | run | change beside the balance | after repair, on estimates for the changed nets | outcome |
 |---|---|---|---|
 | 20:31, work tree of b2c876a | legalization may shift unchanged logic cells; wide M7 rule on the 156 nets over the south row that still miss slew | setup +2.1 / hold +4.4 ps at SS, hold -10.1 ps at FF | incremental global route stopped after 33 min: ``GRT-0273`` on ``net26330``, then ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (377, 18) usage=65447 limit=3900`` |
-| 21:10, 6aa6726 | as 20:31 without the wide rule | setup 0.0 / hold +4.4 ps at SS, hold -10.1 ps at FF; 2,562 unchanged cells moved (4.70 um at most), 1 new buffer removed, 7,227 nets to route again | incremental global route of 4,836 nets still in its rounds after 70 min; stopped by us |
+| 21:10, 6aa6726 | as 20:31 without the wide rule | setup 0.0 / hold +4.4 ps at SS, hold -10.1 ps at FF; 2,562 unchanged cells moved (4.70 um at most), 1 new buffer removed, 7,227 nets to route again | incremental global route of 4,836 nets still in its rounds after 70 min; stopped |
 | 22:12, own folder, 6aa6726 with every unchanged cell locked | as 21:10, unchanged cells locked | setup 0.0 / hold +4.4 ps at SS, hold -10.1 ps at FF; 125 new buffers removed for moving more than 3 um (103 HB4, 22 BUF), 2,500 nets to route again | incremental global route in three minutes with no overflow, but the guide check stopped the stage: ``net26251`` ran from M7 down to M5 one gcell inside u_slice0 |
 | 22:24, 283387e | as 22:12, and no router capacity on the slices' blocked layers inside each slice beyond the gcells that its edges cut | as 22:12 | the same guide check failure, on the same three guides of ``net26251`` |
 | 22:40, 21ee03b | as 22:24, with the regions reaching the gcells that the edges cut on the side each layer's gcell edges point from | as 22:12 | the same three guides; the regions changed nothing, and were taken out again |
@@ -556,7 +556,7 @@ final stage's own reading of its extraction, against chain C's 18:05 database::
     18:05      slow: setup WNS -88.8 TNS -2606.3, hold WNS -6.6 TNS -45.4 ps
                fast: setup WNS 131.0 TNS 0.0, hold WNS -49.0 TNS -2228.6 ps
 
-Read on that extraction (own session by hand, 00:22 on 2026-12-26), the slices' clk pins lay within 41.1 ps of each
+Read on that extraction (own session outside make, 00:22 on 2026-12-26), the slices' clk pins lay within 41.1 ps of each
 other at SS (915.4 to 956.5 ps; were 817.8 to 1,076.1 ps), so the slice balance held. The leaves did not: against
 the balance's own last estimates, most leaves of the strip in columns 0 and 1 arrived 47 to 116 ps later at SS
 (``clock_leaf_0_strip`` +65, ``clock_leaf_1_strip`` +94, the two port leaves there +116 and +111 ps), while
@@ -581,7 +581,7 @@ ECO stage again without the balance
 ``make top-gds`` from a work tree of 5e19ea2 (from 00:25 on 2026-12-26, eight threads), on the same detailed route of
 16:50: the ECO stage's summary line is the 16:54 run's (863 cells added, 1,128 resized, 3,601 nets rerouted, 23 for
 a wire cut on a pin), no guide was pulled (0 of 575,534 inside a slice), and its detailed route was in its second
-pass at 01:26 (24,933 violations after the first, 1,052 after the second). We stopped it at 01:43 in its fourth
+pass at 01:26 (24,933 violations after the first, 1,052 after the second). It was stopped at 01:43 in its fourth
 pass (412 violations at 20%) to land, so it has not been shown to give back the 18:05 database, and the build's
 final database is still the 22:56 run's. Every top figure in the README and in ``signoff/pending`` is that of the
 18:05 database and its whole run of 18:20; the next ``make top-gds`` runs the ECO stage again.
