@@ -4,7 +4,7 @@ Integration notes
 Shama-RTU is delivered as one hard block per revision, ``shama_rtu``, with the slice ``rtu_slice`` as a
 hardened partition inside it, eight times. These notes list what the chip needs to place, connect, time and
 test it. The ports and the protocol are in the interface specification. Figures name the run that made them
-(UTC, 2026-12-24), and every figure that rests on the typical-only ``fakeram7_64x256`` view is an estimate.
+(UTC, on the day given), and every figure that rests on the typical-only ``fakeram7_64x256`` view is an estimate.
 
 Status
 ------
@@ -20,12 +20,55 @@ at the end of these notes.
 Ports and budgets
 -----------------
 
-* Every wide port is on the south edge, bit 0 at the west end of its group. The ``ing_*`` ports are on the
-  west half, for the gather engine, which abuts. The ``res_*`` ports are on the east half, for the node
-  store, which is farther away.
-* Budgets against the mean clock arrival at the port registers, in ``func``: ``ing_*`` 375 ps in and out,
-  ``res_*`` 420 ps in and out, for a BUFx2_ASAP7_75t_R driver and a 4 fF load. Every port goes straight to
-  or from a register.
+Every signal port is on the south edge on M5, bit 0 at the west end of its group. The ``ing_*`` ports are on the
+west half, for the gather engine, which abuts. The ``res_*`` ports are on the east half, for the node store,
+which is farther away. Budgets are the time left outside the block in ``func``, counted from the mean clock
+arrival at the port registers, for a BUFx2_ASAP7_75t_R driver and a 4 fF load. Every data port goes straight to or
+from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - budget outside, ``func``
+   * - ``ing_valid``, ``ing_kind``, ``ing_dest``, ``ing_type``, ``ing_data``
+     - in
+     - 1, 2, 16, 4, 256
+     - 375 ps
+   * - ``ing_credit``, ``ing_active``, ``ing_error``
+     - out
+     - 1 each
+     - 375 ps
+   * - ``res_valid``, ``res_dest``, ``res_data``
+     - out
+     - 1, 16, 256
+     - 420 ps
+   * - ``res_ready``
+     - in
+     - 1
+     - 420 ps
+   * - ``clk``, ``scan_clk``
+     - in
+     - 1 each
+     - clocks, below
+   * - ``rst_n``, ``gather_rst_n``
+     - in
+     - 1 each
+     - one period to the synchronizers, no hold check
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static in ``func``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - test only, below
+
+The slice's own budget, for a chip that places the slice on its own, is 60% of the period (562 ps) outside the
+slice on every port, against the slice's mean clock arrival at its port registers.
+
 * ``ing_credit`` returns one credit per cycle at most. The gather engine must start with no credits, take
   eight when it first sees ``ing_active`` high, and drop all credits when ``ing_active`` falls.
 * Edges must arrive grouped by destination in the base revision (the interface specification, link
@@ -44,7 +87,8 @@ Clocks
   port registers reach their mean clock arrival 1,129 ps after the ``clk`` port at SS, 872 ps at TT and 711 ps
   at FF (the clocks check of the whole run of 18:20 on 2026-12-25), and the slices' ``clk`` pins are reached
   817.8 to 1,076.1 ps after it at SS (own timing session on that extraction). Those spreads are the listed clock
-  misses at the end of these notes. The top's Liberty views hold its insertion delay in their arcs.
+  misses at the end of these notes. The top's Liberty views hold that insertion delay in their arcs (``clk`` to ``res_data[0]`` reads
+  1,453 ps at SS in the top's SS view, for the smallest load and input slew).
 
 Reset
 -----
@@ -60,8 +104,8 @@ Test
 ----
 
 * ``test_mode`` and ``scan_en`` are static in ``func`` and must be 0 there. In ``shift`` both are 1.
-* Four cluster chains, ``scan_in[k]`` to ``scan_out[k]``, each through the top's segment k and the sixteen
-  chains of slices 2k and 2k+1, with lockup latches where the clock changes tree, shift at 100 MHz on
+* Four cluster chains, ``scan_in[k]`` to ``scan_out[k]``, of 28,506 to 28,508 flops each (``make scan-sim-top``,
+  18:24 on 2026-12-25), each through the top's segment k and the sixteen chains of slices 2k and 2k+1, with lockup latches where the clock changes tree, shift at 100 MHz on
   ``scan_clk``. A slice's eight chains hold 1,605 to 1,612 flops each, stitched by clock leaf after its
   tree. ASAP7's scan flop has only an inverted output, so every stage inverts.
 * ``scan_in`` and ``scan_out`` are test ports only. In ``func`` the setup paths from ``scan_in`` are cut, since
@@ -79,8 +123,9 @@ Power
 * The static IR-drop budget of 2.5% per rail is shared: 1.0% inside a slice and 1.5% at the top. The
   slice reads 0.71% fed at the straps' crossings (16:22 on 2026-12-25) and the top 0.91% (18:20). The chip's own
   drop above M7 comes on top.
-* Each ``fakeram7_64x256`` is taken at 4 mW for IR drop and power, weight SRAMs too. The slice draws
-  74.2 mW at SS on the bench's workload, 63.1 mW of it in its nine SRAMs (06:29).
+* The SRAM's power is what its typical-only Liberty and the specification's 4 mW a macro give, weight SRAMs
+  too, so power and IR drop are estimates. The slice draws 74.2 mW at SS on the bench's workload, 63.1 mW of it
+  in its nine SRAMs (sign-off power of the ECO slice's run of 21:42 on 2026-12-25; the base's is the same).
 
 Abstract and views
 ------------------
@@ -122,5 +167,6 @@ Each is a row of ``signoff/pending`` with its figure.
 * Flat timing across the hierarchy misses setup and hold at the top and across the slices' edges (``make
   flat-timing``); inside the slices every session passes.
 * The top's ECO revision keeps the base top's layout, so it carries the same misses.
-* Timing through the SRAMs rests on their typical-only view, derated by 10%.
+* Timing through the SRAMs rests on their typical-only view, derated by 10%. So the slice's Liberty at SS and FF,
+  its slack, the top's slack through the slices, and the power and IR figures above are estimates.
 * ``ing_*`` output and ``res_*`` input budgets are the plan's, not the requirements'.

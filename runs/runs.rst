@@ -1,16 +1,17 @@
 Runs
 ====
 
-Every run below stopped at detailed placement, the last stage of the flow so far, so no run has clock tree,
-hold repair, global-route overflow or DRC figures yet. Timing is at SS (5% OCV) from placement parasitics with ideal
-clocks. Slice timing rests on the typical-only ``fakeram7_64x256`` view, derated by 10%, and top timing on the
-placed slice's Liberty views, so every timing figure is an estimate. Hold is the worst hold slack with ideal clocks
-before any hold repair. Area and utilization count cells, taps and macros over the core. Logic cells leave out taps
-and macros, and SLVT is their share in SLVT. Stall is the worst setup slack of the bank-conflict stall endpoints and
-how many have less than 150 ps. A dash (–) means the run did not reach that stage or did not record the figure.
+The first table holds the placement runs of 2026-12-23, which stopped at detailed placement, so they have no clock
+tree, hold repair, global-route overflow or DRC figures. Their timing is at SS (5% OCV) from placement parasitics
+with ideal clocks. Slice timing rests on the typical-only ``fakeram7_64x256`` view, derated by 10%, and top timing on
+the placed slice's Liberty views, so every timing figure there is an estimate. Hold is the worst hold slack with
+ideal clocks before any hold repair. Area and utilization count cells, taps and macros over the core. Logic cells
+leave out taps and macros, and SLVT is their share in SLVT. Stall is the worst setup slack of the bank-conflict stall
+endpoints and how many have less than 150 ps. A dash (–) means the run did not reach that stage or did not record
+the figure. Later sections list the back-end runs, the sign-off runs and the release run, each with its day.
 
-Times are UTC on 2026-12-23, and each run is named by its time and make target. "Work tree" means the commit named
-plus uncommitted changes that a later commit took in.
+Times are UTC, on 2026-12-23 in the first table, and each run is named by its time and make target. "Work tree" means
+the commit named plus uncommitted changes that a later commit took in.
 
 .. list-table::
    :header-rows: 1
