@@ -325,7 +325,7 @@ ci:
 # the last line counts the steps that failed. Every back-end stage keeps its own pinned thread count, so the results
 # do not depend on SIGNOFF_JOBS.
 SIGNOFF_OUT = build/signoff
-SIGNOFF_STEPS = slice-gds slice-views top-gds signoff-top eco eco-signoff-top signoff-slice stall-final \
+SIGNOFF_STEPS = slice-gds slice-views signoff-slice top-gds signoff-top eco eco-signoff-top stall-final \
     check-scan-in-path eco-trial scan-sim-final reset-sim flat-timing scan-sim-top check-scan-in-path-top \
     eco-top-layout-test handoff ir-split eco-handoff
 SIGNOFF_JOBS ?= 2
@@ -335,20 +335,21 @@ SIGNOFF_SLICE_CORES ?= 6
 STEPS = $(SIGNOFF_OUT)/steps
 
 # Two lanes, one a job: the top's lane (its back end, its sign-off run, then the ECO top's run and hand-off), and
-# the slice's lane, every other step one after another in the order above. Each step waits for the steps whose
+# the slice's lane, every other step one after another in the order below. Each step waits for the steps whose
 # results it reads, and a step of the slice's lane also for the one before it, so that the top's lane, the longest,
-# never waits for a free job.
-$(STEPS)/slice-views.done: $(STEPS)/slice-gds.done
-$(STEPS)/top-gds.done: $(STEPS)/slice-views.done
-$(STEPS)/signoff-top.done: $(STEPS)/top-gds.done
-$(STEPS)/eco-signoff-top.done: $(STEPS)/signoff-top.done $(STEPS)/eco.done
-$(STEPS)/eco-handoff.done: $(STEPS)/eco-signoff-top.done
-SLICE_LANE = slice-views eco signoff-slice stall-final check-scan-in-path eco-trial scan-sim-final reset-sim \
+# never waits for a free job. The top's run reads the slice's report in its levels and power checks, so the slice's
+# run comes first in its lane.
+TOP_LANE = slice-views top-gds signoff-top eco-signoff-top eco-handoff
+SLICE_LANE = slice-views signoff-slice eco stall-final check-scan-in-path eco-trial scan-sim-final reset-sim \
     flat-timing scan-sim-top check-scan-in-path-top eco-top-layout-test handoff ir-split
 # $(call lane,STEPS): each step waits for the one before it
 lane = $(if $(word 2,$(1)),$(eval $(STEPS)/$(word 2,$(1)).done: $(STEPS)/$(word 1,$(1)).done)$(call lane,$(wordlist 2,$(words $(1)),$(1))))
+$(STEPS)/slice-views.done: $(STEPS)/slice-gds.done
+$(call lane,$(TOP_LANE))
 $(call lane,$(SLICE_LANE))
-# The top's results come from its lane.
+# Each top run reads its slice's report, and the top's results come from the top's lane.
+$(STEPS)/signoff-top.done: $(STEPS)/signoff-slice.done
+$(STEPS)/eco-signoff-top.done: $(STEPS)/eco.done
 $(STEPS)/flat-timing.done $(STEPS)/scan-sim-top.done $(STEPS)/check-scan-in-path-top.done \
     $(STEPS)/eco-top-layout-test.done $(STEPS)/handoff.done: $(STEPS)/top-gds.done
 $(STEPS)/ir-split.done: $(STEPS)/signoff-top.done
