@@ -3,6 +3,7 @@
 # build/eco_patch, so that the base's own sources and database stay as they are.
 ECO = build/eco_patch
 ECO_SLICE = $(ECO)/rtu_slice
+ECO_TOP = $(ECO)/shama_rtu
 ECO_BASE = build/rtu_slice/6_final.odb
 ECO_THREADS ?= 4
 ECO_OPENROAD = openroad -threads $(ECO_THREADS) -exit -no_init
@@ -168,7 +169,6 @@ eco-signoff-top: eco-sources $(ECO_TOP)/6_final.gds
 # again on the ECO slice's abstract, whose outline and pins must be the base slice's; its GDS is that layout
 # streamed with the ECO slice's GDS in each slice instance, and its views are written from the base top's final
 # database timed with the ECO slice's views, one corner a session. Its SPEF is the base top's.
-ECO_TOP = $(ECO)/shama_rtu
 ECO_TOP_VIEWS = $(ECO_TOP)/views
 ECO_TOP_STREAM_LEFS = $(STREAM_LEFS) $(CURDIR)/$(ECO_VIEWS)/rtu_slice.lef
 ECO_TOP_LAYOUT = BASE=$(TOP_FINAL) SLICE_LEF=$(ECO_VIEWS)/rtu_slice.lef $(ECO_OPENROAD) eco/top_layout.tcl
