@@ -585,6 +585,17 @@ the ECO slice's configuration includes too), so the ECO slice was judged again o
 20:32 from a work tree outside ``/work`` passed the same 30 checks but could not compare the lock (no lock beside that
 work tree), so it does not count.
 
+Release run
+-----------
+
+On 2026-12-26 the top's ECO stage was run again without the clock balance (01:58 to 03:20 ``make top-gds`` at
+1571314, eight threads) and gave back chain C's final database to the last figure (setup -88.8 ps at SS, hold
+-49.0 ps at FF). ``make signoff`` then ran in a clean checkout of 0a34bab from 03:32 to 05:37 and ended ``3 of 19
+steps failed``: the top's run (levels failed because the slice's run had not yet written its report, and the listed
+misses), the ECO top's run (a fault of the Makefile stopped it before it started) and flat timing (a listed miss).
+Both slice runs ended in SIGNOFF PASS. Both top runs were started again at 5884eff at 05:16. Record: *Release
+sign-off, 2026-12-26*.
+
 Pictures
 --------
 
