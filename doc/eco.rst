@@ -265,7 +265,9 @@ M3.S.6 markers in the GDS, and the whole route leaves none.
 The sign-off run of 20:41 ended in ``SIGNOFF FAIL`` with no failing figure, because the open list still named
 ``routing`` and ``drc``. Once those rows were removed, and then the ``record`` row, the run of 22:35 with
 ``--record`` ended ``SIGNOFF PASS rtu_slice-eco: 30 passed``, and its figures are in ``runs/signoff.csv``. The
-slice ECO is signed off. The top's ECO revision is not, because the base top is not routed.
+slice ECO is signed off, and its whole run in the release run of 2026-12-26 ended ``SIGNOFF PASS rtu_slice-eco:
+31 passed``. The top's ECO revision keeps the base top's listed misses; its run is in the record *Release sign-off,
+2026-12-26*.
 
 Verification
 ------------

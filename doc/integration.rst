@@ -14,7 +14,8 @@ Release 1.0 is not signed off. The slice is signed off in both revisions (base: 
 is routed with no overflow and no detailed-route violation, repaired by the ECO stage, and has a final database,
 GDS and views (chain C, final database of 18:05 on 2026-12-25, record *Top closure, 2026-12-25*, section Chain C's ECO stage and final database). Its whole run passes IR
 drop, lvs, drc and routing and stays open on timing, slew and clock skew, which are listed misses in
-``signoff/pending``; the top's ECO revision carries the same misses. The open items that matter to integration are
+``signoff/pending``. The top's ECO revision keeps the base top's layout and tree, and its own run was started
+again at 06:15 on 2026-12-26 after the machine ran out of memory in the first. The open items that matter to integration are
 at the end of these notes.
 
 Ports and budgets
@@ -166,7 +167,7 @@ Each is a row of ``signoff/pending`` with its figure.
   that miss the extracted trunk's delay, so the columns' clocks end up to 264 ps apart.
 * Flat timing across the hierarchy misses setup and hold at the top and across the slices' edges (``make
   flat-timing``); inside the slices every session passes.
-* The top's ECO revision keeps the base top's layout, so it carries the same misses.
+* The top's ECO revision keeps the base top's layout and tree, so its timing and slew misses are the base's.
 * Timing through the SRAMs rests on their typical-only view, derated by 10%. So the slice's Liberty at SS and FF,
   its slack, the top's slack through the slices, and the power and IR figures above are estimates.
 * ``ing_*`` output and ``res_*`` input budgets are the plan's, not the requirements'.
