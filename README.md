@@ -16,11 +16,11 @@ SRAMs in grey. The routed top (chain C, final database of 18:05 on 2026-12-25) i
 Release 1.0
 -----------
 
-Release 1.0 is the commit whose message begins "Release 1.0". **The design is not signed off**: the top misses setup, hold, port-register
-skew and slew, which stand as listed misses after their attempts. Its figures come from the release run, `make
-signoff` of commit 0a34bab in a clean checkout from 03:32 to 05:37 on 2026-12-26, and from the two top sign-off
-runs that followed it at 5884eff from 05:16, after two faults of the Makefile had stopped them in the release run
-(record *Release sign-off, 2026-12-26*).
+Release 1.0 is the commit whose message begins "Release 1.0". **The design is not signed off**: the top misses
+setup, hold, port-register skew and slew, which stand as listed misses after their attempts. Its figures come from
+the release run, `make signoff` of commit 0a34bab in a clean checkout from 03:32 to 05:37 on 2026-12-26, and from
+the two top sign-off runs that followed it at 5884eff from 05:16, after two faults of the Makefile had stopped them
+in the release run (record *Release sign-off, 2026-12-26*).
 
 Closed:
 
