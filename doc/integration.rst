@@ -14,8 +14,8 @@ Release 1.0 is not signed off. The slice is signed off in both revisions (base: 
 is routed with no overflow and no detailed-route violation, repaired by the ECO stage, and has a final database,
 GDS and views (chain C, final database of 18:05 on 2026-12-25, record *Top closure, 2026-12-25*, section Chain C's ECO stage and final database). Its whole run passes IR
 drop, lvs, drc and routing and stays open on timing, slew and clock skew, which are listed misses in
-``signoff/pending``. The top's ECO revision keeps the base top's layout and tree, and its own run was started
-again at 06:15 on 2026-12-26 after the machine ran out of memory in the first. The open items that matter to integration are
+``signoff/pending``. The top's ECO revision keeps the base top's layout and tree, and its own run of 06:15 on
+2026-12-26 is open on the same listed misses (28 checks passed). The open items that matter to integration are
 at the end of these notes.
 
 Ports and budgets

@@ -118,6 +118,13 @@ power). Slack, clocks and electrical are as in the release run, with the figures
 of 2.5%``.
 
 
+The ECO top's run of 06:15 ended at 07:49::
+
+    SIGNOFF OPEN shama_rtu-eco (not signed off): 28 passed; open: slack, clocks, electrical, record; not applicable: antenna, rebuilt
+
+It passes levels on the ECO slice's report, frozen against the base top's database, and drc, lvs, routing and ir
+on the GDS that holds the ECO slice, and is open on the base top's listed misses.
+
 Worst paths
 -----------
 

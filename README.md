@@ -39,9 +39,10 @@ Open, each a row of `signoff/pending` with its figure:
   `SIGNOFF OPEN shama_rtu (not signed off): 26 passed; open: slack, clocks, electrical, record`, and it passes
   drc, lvs, routing, ir, grid, power, levels and every function check.
 - `shama_rtu:record`: no recorded figures for the top, since its run does not pass.
-- `shama_rtu-eco:slack`, `clocks`, `electrical`, `record`: the ECO top keeps the base top's layout and tree. Its
-  sign-off run was stopped at 05:44 when the machine ran out of memory, and was started again at 06:15; until it
-  ends, the ECO top's verdict is open.
+- `shama_rtu-eco:slack`, `clocks`, `electrical`, `record`: the ECO top keeps the base top's layout and tree, and
+  carries its listed misses. Its run of 06:15 (`make eco-signoff-top` at 5884eff, the first was stopped at 05:44
+  when the machine ran out of memory) ended `SIGNOFF OPEN shama_rtu-eco (not signed off): 28 passed; open: slack,
+  clocks, electrical, record` at 07:49.
 - `flat_timing`: flat timing across the hierarchy misses at the top and across the slices' edges.
 
 Timing through an SRAM rests on its typical-only view, so it is an estimate.
