@@ -50,3 +50,7 @@ max = 2047
 [[goal]]
 figure = "bench_ingress_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 447540
