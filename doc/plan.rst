@@ -94,7 +94,7 @@ destination every ceil(2048 / 12) = 171 cycles as the specification allows.
      - 11,331
    * - ``rtu_slice``, MACS 12, merge pipeline revised (DR-14)
      - 27,000
-     - 47,399
+     - 47,437 (sign-off's count, release run of 2026-12-26)
      - 12,865
    * - ``shama_rtu`` (slices as black boxes)
      - 17,000
@@ -110,7 +110,10 @@ the ingress store (1,946), the column repeaters (1,864), the slot table (1,408) 
 We therefore plan 45,000 cells a slice and 27,000 at the top, both below the specification's limits of
 54,000 and 34,000 cells. The revised merge pipeline adds 1,534 run data flops and their inverters and
 select gates, 3,369 cells in the flow's synthesis, so the slice's planned size becomes 48,500 cells. The
-cluster is then about 415,000 placed cells with its 72 SRAMs, against the 230,000 first estimated.
+cluster holds about 504,000 cells with its 72 SRAMs, against the 230,000 first estimated. That is eight slices
+of 56,624 cells (``make slice-gds`` at b7216af from 04:48 on 2026-12-24, record *Slice with the revised merge
+pipeline*, section Second run of the revision) and 50,863 cells at the top (chain C's final database, ``make
+check-top-final`` at 18:20 on 2026-12-25).
 
 Memories
 --------
@@ -249,13 +252,26 @@ rows.
 
 .. POWER
 
-Timing budgets
---------------
+Budgets
+-------
 
-The top's port budgets are the specification's, against the mean clock arrival at the port registers
-in ``func``: ``ing_*`` inputs and outputs 375 ps, ``res_*`` inputs and outputs 420 ps, driven by
-BUFx2_ASAP7_75t_R and loaded with 4 fF. The gather engine abuts the ingress, and the node store is
-farther away.
+The specification's cell limits, 54,000 a slice and 34,000 at the top, are ceilings at twice the first
+estimates of 27,000 and 17,000 cells. The corrected plan of 48,500 and 27,000 cells stays below them. Sign-off's
+size check holds the synthesized netlist, buffers and ties aside, to 1.5 times the limit (81,000 and 51,000).
+
+The specification's macro power is given for each macro name, and ``fakeram7_64x256`` is set at the partial-sum
+SRAM's 4 mW. The weight SRAM is the same macro, so it is taken at 4 mW as well, which is stricter than the 2 mW
+that the specification gives it. A slice's nine SRAMs draw 36 mW in the IR analysis against 34 mW.
+
+The top's port budgets are the specification's, against the mean clock arrival at the port registers in
+``func``, with every port driven by BUFx2_ASAP7_75t_R and loaded with 4 fF. The specification gives the ingress
+input delay (375 ps, because the gather engine abuts the ingress) and the result output delay (420 ps, because
+the node store is farther away). Each neighbour sits at the distance that its forward budget assumes, so the
+same figure covers the return direction of its interface:
+
+* ``ing_*`` at 375 ps, inputs ``ing_valid``, ``ing_kind``, ``ing_dest``, ``ing_type`` and ``ing_data``, and the
+  returning outputs ``ing_credit``, ``ing_active`` and ``ing_error``
+* ``res_*`` at 420 ps, outputs ``res_valid``, ``res_dest`` and ``res_data``, and the returning input ``res_ready``
 
 Every slice port goes straight to or from a flop. The slice's SDC gives each input and output 60% of the
 period (562 ps) outside the slice, so the remaining 40% (375 ps) covers the path inside the slice and the

@@ -136,5 +136,57 @@ What was not run
 ----------------
 
 - The back end from synthesis on an empty build. Every stage came from the cache by content. The top's ECO stage
-  and final database were the only back-end stages run in this session.
+  and final database were the only back-end stages run in this session. The run of 08:03 below starts from an
+  empty build.
 - ``signoff run --release``, because the top does not pass.
+
+Release 1.0 from an empty build
+-------------------------------
+
+``make signoff`` ran from 08:03 in a clean checkout of commit 01a2927 on this machine, with ``build/`` linked to an
+empty folder, so that every stage from synthesis on was built from the committed files. It was stopped at 12:52 in
+the top's ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+     - what it gave
+   * - ``slice-gds``
+     - pass
+     - 77 min
+     - setup +48.6 ps at SS, hold +0.9 ps at FF, as in the run of 03:32
+   * - ``signoff-slice``
+     - pass
+     - 32 min
+     - ``SIGNOFF PASS rtu_slice: 27 passed``, lock not applicable
+   * - ``eco``
+     - pass
+     - 2 h 45 min
+     - ``SIGNOFF PASS rtu_slice-eco: 30 passed``, lock not applicable, 64 of 150 cells
+   * - ``stall-final``, ``check-scan-in-path``, ``eco-trial``, ``scan-sim-final``, ``reset-sim``
+     - pass
+     - not kept
+     - the figures of the run of 03:32
+   * - ``top-gds``
+     - stopped in its ECO stage
+     - not kept
+     - route after repair: setup -19.6 ps at SS, hold -4.9 ps at FF. Extracted detailed route: setup -178.9 ps
+       at SS, hold -63.8 ps at FF
+
+The top's route and extracted detailed route give chain C's figures to the last digit (record *Top closure,
+2026-12-25*, section Chain C, and its row in the run table *Runs*). The records *Top global route* and *Top
+detailed route, ECO and final database* hold earlier routes of the top, not chain C's.
+
+The sign-off command found no folder of locked limits beside that checkout, so lock was not applicable in both
+slice sign-off runs. The reports of the run of 03:32 count lock among their 28 and 31 passed checks, which
+accounts for the one check fewer in each run here. The next release run must be made in a checkout that has the
+locked limits beside it, so that the lock is checked.
+
+The run shows that every stage from synthesis up to the top's ECO stage builds from the committed files alone.
+The top's sign-off (``signoff-top``), the ECO top (``eco-signoff-top``) and the hand-off (``handoff``,
+``eco-handoff``) were not reached, nor were the steps that wait for the top's GDS or its sign-off
+(``flat-timing``, ``scan-sim-top``, ``check-scan-in-path-top``, ``eco-top-layout-test``, ``ir-split``). The time
+and result of ``slice-views`` are not kept in this record.
