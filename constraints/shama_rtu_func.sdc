@@ -55,6 +55,12 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 # bounded by that period instead of by clk. Hold stays timed.
 set_max_delay -ignore_clock_latency 10000 -to [get_ports {scan_out[*]}]
 
+# scan_clk is stopped in func and blocked at the root mux, whose select is held, so no path from it is timed. It takes
+# the budget of the other still inputs, because a case value would pick one of the mux's arcs for one stop level, and
+# a clock on it would join every register in the timer's clock network.
+set_input_delay {*}$outside -max [expr {0.6 * 937}] [get_ports scan_clk]
+set_input_delay {*}$outside -min 0 [get_ports scan_clk]
+
 # slice scan inputs
 # Inside the slice each scan_in port reaches only scan flops' SI pins, deselected by scan_en, which is 0 here. The
 # views keep the arc, so the path is cut here (proof: scripts/check_scan_in_path.tcl).

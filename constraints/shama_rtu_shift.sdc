@@ -32,6 +32,12 @@ set_input_delay {*}$outside -min 0 [get_ports {ing_valid ing_kind[*] ing_dest[*]
 set_output_delay {*}$outside -max 6000 [get_ports {ing_credit ing_active ing_error res_valid res_dest[*] res_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ing_credit ing_active ing_error res_valid res_dest[*] res_data[*]}]
 
+# clk is stopped in shift and blocked at the root mux, whose select is held, so no path from it is timed. It takes the
+# budget of the other still inputs, because a case value would pick one of the mux's arcs for one stop level, and a
+# clock on it would join every register in the timer's clock network.
+set_input_delay {*}$outside -max 6000 [get_ports clk]
+set_input_delay {*}$outside -min 0 [get_ports clk]
+
 # Both resets are asserted asynchronously and released through the synchronizers, so only their arrival at the
 # synchronizers' asynchronous pins is bounded, to one period of clk, and they have no hold check. Their delay counts
 # from the clock's source, not from the registers' mean arrival, since the bound leaves the tree's latency out.

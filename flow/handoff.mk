@@ -15,6 +15,28 @@ $(TOP_VIEWS)/shama_rtu_FF.lib: $(TOP_FINAL)/6_final.odb flow/top_views.tcl
 	@LEVEL=shama_rtu CORNERS=fast $(OPENROAD) flow/top_views.tcl > $(TOP_BACKEND)/logs/views_fast.log 2>&1 || \
 	    { tail -5 $(TOP_BACKEND)/logs/views_fast.log; exit 1; }
 
+# HAND-OFF SDC
+# One SDC for each mode and corner, read from the project's mode SDC with the port budgets written as plain delays
+# from the clock's edge, the mean clock arrival at the registers of that corner included. The arrival is measured
+# by flow/handoff_sdc.tcl on the routed database and its SPEF, one corner a session. The top is timed with the
+# slice's views of its own revision, which sit in the slice's folder beside the top's final folder.
+HANDOFF_LOGS = build/handoff_logs
+HANDOFF_CORNERS = slow:SS typical:TT fast:FF
+
+# $(call handoff_sdc,LEVEL,FINAL FOLDER,HAND-OFF FOLDER)
+define handoff_sdc
+	@test -f $(3)/$(1).v || { echo "$(3) holds no hand-off netlist"; exit 1; }
+	@rm -f $(3)/$(1)_*.sdc $(3)/$(1)_*.sdc.draft $(3)/SHA256SUMS
+	@mkdir -p $(patsubst $(HANDOFF)/%,$(HANDOFF_LOGS)/%,$(3))
+	@for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	    name=$(1)_$${mode}_$${corner#*:}; log=$(patsubst $(HANDOFF)/%,$(HANDOFF_LOGS)/%,$(3))/$$name.log; \
+	    LEVEL=$(1) MODE=$$mode CORNERS=$${corner%:*} FINAL=$(2) SLICE_VIEWS=$(dir $(2))rtu_slice/views \
+	        OUT=$(3)/$$name.sdc $(OPENROAD) flow/handoff_sdc.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	    grep "^MEAN" $$log; \
+	done; done
+	@cd $(3) && sha256sum * > SHA256SUMS
+endef
+
 # $(call handoff,LEVEL,FINAL FOLDER,VIEWS FOLDER,HAND-OFF FOLDER)
 define handoff
 	@rm -rf $(4) && mkdir -p $(4)
@@ -22,12 +44,7 @@ define handoff
 	@cp $(2)/6_final.v $(4)/$(1).v
 	@cp $(2)/6_final.spef $(4)/$(1).spef
 	@cp $(3)/$(1).lef $(3)/$(1)_SS.lib $(3)/$(1)_TT.lib $(3)/$(1)_FF.lib $(4)/
-	@for mode in func shift; do \
-	    { echo "# constraints/$(1)_$$mode.sdc for hand-off, with the project's own sourced files inlined (flow/handoff.mk)"; \
-	    awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; close($$2); next} {print}' \
-	        constraints/$(1)_$$mode.sdc; } > $(4)/$(1)_$$mode.sdc; \
-	done
-	@cd $(4) && sha256sum * > SHA256SUMS
+	$(call handoff_sdc,$(1),$(2),$(4))
 	@echo "$(1): hand-off of $$(ls $(4) | wc -l) files in $(4)"
 endef
 
@@ -42,3 +59,95 @@ handoff-top: $(TOP_FINAL)/6_final.gds top-views
 	$(call handoff,shama_rtu,$(TOP_FINAL),$(TOP_VIEWS),$(HANDOFF)/shama_rtu)
 
 handoff: handoff-slice handoff-top
+
+# The SDCs alone, again, in hand-off folders that hold the rest.
+.PHONY: handoff-sdc eco-handoff-sdc
+handoff-sdc: flow/handoff_sdc.tcl
+	$(call handoff_sdc,rtu_slice,$(FINAL),$(HANDOFF)/rtu_slice)
+	$(call handoff_sdc,shama_rtu,$(TOP_FINAL),$(HANDOFF)/shama_rtu)
+
+eco-handoff-sdc: flow/handoff_sdc.tcl
+	$(call handoff_sdc,rtu_slice,$(ECO_SLICE),$(HANDOFF)/eco/rtu_slice)
+	$(call handoff_sdc,shama_rtu,$(ECO_TOP),$(HANDOFF)/eco/shama_rtu)
+
+# HAND-OFF SDC TEST
+# Each hand-off SDC is read in a plain sta session with the hand-off's netlist and Liberty and the kit's cells, and
+# nothing else. It fails on a source line, on any message from read_sdc or check_setup (an unknown command, an
+# object that matches nothing, a port without a delay, a register without a clock, an unconstrained endpoint), and
+# on a session that does not reach its end. The netlist holds fillers and tap cells, which have no Liberty, so the
+# black boxes made for them are the only messages allowed before the SDC.
+HANDOFF_READ = $(HANDOFF_LOGS)/read_sdc.tcl
+HANDOFF_CASES = tests/cases/handoff
+KIT_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_liberty = $(foreach vt,LVT RVT SLVT,$(KIT_LIBERTY)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT_LIBERTY)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(KIT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+$(HANDOFF_READ): flow/handoff.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' 'suppress_msg 1212' \
+	    'foreach library $$::env(LIBERTY) { read_liberty $$library }' \
+	    'read_verilog $$::env(NETLIST)' \
+	    'link_design $$::env(LEVEL)' \
+	    'puts "READ SDC"' \
+	    'read_sdc $$::env(SDC)' \
+	    'check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks' \
+	    'puts "SDC READ"' > $@
+
+# read_sdc LEVEL SDC NETLIST "LIBERTY" LOG: prints the first fault and returns 1, or prints "read cleanly"
+HANDOFF_READ_SDC = read_sdc() { \
+    if grep -qE '^[[:space:]]*source([[:space:]]|$$)' $$2; then \
+        echo "$$2: source line: $$(grep -m1 -nE '^[[:space:]]*source([[:space:]]|$$)' $$2)"; return 1; fi; \
+    LEVEL=$$1 SDC=$$2 NETLIST=$$3 LIBERTY="$$4" sta -no_splash -exit $(HANDOFF_READ) > $$5 2>&1; \
+    if ! grep -q '^SDC READ$$' $$5; then \
+        echo "$$2: session did not finish: $$(grep -m1 -E '^Error' $$5 || tail -1 $$5)"; return 1; fi; \
+    message=$$(sed -n '/^READ SDC$$/,/^SDC READ$$/p' $$5 | sed '1d;$$d' | grep -m1 .); \
+    if [ -n "$$message" ]; then echo "$$2: $$message"; return 1; fi; \
+    message=$$(sed '/^READ SDC$$/,$$d' $$5 | grep -E '^(Warning|Error)' | \
+        grep -vE '^Warning 198: .* module (FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_(L|R|SL) not found' | grep -m1 .); \
+    if [ -n "$$message" ]; then echo "$$2: before the SDC: $$message"; return 1; fi; \
+    echo "$$2: read cleanly"; }
+
+# $(call handoff_sdc_test,HAND-OFF FOLDER)
+define handoff_sdc_test
+	@mkdir -p $(HANDOFF_LOGS)/test$(patsubst $(HANDOFF)%,%,$(1))
+	@$(HANDOFF_READ_SDC); failed=0; \
+	for level in rtu_slice shama_rtu; do for mode in func shift; do for tag in SS TT FF; do \
+	    if [ $$level = rtu_slice ]; then macro=$(KIT_LIBERTY)/fakeram7_64x256.lib; \
+	    else macro=$(1)/rtu_slice/rtu_slice_$$tag.lib; fi; \
+	    test -f $$macro || { echo "$$macro: missing"; failed=1; continue; }; \
+	    sdc=$(1)/$$level/$${level}_$${mode}_$$tag.sdc; \
+	    test -f $$sdc || { echo "$$sdc: missing"; failed=1; continue; }; \
+	    case $$tag in SS) kit="$(call kit_liberty,SS)";; TT) kit="$(call kit_liberty,TT)";; FF) kit="$(call kit_liberty,FF)";; esac; \
+	    read_sdc $$level $$sdc $(1)/$$level/$$level.v "$$kit $$macro" \
+	        $(HANDOFF_LOGS)/test$(patsubst $(HANDOFF)%,%,$(1))/$${level}_$${mode}_$$tag.log || failed=1; \
+	done; done; done; \
+	if [ $$failed = 0 ]; then echo "handoff-sdc-test: every SDC of $(1) reads cleanly"; else exit 1; fi
+endef
+
+.PHONY: handoff-sdc-test eco-handoff-sdc-test handoff-sdc-test-fails
+handoff-sdc-test: $(HANDOFF_READ)
+	$(call handoff_sdc_test,$(HANDOFF))
+
+eco-handoff-sdc-test: $(HANDOFF_READ)
+	$(call handoff_sdc_test,$(HANDOFF)/eco)
+
+# Each case is one of the slice's SS SDCs with one fault, read with the base slice's hand-off netlist. It must fail,
+# and its message must name the fault. shift_port_hold is the shift SDC with test_mode held at its port again.
+HANDOFF_CASE_FAULTS = source_line:source arrival_procedure:at_mean_arrival unmatched_port:red_credits \
+    budget_removed:set_input_delay shift_port_hold:unconstrained
+
+handoff-sdc-test-fails: $(HANDOFF_READ)
+	@mkdir -p $(HANDOFF_LOGS)/cases
+	@$(HANDOFF_READ_SDC); failed=0; \
+	for fault in $(HANDOFF_CASE_FAULTS); do \
+	    name=$${fault%%:*}; word=$${fault#*:}; \
+	    test -f $(HANDOFF_CASES)/$$name.sdc || { echo "$(HANDOFF_CASES)/$$name.sdc: missing"; failed=1; continue; }; \
+	    if message=$$(read_sdc rtu_slice $(HANDOFF_CASES)/$$name.sdc $(HANDOFF)/rtu_slice/rtu_slice.v \
+	        "$(call kit_liberty,SS) $(KIT_LIBERTY)/fakeram7_64x256.lib" $(HANDOFF_LOGS)/cases/$$name.log); then \
+	        echo "$$message"; failed=1; continue; fi; \
+	    echo "$$message"; \
+	    case "$$message" in *$$word*) ;; *) echo "$$name: fails, but not on $$word"; failed=1;; esac; \
+	done; \
+	if [ $$failed = 1 ]; then echo "handoff-sdc-test-fails: a case read cleanly or failed for another reason"; exit 1; fi; \
+	echo "handoff-sdc-test-fails: every case fails on its fault"
