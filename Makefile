@@ -107,7 +107,7 @@ $(eval $(call stage,shama_rtu,floorplan,flow/shama_rtu/floorplan.tcl,synth,build
 $(eval $(call stage,shama_rtu,macros,flow/shama_rtu/macros.tcl,floorplan,build/shama_rtu/floorplan.odb))
 $(eval $(call stage,shama_rtu,pins,flow/shama_rtu/pins.tcl,macros,build/shama_rtu/macros.odb))
 $(eval $(call stage,shama_rtu,power,flow/shama_rtu/power.tcl,pins,build/shama_rtu/pins.odb))
-$(eval $(call stage,shama_rtu,place,flow/top_place.tcl,power,build/shama_rtu/power.odb,flow/place.tcl flow/shama_rtu/place_seed.tcl flow/libraries.tcl constraints/shama_rtu.sdc $(SLICE_VIEWS)/rtu_slice_FF.lib,$(PLACE_DENSITY)))
+$(eval $(call stage,shama_rtu,place,flow/top_place.tcl,power,build/shama_rtu/power.odb,flow/place.tcl flow/shama_rtu/place_seed.tcl flow/shama_rtu/wire_rc.tcl flow/libraries.tcl constraints/shama_rtu.sdc $(SLICE_VIEWS)/rtu_slice_FF.lib,$(PLACE_DENSITY)))
 
 build/shama_rtu/reports/place_timing.rpt: build/shama_rtu/place.odb flow/timing.tcl
 	@echo "shama_rtu: timing"
@@ -327,7 +327,7 @@ ci:
 SIGNOFF_OUT = build/signoff
 SIGNOFF_STEPS = slice-gds slice-views signoff-slice top-gds signoff-top eco eco-signoff-top stall-final \
     check-scan-in-path eco-trial scan-sim-final reset-sim flat-timing scan-sim-top check-scan-in-path-top \
-    eco-top-layout-test handoff ir-split eco-handoff
+    eco-top-layout-test handoff handoff-sdc-test handoff-sdc-test-fails ir-split eco-handoff eco-handoff-sdc-test
 SIGNOFF_JOBS ?= 2
 # Cores of each sign-off run: a top run and a slice run side by side fill the machine's 15 cores.
 SIGNOFF_TOP_CORES ?= 8
@@ -339,9 +339,10 @@ STEPS = $(SIGNOFF_OUT)/steps
 # results it reads, and a step of the slice's lane also for the one before it, so that the top's lane, the longest,
 # never waits for a free job. The top's run reads the slice's report in its levels and power checks, so the slice's
 # run comes first in its lane.
-TOP_LANE = slice-views top-gds signoff-top eco-signoff-top eco-handoff
+TOP_LANE = slice-views top-gds signoff-top eco-signoff-top eco-handoff eco-handoff-sdc-test
 SLICE_LANE = slice-views signoff-slice eco stall-final check-scan-in-path eco-trial scan-sim-final reset-sim \
-    flat-timing scan-sim-top check-scan-in-path-top eco-top-layout-test handoff ir-split
+    flat-timing scan-sim-top check-scan-in-path-top eco-top-layout-test handoff handoff-sdc-test \
+    handoff-sdc-test-fails ir-split
 # $(call lane,STEPS): each step waits for the one before it
 lane = $(if $(word 2,$(1)),$(eval $(STEPS)/$(word 2,$(1)).done: $(STEPS)/$(word 1,$(1)).done)$(call lane,$(wordlist 2,$(words $(1)),$(1))))
 $(STEPS)/slice-views.done: $(STEPS)/slice-gds.done

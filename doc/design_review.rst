@@ -13,6 +13,17 @@ their merges, bank holds, markers and transform reads cannot deadlock, ungrouped
 slot lose an update in the base and not with the compare, the run data flops fit the size limit, and the
 north row's buses fit on M7 over the south row. Its findings are DR-19 and DR-20.
 
+The fourth review read the routed top of release 1.0 (chain C's final database and its sign-off run after the
+release run) for its worst paths, clock tree, slew misses, constraints and hand-off, and then took the plan's
+second clock design. The slice of both revisions passes and was not reopened. Its cases that held were these: the
+centre-rooted, mirror-symmetric trunk fits the layer directions and the width tables (0.544 um with double spacing
+clears the M6 strap pairs and the M7 straps), about 50 ps a stage is reachable on that width, the global router
+accepts pre-routed nets, the worst setup path (0.738 ns of data) keeps about +65 ps once the skew is gone with
+0.6 ns of clock path not common to launch and capture, and scan shift through the root mux and the top-to-slice
+lockup latches is sound.
+Its findings are DR-21 to DR-27. Their rows name the checks and runs that are to cover them, and the results of
+those are in the run records.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 28 28
@@ -187,3 +198,75 @@ north row's buses fit on M7 over the south row. Its findings are DR-19 and DR-20
        stalls (section "One-edge destinations": closes of the first six destinations at cycles 1, 3, 5, 7,
        15 and 21, then one each ceil(2048 / MACS) cycles).
      - bench run ``test=one_edge``, which checks the spacing that follows at the cluster's ``ing_credit``
+   * - DR-21
+     - Fourth review. Setup -88.8 ps at SS from ``u_distributor.dispatch_data[48]`` to ``u_column3.dist_data[48]``
+       (655 ps of data, launch clock 256 ps later than the capture clock), and port registers 87.2 ps from the
+       mean against 46.85 ps. The trunk is minimum-width wire on M4 to M7 from a root 277 um west of the centre, its
+       BUFx24 repeaters about 230 um apart take 105 to 149 ps a stage at SS on the extraction, and the branch
+       delay chains were balanced on global-route estimates. All four tree attempts kept that structure.
+     - serious
+     - Clock ports and root mux at the middle of the south edge, and a mirror-symmetric H-tree from there to the
+       four column taps on M6 and M7 under a 0.544 um rule with double spacing, in stages of about 50 ps. The
+       trunk is routed, fixed and extracted before the leaves are balanced.
+     - sign-off's clocks and slack checks on the routed top (``make signoff-top``); tap arrivals at SS and FF on
+       the extracted trunk in the clock stage's report (``clock_taps.rpt``)
+   * - DR-22
+     - Fourth review. The flow times the top on the platform's layer figures (M7 12.5 ohm/um, 0.147 fF/um), while
+       minimum-width M7 over a slice extracts at about 18.9 ohm/um and 0.33 fF/um. Tree balance, slew repair and
+       the ECO stage's repair are tuned on estimates that the extraction then misses.
+     - serious
+     - A per-layer correlation of R and C on the routed top's long nets against the sign-off extraction,
+       committed with its generator and read by the top's placement, tree, repair and ECO stages.
+     - the wire correlation table and its estimate check (``scripts/wire_correlation.tcl``,
+       ``scripts/wire_estimate_check.tcl``), estimate against extraction within about 10% for every trunk stage
+       and the 20 worst slew nets, and their record *Top wire RC correlation*
+   * - DR-23
+     - Fourth review. 72 pins over the 320 ps slew limit at SS (505.5 ps at ``wire26664/A``) on the north row's
+       bus nets over the south row. A minimum-width M7 wire's own slew is about 0.9 RC, about 260 ps at 215 um
+       and 320 ps at 240 um, so no driver saves a net with any detour. The wide rule added in an incremental
+       route stopped on ``GRT-0228``.
+     - serious
+     - Each over-row segment runs straight on M7 between end cells aligned in x at the two slice edges, with the
+       wide rule on the longer segments from the first global route. Column 2's 389 nets at a 0.232 um pitch
+       take about 90 um of the roughly 194 um that the straps leave over a slice.
+     - sign-off's electrical check on the routed top; over-row segment lengths and layers of the worst nets in
+       the record *Top: north row buses over the south row*
+   * - DR-24
+     - Fourth review. Advancing the slices' clock pins by the tree's own delay (about 370 ps at SS) leaves about
+       18 ps of hold into the column registers at SS, because the view's outputs change 388 ps after its clk pin, and
+       about -30 ps after 8 ps of uncertainty and derate. The lockup latches between slices fail alike in
+       ``shift``. Top buffers scale by about 0.48 from SS to FF and the slice's tree by about 0.64, so an advance
+       balanced at SS is 44 to 55 ps off at FF.
+     - serious
+     - The advance is the view's boundary latency (about 272 ps at SS), one structure alike in every column, set
+       at SS and checked against the FF hold window (about 115 to 190 ps).
+     - sign-off's hold check at SS and FF in ``func`` and ``shift`` on every slice output into its column register
+   * - DR-25
+     - Fourth review. The extraction-based balance of the 22:56 ECO-stage run (2026-12-25) lined the slices' pins
+       up within 41.1 ps, yet the strip leaves of columns 0 and 1 arrived 47 to 116 ps later than estimated and
+       the chain stages that drive leaf roots took 54 to 84 ps against 34 to 44 ps. ``ing_data[178]`` then failed
+       FF hold by 60.6 ps with its register 140 ps after the mean. Below the taps the columns differ (the ingress
+       in column 0's part of the strip, most of the reducer's join flops in columns 2 and 3, the north-row groups
+       in the middle channel).
+     - serious
+     - The trunk, the advance structures and the leaf-root nets are routed, fixed and extracted together, and the
+       final tap and advance pass is judged on re-routed, re-extracted clock nets. Slow leaves are read for their
+       cause (``clkbuf_leaf_19_u_distributor.next_clk`` takes 178 ps at FF for 15 sinks and 17 fF).
+     - port registers against the mean at SS, TT and FF (sign-off's clocks check) and each column's register
+       spread on the extracted clock (the clock stage's ``clock_latency.rpt``)
+   * - DR-26
+     - Fourth review. The hand-off SDCs source a procedure from the sign-off command's install to place the port
+       budgets against the mean clock arrival. A chip team that reads the hand-off without that install cannot
+       read them.
+     - serious
+     - The hand-off SDCs carry the budgets as plain delays, with each corner's mean arrival written in by their
+       generator.
+     - the hand-off's SDC read test (``make handoff-sdc-test``), which reads each hand-off SDC in a plain OpenSTA
+       session with no other file sourced
+   * - DR-27
+     - Fourth review. The release run of 1.0 reused the build cache, so no stage from synthesis on was run from
+       committed files alone.
+     - serious
+     - The release run starts from an empty build folder and records each step's time.
+     - the release run's record (record *Release sign-off, 2026-12-26*), a release run from an empty build folder
+       with each step's time

@@ -23,7 +23,8 @@ Ports and budgets
 
 Every signal port is on the south edge on M5, bit 0 at the west end of its group. The ``ing_*`` ports are on the
 west half, for the gather engine, which abuts. The ``res_*`` ports are on the east half, for the node store,
-which is farther away. Budgets are the time left outside the block in ``func``, counted from the mean clock
+which is farther away. In release 1.0 ``clk`` and ``scan_clk`` lead the west group. The flow now places them at
+the middle of the edge, between the two groups, where the top's clock root stands. Budgets are the time left outside the block in ``func``, counted from the mean clock
 arrival at the port registers, for a BUFx2_ASAP7_75t_R driver and a 4 fF load. Every data port goes straight to or
 from a register.
 
@@ -90,6 +91,11 @@ Clocks
   817.8 to 1,076.1 ps after it at SS (own timing session on that extraction). Those spreads are the listed clock
   misses at the end of these notes. The top's Liberty views hold that insertion delay in their arcs (``clk`` to ``res_data[0]`` reads
   1,453 ps at SS in the top's SS view, for the smallest load and input slew).
+* The flow now builds the top with its second clock design (plan, section Clocks): ``clk`` and ``scan_clk`` move
+  to the middle of the south edge, between the ingress and result ports, and the tree is an H-tree from there.
+  On the extraction of its clock stage the top's registers reach their mean arrival 866.1 ps after ``clk`` at SS
+  (record *Top clock tree, second design*). That top has not been signed off or handed off, so every other
+  figure in these notes is release 1.0's.
 
 Reset
 -----
@@ -139,7 +145,7 @@ Abstract and views
 * ``make slice-gds`` writes the slice's GDS (``build/rtu_slice/6_final.gds``), netlist, SPEF and DEF; the
   SRAM cell in the GDS is empty, since the platform ships no layout for it.
 * ``make handoff-slice`` collects the slice's GDS, abstract, Liberty at SS, TT and FF, final netlist, SPEF
-  and the SDC of each mode (``func``, ``shift``) under ``build/handoff/rtu_slice`` with their checksums.
+  and one SDC for each mode and corner under ``build/handoff/rtu_slice`` with their checksums.
   ``make handoff-top`` does the same for the top under ``build/handoff/shama_rtu``, with its own abstract and
   Liberty written from its final database one corner a session (``flow/top_views.tcl``). ``make eco-handoff``
   collects both levels of the ECO revision under ``build/handoff/eco``: the ECO slice's own files, and for the
@@ -149,10 +155,169 @@ Abstract and views
   signal pins on the south edge on M5, in the interface specification's order (``make check-top-final``), and
   ``VDD`` and ``VSS`` on its M7 straps. Read from the views of the 22:56 ECO run of 2026-12-25 in a test of
   ``make eco-handoff``; the release run writes them again.
-* Each hand-off SDC is the project's mode SDC with the project's own sourced files written in. The port budgets
-  in it count from the mean clock arrival at the port registers, through ``at_mean_arrival``, a procedure that
-  the sign-off command's install provides (``source /opt/signoff/sdc.tcl``). Where that procedure is not there,
-  put the measured mean arrival above in its place.
+
+Hand-off SDCs
+-------------
+
+Each hand-off folder holds one SDC for every mode and corner, named after its level, mode and corner (for example
+``shama_rtu_func_SS.sdc``). Every file stands alone. It is the project's mode SDC with the project's own sourced
+files written in, and it sources nothing. The port budgets are plain ``set_input_delay`` and ``set_output_delay``
+values on the clock's edge, with that corner's mean clock arrival at the port registers written in as a number.
+For an input budget B and a mean arrival A the file holds ``-max`` B + A and ``-min`` A, and for an output budget it
+holds ``-max`` B - A and ``-min`` -A. The files set propagated clocks, so they hold only with the hand-off netlist
+and its SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode and clock
+     - Liberty read with it
+   * - ``rtu_slice_func_SS.sdc``, ``_TT``, ``_FF``
+     - ``func``, ``clk`` on ``clk``
+     - the kit's cells and ``fakeram7_64x256`` at that corner
+   * - ``rtu_slice_shift_SS.sdc``, ``_TT``, ``_FF``
+     - ``shift``, ``scan_clk`` on ``clk``
+     - the kit's cells and ``fakeram7_64x256`` at that corner
+   * - ``shama_rtu_func_SS.sdc``, ``_TT``, ``_FF``
+     - ``func``, ``clk`` on ``clk``
+     - the kit's cells and ``rtu_slice_SS.lib``, ``_TT`` or ``_FF`` of the same revision
+   * - ``shama_rtu_shift_SS.sdc``, ``_TT``, ``_FF``
+     - ``shift``, ``scan_clk`` on ``scan_clk``
+     - the kit's cells and ``rtu_slice_SS.lib``, ``_TT`` or ``_FF`` of the same revision
+
+``flow/handoff_sdc.tcl`` measures the mean arrival on the routed database and its SPEF, one corner a session,
+under the hand-off SDC itself with its budgets counted from the clock's edge, propagated clocks and the 5% derates.
+Every register clock pin counts, except those of the SRAMs and clock gates, at the midpoint of its early and late
+arrival at its active edge. The figures below come from ``make NUM_CORES=2 handoff-sdc eco-handoff-sdc``, run from
+14:55 to 15:17 UTC on 2026-12-26, and equal those of its run from 13:37 to 13:57. The ECO top is measured on its
+own database with the base top's SPEF, which is the SPEF it hands off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - revision
+     - mode
+     - SS
+     - TT
+     - FF
+     - registers
+   * - ``rtu_slice``
+     - base
+     - ``func``, ``shift``
+     - 359.205 ps
+     - 259.725 ps
+     - 205.301 ps
+     - 12,865
+   * - ``rtu_slice``
+     - ECO
+     - ``func``, ``shift``
+     - 358.891 ps
+     - 259.334 ps
+     - 204.856 ps
+     - 12,865
+   * - ``shama_rtu``
+     - base
+     - ``func``
+     - 1,129.342 ps
+     - 872.145 ps
+     - 710.796 ps
+     - 11,122
+   * - ``shama_rtu``
+     - base
+     - ``shift``
+     - 1,128.220 ps
+     - 871.280 ps
+     - 709.998 ps
+     - 11,122
+   * - ``shama_rtu``
+     - ECO
+     - ``func``
+     - 1,129.339 ps
+     - 872.143 ps
+     - 710.794 ps
+     - 11,122
+   * - ``shama_rtu``
+     - ECO
+     - ``shift``
+     - 1,128.218 ps
+     - 871.278 ps
+     - 709.995 ps
+     - 11,122
+
+Every figure agrees with the mean of the sink arrivals that the sign-off runs report for the same level, mode
+and corner to within 0.003 ps (slice timing of 04:37 and ECO slice 04:11, top rerun 05:34 and ECO top 06:25, all
+on 2026-12-26). The budgets are written against this plain mean arrival, a fixed number. Sign-off's own sessions
+place them against the clock pin of one register near the mean instead (``-reference_pin`` in their effective
+SDC, which also holds the 5% derates), so their reference is an arrival that sign-off derates. We have not
+compared port slacks between the two.
+
+In shift every clock gate takes ``test_mode`` on its SE pin, and with SE held at 1 the kit's gate arc (``when :
+"(ENA) + (!ENA * SE)"`` in ``asap7sc7p5t_SEQ``) passes no rising edge in OpenSTA, so a register behind a gate gets
+no clock. The shift SDCs therefore do not hold ``test_mode`` at its port, as the project's shift SDC does.
+``flow/handoff_sdc.tcl`` follows ``test_mode`` through its buffers and inverters and holds its value on every pin
+it reaches other than the gates' SE pins, written in the file as plain pin names:
+
+* at the top, the root mux's inputs (``u_clock_mux.u_mux/B2`` at 1 and, behind the inverter,
+  ``u_clock_mux.u_mux/A2`` at 0) and the eight slices' ``test_mode`` pins, with the SE pins of 310 gates free
+* at the slice, no pin, since ``test_mode`` reaches only the SE pins of 39 gates
+
+The root mux still selects ``scan_clk`` with its own arc, and every gate passes the clock. ``scan_en`` stays held
+at 1. The free ``test_mode`` port is bounded as a static control, as in the flow's SDCs: an input delay of 0 on
+``scan_clk``, a maximum delay of one ``scan_clk`` period without clock latency, and no hold check, because it
+changes only while both clocks are stopped.
+
+Each mode of the top leaves one clock port unused (``scan_clk`` in ``func``, ``clk`` in ``shift``). It reaches only
+the root mux, whose select the mode holds, so no path from it is timed. The project's mode SDCs
+(``constraints/shama_rtu_func.sdc`` and ``constraints/shama_rtu_shift.sdc``), which sign-off also reads, give that
+port the budget of the mode's other still inputs. We tried two other constraints in the shift SDC first, on the
+base top at SS, on 2026-12-26:
+
+* ``set_case_analysis 0`` on ``clk`` selects the mux's ``scan_clk`` arc for a clock stopped low only. It moved the
+  mean arrival from 1,128.220 ps to 1,127.503 ps (``flow/handoff_sdc.tcl`` run alone with ``LEVEL=shama_rtu
+  MODE=shift CORNERS=slow``, ending at 14:20 UTC).
+* ``create_clock`` on ``clk`` puts every register in OpenSTA's clock network of ``clk`` in spite of the held
+  select. The test's read script found 11,130 register pins with multiple clocks (``sta`` on that file, 14:22 UTC).
+
+A false path from the port would not help, since ``check_setup`` accepts only an input delay, a clock, a constant
+or a maximum delay from an input port. The new budget reaches no register, and no mean arrival above moved.
+Sign-off has not been run with the changed mode SDCs.
+
+Each file is read in a plain OpenSTA session with the hand-off netlist and Liberty and nothing else sourced
+(``make handoff-sdc-test`` and ``make eco-handoff-sdc-test``). A file fails on a ``source`` line, on any message
+from ``read_sdc`` or ``check_setup`` (an unmatched object, a port without a delay, an unconstrained endpoint), and
+on a session that does not finish. ``make handoff-sdc-test-fails`` reads five faulty copies of a slice SDC, each of
+which must fail on its own fault. One of them (``shift_port_hold``) is the SS shift file with ``test_mode`` held at
+its port again.
+
+We ran ``make -k handoff-sdc-test eco-handoff-sdc-test handoff-sdc-test-fails`` from 15:17 to 15:23 UTC on
+2026-12-26, after the rebuild. All 24 files of both revisions read cleanly, and every faulty case failed on its
+own fault (``shift_port_hold``: ``There are 21825 unconstrained endpoints``). The same command before the change
+(14:02 to 14:08) gave the first fault of each file as follows, the same in both revisions and at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - 14:02 run
+     - 15:17 run
+   * - ``rtu_slice_func_*``
+     - read cleanly
+     - read cleanly
+   * - ``rtu_slice_shift_*``
+     - 21,825 unconstrained endpoints
+     - read cleanly
+   * - ``shama_rtu_func_*``
+     - ``scan_clk`` without input delay
+     - read cleanly
+   * - ``shama_rtu_shift_*``
+     - ``clk`` without input delay, 16,022 unconstrained endpoints
+     - read cleanly
+
+In a plain ``sta`` session on the base slice's new SS shift file (15:24 UTC), a register behind the first clock gate
+(``u_aggregator/g_half[0].run0_capture[248]$_DFF_P_``) has setup paths on ``scan_clk`` both to and from it, where
+the old file found none. Sign-off itself and any timing of the hand-off files beyond this read were not run.
 
 Open items
 ----------

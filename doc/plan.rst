@@ -138,12 +138,27 @@ Clocks
 The cluster has one functional clock, ``clk``, at 0.937 ns (two-thirds of the HBM3 controller's
 1.6 GHz), with 28 ps of setup and 8 ps of hold uncertainty. ``scan_clk`` at 10 ns is used only to shift
 the scan chains. The wrapper ``rtu_clock_mux`` at the top's root selects ``scan_clk`` when ``test_mode``
-is 1, so both clocks share one tree. The top's tree balances to the eight slices' clock pins, using the
-insertion delay in each slice's timing view. The tree stage balances its delay chains on a global-route estimate,
-which on the routed top left the slices' clk pins 258 ps apart at SS. A balance on the extracted route
-(``flow/top_rebalance.tcl``: whole chain stages before each slice's clk pin, then at every leaf root and port leaf)
-is written for the top's ECO stage but switched off: on the final extraction it lined the slices up, yet left
-leaves up to 116 ps later than its own estimates, and the top came out worse (record *Top closure, 2026-12-25*, section ECO stage with the clock balance).
+is 1, so both clocks share one tree.
+
+The top's tree is designed from its floorplan. The clock ports and the root mux sit at the middle of the south
+edge, between the ingress and result ports. From a root buffer beside the mux an H-tree of BUFx24 repeaters runs
+along the strip on M6: the centre, a feed halfway to each half point, the two half points and one tap a column,
+about 111 um apart. Each tap stands under its column's riser, 30.6 um west of the slice's clk pin, where no other
+slice port lies, so every tap sees the same buffers, wire lengths and layers. The trunk and the taps' nets carry a
+wide rule (0.544 um at 0.144 um spacing). Each tap drives a foot buffer in the strip and, over the south slice on
+M7, a head buffer in the middle channel. Each of those runs through four delay buffers to a buffer beside its
+slice's clk pin, and carries a delay chain on which the leaf roots of its area hang. The stock builder makes only
+the trees below the leaf roots.
+
+The slices' pins lead the top's registers by the view's boundary latency, the middle of its input hold time and its
+clock-to-output delay (272 ps at SS, 175 ps at FF), rather than by its internal tree delay (359 ps at SS). That
+keeps the top registers inside the slice's hold window at both corners, since the slice's tree and the top's
+buffers do not scale alike from SS to FF. Each leaf root's tap is set on the average of its error at SS and FF.
+
+The tree stage balances the taps on global-route estimates. The clock stage (``flow/top_clock.tcl``) then routes
+the clock nets alone, before any signal net, extracts them in a session of its own, and sets the taps again on
+that extraction, routing and extracting each changed chain net again. The route stage times the clock on that
+extraction and the data on its global-route estimate.
 
 Modes:
 
@@ -229,7 +244,8 @@ east, and column register group c serves slices 2c and 2c+1 of one row. Its outl
 four slice widths and three channels of at most 12 um wide, twice as wide as tall, with the strip taking
 what the two rows leave of the height. The south row's ports face the strip. The north row's ports face
 the middle channel, where its column registers stand, and their buses run on M7 over the south row,
-which ends at M6. The channels between slices carry the clock branches and power only.
+which ends at M6. The channels between slices carry power only. The clock ports and the root mux stand at the
+middle of the south edge, between the ingress ports on the west half and the result ports on the east half.
 
 Power grid and IR drop
 ----------------------

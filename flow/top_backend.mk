@@ -3,7 +3,7 @@
 # stages. The slice views are read at every stage, so their content is part of every key: new views rerun the
 # whole back end even where the placed top is unchanged.
 TOP_BACKEND = build/top_backend
-TOP_BACKEND_INPUTS = flow/libraries.tcl constraints/shama_rtu.sdc \
+TOP_BACKEND_INPUTS = flow/libraries.tcl flow/shama_rtu/wire_rc.tcl constraints/shama_rtu.sdc \
     $(SLICE_VIEWS)/rtu_slice.lef $(SLICE_VIEWS)/rtu_slice_SS.lib $(SLICE_VIEWS)/rtu_slice_FF.lib
 
 # $(call top_stage,STAGE,SCRIPT,PREVIOUS STAGE,MORE INPUTS)
@@ -26,14 +26,19 @@ $(TOP_BACKEND)/place.odb: $(TOP_BACKEND)/place.key | build/shama_rtu/place.odb
 	@cp build/shama_rtu/place.odb $@
 
 $(eval $(call top_stage,scan,flow/top_scan.tcl,place,flow/scan_common.tcl))
-$(eval $(call top_stage,cts,flow/top_cts.tcl,scan,flow/top_checks.tcl flow/top_layers.tcl flow/slack.tcl))
-$(eval $(call top_stage,route,flow/top_route.tcl,cts,flow/route_checks.tcl flow/top_checks.tcl flow/top_guides.tcl \
-    flow/top_layers.tcl flow/slack.tcl))
+$(eval $(call top_stage,cts,flow/top_cts.tcl,scan,flow/top_checks.tcl flow/top_tree.tcl flow/top_layers.tcl flow/slack.tcl))
+
+# The clock stage routes the clock nets alone, sets the taps again on their extraction and keeps that extraction
+# (clock.spef) for the route stage's timing.
+$(eval $(call top_stage,clock,flow/top_clock.tcl,cts,flow/route_checks.tcl flow/top_checks.tcl flow/top_tree.tcl \
+    flow/top_layers.tcl flow/extract.tcl))
+$(TOP_BACKEND)/clock.spef: $(TOP_BACKEND)/clock.odb
+$(eval $(call top_stage,route,flow/top_route.tcl,clock,flow/route_checks.tcl flow/top_checks.tcl flow/top_guides.tcl \
+    flow/top_layers.tcl flow/slack.tcl flow/clock_spef_merge.py))
 $(eval $(call top_stage,detail,flow/top_detail.tcl,route))
 
-# The ECO stage times the routed top on its extracted parasitics and repairs what is left by incremental routing;
-# its balance of the clock tree on them (flow/top_rebalance.tcl) is switched off. With nothing to repair it passes
-# the database on unchanged.
+# The ECO stage times the routed top on its extracted parasitics and repairs what is left by incremental routing.
+# With nothing to repair it passes the database on unchanged.
 #
 # The extraction reruns when the detailed route's key or the extraction script's content changes, not their dates.
 $(TOP_BACKEND)/extract.key: $(TOP_BACKEND)/detail.key FORCE
@@ -44,7 +49,7 @@ $(TOP_BACKEND)/detail.spef: $(TOP_BACKEND)/extract.key | $(TOP_BACKEND)/detail.o
 	    { tail -20 $(TOP_BACKEND)/logs/extract.log; exit 1; }
 
 $(eval $(call top_stage,eco,flow/top_eco.tcl,detail,flow/route_checks.tcl flow/top_guides.tcl flow/top_layers.tcl \
-    flow/slack.tcl flow/top_checks.tcl flow/top_rebalance.tcl))
+    flow/slack.tcl flow/top_checks.tcl))
 $(TOP_BACKEND)/eco.odb: | $(TOP_BACKEND)/detail.spef
 
 # The guide check of the route stage, seen to fail: one guide added over a slice must be counted.
@@ -78,6 +83,16 @@ $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(FINAL)/6_final.gds
 	@echo "shama_rtu: gds"
 	$(call stream,shama_rtu,$(TOP_FINAL),$(TOP_STREAM_LEFS),$(TOP_STREAM_GDS),$(TOP_BACKEND)/logs/gds.log)
 
+# WIRE TABLE
+# The wire table (flow/shama_rtu/wire_rc.tcl) is fitted on the routed top against the SS extraction of its sign-off
+# run, and the estimate check compares the stages' estimates with that extraction. Both are run by hand after a
+# sign-off run of the top; the table's generator rewrites the table and runs/wire_correlation.csv.
+WIRE_SPEF ?= build/signoff/shama_rtu/parasitics/SS.spef
+wire-correlation: $(TOP_FINAL)/6_final.odb
+	@ODB=$< SPEF=$(WIRE_SPEF) $(OPENROAD) scripts/wire_correlation.tcl
+wire-estimate-check: $(TOP_FINAL)/6_final.odb
+	@ODB=$< SPEF=$(WIRE_SPEF) $(OPENROAD) scripts/wire_estimate_check.tcl
+
 # FLOORPLAN AND SCAN TARGETS ON THE ROUTED TOP
 check-top-final: $(TOP_FINAL)/6_final.odb
 	@LEVEL=shama_rtu ODB=$< $(OPENROAD) scripts/check_floorplan.tcl > $(TOP_BACKEND)/logs/check_floorplan.log 2>&1; \
@@ -85,9 +100,11 @@ check-top-final: $(TOP_FINAL)/6_final.odb
 	@ODB=$< $(OPENROAD) scripts/slvt_share.tcl > $(TOP_BACKEND)/logs/slvt_share.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|CHECK|SLVT)" $(TOP_BACKEND)/logs/slvt_share.log; exit $$status
 
-.PHONY: top-scan top-cts top-route top-detail top-eco top-final top-gds check-top-final check-guides-broken
+.PHONY: top-scan top-cts top-clock top-route top-detail top-eco top-final top-gds check-top-final check-guides-broken \
+    wire-correlation wire-estimate-check
 top-scan: $(TOP_BACKEND)/scan.odb
 top-cts: $(TOP_BACKEND)/cts.odb
+top-clock: $(TOP_BACKEND)/clock.odb
 top-route: $(TOP_BACKEND)/route.odb
 top-detail: $(TOP_BACKEND)/detail.odb
 top-eco: $(TOP_BACKEND)/eco.odb

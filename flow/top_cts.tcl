@@ -7,10 +7,9 @@ source flow/libraries.tcl
 read_db $build/scan.odb
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
+source flow/shama_rtu/wire_rc.tcl
 
-# The top's clock is estimated on M7 (12.5 ohm/um), the layer of its trunk and risers over the slices. The route
-# stage puts its leaves on M2 to M7.
-set_wire_rc -clock -layer M7
+# The clock's estimate is the wire table's figure for the trunk and risers of the routed top.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
 
@@ -18,15 +17,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set views build/rtu_slice/views
 source flow/top_checks.tcl
-
-proc microns {value} {
-    return [ord::dbu_to_microns $value]
-}
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
+source flow/top_tree.tcl
 
 # SLICE INSERTION DELAY
 # Each slice's view gives the delay from its clk pin to its registers as the max_clock_tree_path arcs of that pin
@@ -68,24 +59,7 @@ set south_bottom [microns [[[dict get $columns 0 south] getBBox] yMin]]
 set south_top [microns [[[dict get $columns 0 south] getBBox] yMax]]
 set north_bottom [microns [[[dict get $columns 0 north] getBBox] yMin]]
 set strip_bottom [microns [$core yMin]]
-set trunk_y [expr {($strip_bottom + $south_bottom) / 2}]
 set middle_y [expr {($south_top + $north_bottom) / 2}]
-
-# A register belongs to the column whose slices span its x, with the channels split halfway, and to the strip or the
-# middle channel by whether it lies north of the south row.
-proc area_of {y} {
-    return [expr {$y > $::south_top ? "middle" : "strip"}]
-}
-
-proc column_of {x} {
-    global columns
-    for {set j 0} {$j < 3} {incr j} {
-        if {$x < ([dict get $columns $j right] + [dict get $columns [expr {$j + 1}] left]) / 2} {
-            return $j
-        }
-    }
-    return 3
-}
 
 # SINKS
 # Every sink of the root net comes off it: the slices' clk pins, the clock gates and the registers and latches.
@@ -130,78 +104,156 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK
-# The trunk is a balanced tree of placed buffers along the strip: one buffer beside the clock mux, one in the middle
-# of the strip, one between each pair of columns and one tap under the middle of each column. Every tap sees the
-# same buffers and the same wire lengths from the centre.
-proc clock_buffer {name master x y input} {
-    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set net [odb::dbNet_create $::block ${name}_out]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-    return $net
+# An H-tree of placed BUFx24 repeaters from the clock mux at the middle of the south edge: a root buffer beside the
+# mux, the centre of the tree, a feed halfway to each half point, the two half points and one tap a column. Every
+# tap sees the same buffers, wire lengths and layers. The repeaters stand about 111 um apart, so that no strip stage
+# takes much more than 50 ps at SS.
+# Free positions between the supply straps of a layer: the intervals across the layer's direction that no VDD or
+# VSS shape takes inside the given window, each shrunk by the space a wide clock wire needs on either side.
+proc strap_gaps {layer_name low high window_low window_high clearance} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set taken {}
+    foreach name {VDD VSS} {
+        foreach swire [[$::block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne $layer || [$box isVia]} continue
+                if {$vertical} {
+                    lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] along_low along_high across_low across_high
+                } else {
+                    lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] along_low along_high across_low across_high
+                }
+                if {$along_high < [ord::microns_to_dbu $window_low] || $along_low > [ord::microns_to_dbu $window_high]} continue
+                lappend taken [list [microns $across_low] [microns $across_high]]
+            }
+        }
+    }
+    set gaps {}
+    set start $low
+    foreach interval [lsort -real -index 0 $taken] {
+        lassign $interval taken_low taken_high
+        if {$taken_low - $clearance > $start + $clearance} {
+            lappend gaps [list [expr {$start + $clearance}] [expr {$taken_low - $clearance}]]
+        }
+        set start [expr {max($start, $taken_high)}]
+    }
+    if {$high - $clearance > $start + $clearance} {
+        lappend gaps [list [expr {$start + $clearance}] [expr {$high - $clearance}]]
+    }
+    return $gaps
 }
 
+proc in_gaps {position gaps} {
+    foreach gap $gaps {
+        if {$position >= [lindex $gap 0] && $position <= [lindex $gap 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The trunk's wide rule (flow/top_clock.tcl) is 0.544 um, the widest entry of the M6 and M7 width tables, at twice
+# the 0.072 um spacing that the spacing tables give a wire of that width. A wire's centre line must stand this far
+# from any strap edge.
+set wide_clearance [expr {0.544 / 2 + 0.144}]
+
+# The trunk runs on M6 along the strip between two strap pairs, as near the strip's middle as the straps allow.
+set strip_left [microns [$core xMin]]
+set strip_right [microns [$core xMax]]
+set trunk_gaps [strap_gaps M6 $strip_bottom $south_bottom $strip_left $strip_right $wide_clearance]
+set trunk_y ""
+foreach gap $trunk_gaps {
+    set middle [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}]
+    if {$trunk_y eq "" || abs($middle - ($strip_bottom + $south_bottom) / 2) < abs($trunk_y - ($strip_bottom + $south_bottom) / 2)} {
+        set trunk_y $middle
+    }
+}
+if {$trunk_y eq ""} {
+    error "no gap between the M6 straps of the strip holds the wide trunk"
+}
+
+# Each tap stands under its riser, which climbs over the south slice on M7 a fixed distance west of the slice's clk
+# pin, so the taps keep the columns' pitch. Every other port of a slice lies east of its clk pin, so the riser stays
+# clear of the north row's buses: 4 um east of the pin, both west taps lost the wide rule to the buses' congestion in
+# the first global route of the tree (trial of 13:11 on 2026-12-26). The distance is the one nearest 30 um west of
+# the pin that is clear of the M7 straps in every column.
+set riser_gaps [strap_gaps M7 $strip_left $strip_right $south_bottom $north_bottom $wide_clearance]
+set riser_offset ""
+for {set step 0} {$step <= 200 && $riser_offset eq ""} {incr step} {
+    foreach offset [list [expr {-30.0 + 0.064 * $step}] [expr {-30.0 - 0.064 * $step}]] {
+        set clear 1
+        dict for {j column} $columns {
+            lassign [pin_centre [[dict get $column south] findITerm clk]] pin_x pin_y
+            if {![in_gaps [expr {$pin_x + $offset}] $riser_gaps]} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            set riser_offset $offset
+            break
+        }
+    }
+}
+if {$riser_offset eq ""} {
+    error "no riser position is clear of the M7 straps in every column"
+}
+dict for {j column} $columns {
+    lassign [pin_centre [[dict get $column south] findITerm clk]] pin_x pin_y
+    dict set columns $j tap [expr {$pin_x + $riser_offset}]
+}
+puts [format "trunk on M6 at y = %.3f um, risers %.3f um from the slices' clk pins" $trunk_y $riser_offset]
+
+# The mux moves to the middle of the south edge, between the two clock ports.
 set trunk_master BUFx24_ASAP7_75t_R
+set mux_x [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2}]
+$mux setLocation [ord::microns_to_dbu [expr {$mux_x - [microns [[$mux getMaster] getWidth]] / 2}]] [$core yMin]
+$mux setPlacementStatus PLACED
 lassign [pin_centre [$mux findITerm Y]] mux_x mux_y
-#
-# A repeater halves each trunk wire of more than 150 um: from the root to the centre (277 um), from the centre to
-# each half (221 um), and from each half to its far riser (162 um). Unbroken, those wires' far ends switched in up
-# to 359 ps at SS on the routed top of 11:52 on 2026-12-25, against the 320 ps limit, and 818 ps on a global-route
-# estimate. Every tap and riser still sees the same number of trunk buffers as its partner in the other half.
-set root_x [expr {$mux_x + 2}]
-set root_out [clock_buffer clock_root $trunk_master $root_x $mux_y $root]
-set centre_x [expr {([dict get $columns 0 centre] + [dict get $columns 3 centre]) / 2}]
-set feed_out [clock_buffer clock_trunk_feed $trunk_master [expr {($root_x + $centre_x) / 2}] $trunk_y $root_out]
-set centre_out [clock_buffer clock_trunk_centre $trunk_master $centre_x $trunk_y $feed_out]
-set tap_nets {}
-set halves {}
+set root_out [clock_buffer clock_root $trunk_master [expr {$mux_x + 2}] $mux_y $root]
+
+set half_x_of {}
 foreach {half first second} {west 0 1 east 2 3} {
-    set half_x [expr {([dict get $columns $first centre] + [dict get $columns $second centre]) / 2}]
-    set half_feed [clock_buffer clock_trunk_${half}_feed $trunk_master [expr {($centre_x + $half_x) / 2}] $trunk_y \
+    dict set half_x_of $half [expr {([dict get $columns $first tap] + [dict get $columns $second tap]) / 2}]
+}
+set centre_x [expr {([dict get $half_x_of west] + [dict get $half_x_of east]) / 2}]
+set centre_out [clock_buffer clock_trunk_centre $trunk_master $centre_x $trunk_y $root_out]
+set tap_nets {}
+foreach {half first second} {west 0 1 east 2 3} {
+    set half_x [dict get $half_x_of $half]
+    set feed_out [clock_buffer clock_trunk_${half}_feed $trunk_master [expr {($centre_x + $half_x) / 2}] $trunk_y \
         $centre_out]
-    set half_out [clock_buffer clock_trunk_$half $trunk_master $half_x $trunk_y $half_feed]
-    dict set half_x_of $first $half_x
-    dict set half_x_of $second $half_x
+    set half_out [clock_buffer clock_trunk_$half $trunk_master $half_x $trunk_y $feed_out]
     foreach j [list $first $second] {
-        dict set tap_nets $j [clock_buffer clock_tap_$j $trunk_master [dict get $columns $j centre] $trunk_y $half_out]
-        dict set halves $j $half_out
+        set tap_net [clock_buffer clock_tap_$j $trunk_master [dict get $columns $j tap] $trunk_y $half_out]
+        dict set tap_nets $j $tap_net
     }
 }
 
 # COLUMN BRANCHES
-# Each tap feeds a delay of four buffers and then a buffer beside the south slice's clk pin. A riser, whose M7 wire
-# climbs over the south slice to a buffer in the middle channel, does the same for the north slice's pin. The riser
-# hangs one level higher, on the trunk buffer before the tap, because its 220 um of wire put the north pins 121 ps
-# after the south ones at SS. The registers' leaf roots hang on delay chains that start at the tap and at the
-# middle-channel buffer. The four buffers before each slice pin let a leaf start earlier than its slice: the leaf
-# trees and the gates alone took longer than the slices' boundary latency.
-set slice_master BUFx12_ASAP7_75t_R
+# Each tap drives two branch buffers, one at the foot of its riser in the strip and one at its head in the middle
+# channel, and each branch runs through four delay buffers to a buffer beside its slice's clk pin. The leaf roots of
+# the strip hang on a delay chain from the foot buffer, those of the middle channel on one from the head buffer. The
+# four delay buffers let a leaf start earlier than its slice, since the leaf trees and the gates alone take longer
+# than the slices' boundary latency. Both rows of a column have the same advance on their registers, and the
+# head buffer sees its tap only the riser's wire later than the foot buffer.
+set branch_master BUFx12_ASAP7_75t_R
 set chain_master BUFx4_ASAP7_75t_R
 set slice_delay 4
 set branches {}
 dict for {j column} $columns {
     set tap [dict get $tap_nets $j]
+    set tap_x [dict get $column tap]
     foreach side {south north} {
         set slice [dict get $column $side]
         set name [$slice getName]
         set pin [$slice findITerm clk]
         lassign [pin_centre $pin] pin_x pin_y
         if {$side eq "south"} {
-            set start $tap
+            set start [clock_buffer clock_foot_$j $branch_master $tap_x [expr {$south_bottom - 3}] $tap]
             set area strip
             set chain_y [expr {$trunk_y + 3}]
         } else {
-            set riser_x [expr {$pin_x + 4}]
-            set riser_feed [dict get $halves $j]
-            if {abs($riser_x - [dict get $half_x_of $j]) > 150} {
-                set riser_feed [clock_buffer clock_riser_feed_$j $trunk_master \
-                    [expr {($riser_x + [dict get $half_x_of $j]) / 2}] $trunk_y $riser_feed]
-            }
-            set riser [clock_buffer clock_riser_$j $trunk_master $riser_x [expr {$south_bottom - 3}] $riser_feed]
-            set start [clock_buffer clock_middle_$j $slice_master [expr {$pin_x + 4}] [expr {$pin_y - 3}] $riser]
+            set start [clock_buffer clock_head_$j $branch_master $tap_x [expr {$pin_y - 3}] $tap]
             set area middle
             set chain_y [expr {$middle_y - 2}]
         }
@@ -210,7 +262,7 @@ dict for {j column} $columns {
             set net [clock_buffer clock_slice_delay_${name}_$k $chain_master [expr {$pin_x - 2 * ($k + 1)}] \
                 [expr {$pin_y - 3}] $net]
         }
-        $pin connect [clock_buffer clock_slice_$name $slice_master $pin_x [expr {$pin_y - 3}] $net]
+        $pin connect [clock_buffer clock_slice_$name $branch_master $pin_x [expr {$pin_y - 3}] $net]
         dict set branches $j $area [dict create start $start x [dict get $column centre] y $chain_y slice $slice]
     }
 }
@@ -270,15 +322,6 @@ proc port_gate {gate} {
         }
     }
     return 0
-}
-
-proc port_class {class} {
-    return [expr {$class >= 9}]
-}
-
-# Stages of the delay chain that a class starts ahead of the free registers.
-proc gate_depth {class} {
-    return [expr {$class == 9 ? 0 : $class % 10}]
 }
 
 set leaf_master BUFx16f_ASAP7_75t_R
@@ -358,27 +401,6 @@ proc build_chain {j area} {
             $input connect [lindex $nets [dict get $taps $key]]
         }
     }
-}
-
-# A leaf root and the clones that the builder may make of it to split its sinks.
-proc leaf_root_cells {name} {
-    global block
-    set cells [list [$block findInst $name]]
-    foreach inst [$block getInsts] {
-        if {[regexp {^clone_\d+_(clock_leaf_.*)$} [$inst getName] -> original] && $original eq $name} {
-            lappend cells $inst
-        }
-    }
-    return $cells
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
 }
 
 proc build_chains {} {
@@ -474,8 +496,8 @@ foreach inst [$block getInsts] {
 
 # The builder sizes its wires with the clock's wire estimate, but the leaves route on the signal layers, mostly M2
 # and M3. Built on the M7 estimate, a BUFx16f of column 2's gate leaf drove 12 to 14 pins spread over 200 um.
-# It builds on the mean of M2 and M3 instead.
-set_wire_rc -clock -resistance 4.13e-02 -capacitance 1.69e-01
+# It builds on the mean of the wire table's M2 and M3 instead.
+set_wire_rc -clock -resistance 3.11e-02 -capacitance 1.63e-01
 
 # The builder splits the list at spaces and looks each name up as it stands, escapes included, so the names are
 # passed joined rather than as a Tcl list, whose braces it would keep.
@@ -484,7 +506,7 @@ set_wire_rc -clock -resistance 4.13e-02 -capacitance 1.69e-01
 # the global route.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_R} \
     -sink_clustering_enable -sink_clustering_size 15 -sink_clustering_max_diameter 30 -no_obstruction_aware
-set_wire_rc -clock -layer M7
+source flow/shama_rtu/wire_rc.tcl
 foreach item $held {
     lassign $item inst status
     $inst setPlacementStatus $status
@@ -591,63 +613,6 @@ proc reroute {script} {
     estimate_parasitics -global_routing
 }
 
-# ARRIVALS
-# Arrival of clk at a pin, late at SS and early at FF, in ps.
-proc clock_arrival {pin corner side} {
-    set vertex [lindex [$pin vertices] 0]
-    set paths [$vertex path_iterator rise $side]
-    set found ""
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene] && $scene eq $corner} {
-            set found [expr {1e12 * [$path arrival]}]
-        }
-    }
-    $paths finish
-    if {$found eq ""} {
-        error "no $side arrival of clk at [get_full_name $pin] at $corner"
-    }
-    return $found
-}
-
-# Registers by column and area, as lists of clock pins.
-proc register_pins {} {
-    set groups {}
-    foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-        lassign [pin_centre [$inst findITerm CLK]] x y
-        dict lappend groups [list [column_of $x] [area_of $y]] \
-            [get_pins [$inst getName]/CLK]
-    }
-    return $groups
-}
-
-# Mean, earliest and latest arrival of the registers, for each column and area and for all, and each slice's pin plus
-# its view latency, at one corner.
-proc arrivals {corner side} {
-    global branches view_latency
-    sta::worst_slack_cmd max
-    set result {}
-    set all {}
-    dict for {group pins} [register_pins] {
-        set values [lmap pin $pins {clock_arrival $pin $corner $side}]
-        lappend all {*}$values
-        dict set result $group [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
-    }
-    dict set result all [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
-        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $all]]
-    dict for {j sides} $branches {
-        dict for {area branch} $sides {
-            set slice [[dict get $branch slice] getName]
-            dict set result $slice [expr {[clock_arrival [get_pins $slice/clk] $corner $side] + \
-                [dict get $view_latency $corner]}]
-        }
-    }
-    return $result
-}
-
 # TAPS
 # Each pass reads the arrivals at both corners and moves every leaf root by the whole stages by which the mean of
 # its registers misses its slice's pin plus boundary latency, averaged over SS and FF, two stages at most in the
@@ -656,130 +621,10 @@ proc arrivals {corner side} {
 # registers at FF; balanced at FF, 130 to 180 ps before them at SS. The average leaves about half of that at each
 # corner, inside the hold window of the boundary. No leaf root hangs on the tap itself, whose other loads are the
 # slices' pins. The stage delay is measured along the chains. The passes end when no leaf root moves.
-proc leaf_registers {net} {
-    set found {}
-    if {$net eq "NULL"} {
-        return {}
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[string match ICG* [$master getName]]} {
-            lappend found {*}[leaf_registers [[$inst findITerm GCLK] getNet]]
-        } elseif {[$master isSequential]} {
-            lappend found [get_pins [$inst getName]/CLK]
-        } elseif {[string match BUF* [$master getName]]} {
-            lappend found {*}[leaf_registers [[$inst findITerm Y] getNet]]
-        }
-    }
-    return $found
-}
-
-# Mean arrival of each leaf root's registers less its slice's pin plus boundary latency, or for the port registers
-# and port gates less the mean of all registers, in ps, at one corner. That mean moves a little with every pass,
-# since the other leaves move too, so the port leaves get passes of their own once the others are settled.
-proc leaf_errors {corner side} {
-    global leaf_roots branches view_latency
-    sta::worst_slack_cmd max
-    set result {}
-    set targets {}
-    dict for {j sides} $branches {
-        dict for {area branch} $sides {
-            set slice [[dict get $branch slice] getName]
-            dict set targets $slice \
-                [expr {[clock_arrival [get_pins $slice/clk] $corner $side] + [dict get $view_latency $corner]}]
-        }
-    }
-    set mean [lindex [dict get [arrivals $corner $side] all] 0]
-    dict for {key name} $leaf_roots {
-        lassign $key j area class
-        set slice [[dict get $branches $j $area slice] getName]
-        set target [expr {[port_class $class] ? $mean : [dict get $targets $slice]}]
-        set values {}
-        foreach root [leaf_root_cells $name] {
-            foreach pin [leaf_registers [[$root findITerm Y] getNet]] {
-                lappend values [clock_arrival $pin $corner $side]
-            }
-        }
-        if {[llength $values]} {
-            dict set result $key [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target}]
-        }
-    }
-    return $result
-}
-
-proc stage_delay {corner side} {
-    global branches taps leaf_roots
-    sta::worst_slack_cmd max
-    set sum 0.0
-    set stages 0
-    dict for {j sides} $branches {
-        foreach area [dict keys $sides] {
-            set last -1
-            dict for {key tap} $taps {
-                if {[lindex $key 0] == $j && [lindex $key 1] eq $area && $tap > $last} {
-                    set last $tap
-                    set leaf [dict get $leaf_roots $key]
-                }
-            }
-            if {$last < 1} continue
-            set sum [expr {$sum + [clock_arrival [get_pins $leaf/A] $corner $side] - \
-                [clock_arrival [get_pins clock_delay_${j}_${area}_0/A] $corner $side]}]
-            incr stages $last
-        }
-    }
-    return [expr {$sum / $stages}]
-}
-
-# A move changes the load of its chain stage, and so the delay of every leaf below it, by more than the average stage
-# delay that the moves are judged by. Where the passes then swing about the balance, the taps of the pass with the
-# smallest worst leaf are taken. With ports set, only the port leaves move, and only they are judged.
-proc balance {passes ports} {
-    global taps
-    for {set pass 1} {$pass <= $passes} {incr pass} {
-        set stage [expr {([stage_delay slow max] + [stage_delay fast min]) / 2}]
-        set slow_errors [leaf_errors slow max]
-        set fast_errors [leaf_errors fast min]
-        set limit [expr {$pass <= 4 && !$ports ? 2 : 1}]
-        set before $taps
-        set moved 0
-        set worst 0.0
-        set lines {}
-        dict for {key slow_late} $slow_errors {
-            set fast_late [dict get $fast_errors $key]
-            set tap [dict get $taps $key]
-            lappend lines [format "  leaf %-14s SS %+7.1f FF %+7.1f ps at tap %2d" [join $key { }] $slow_late $fast_late $tap]
-            if {$ports && ![port_class [lindex $key 2]]} continue
-            set late [expr {($slow_late + $fast_late) / 2}]
-            set worst [expr {max($worst, abs($late))}]
-            set move [expr {max(-$limit, min($limit, round($late / $stage)))}]
-            if {$move != 0 && $tap - $move >= 1} {
-                dict set taps $key [expr {$tap - $move}]
-                incr moved
-            }
-        }
-        puts [format "%s pass %d: %.1f ps a stage, worst leaf %.1f ps from its target on average, %d leaf roots moved" \
-            [expr {$ports ? "port" : "leaf"}] $pass $stage $worst $moved]
-        puts [join $lines "\n"]
-        if {$pass == 1 || $worst < $best_worst} {
-            set best_worst $worst
-            set best_taps $before
-            set best_pass $pass
-        }
-        if {!$moved} break
-        reroute {
-            build_chains
-            detailed_placement
-        }
-    }
-    if {$taps ne $best_taps} {
-        puts [format "taps of pass %d taken back (worst leaf %.1f ps)" $best_pass $best_worst]
-        set taps $best_taps
-        reroute {
-            build_chains
-            detailed_placement
-        }
+proc retap {} {
+    reroute {
+        build_chains
+        detailed_placement
     }
 }
 
@@ -811,39 +656,6 @@ read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# LATENCY AT THE SLICES
-proc report_latency {file} {
-    global branches view_latency
-    set out [open $file w]
-    foreach {corner side} {slow max fast min} {
-        set result [arrivals $corner $side]
-        lassign [dict get $result all] mean early late count
-        puts $out [format "%s (%s): %d registers, mean %.1f, earliest %.1f, latest %.1f ps, spread %.1f ps" \
-            $corner $side $count $mean $early $late [expr {$late - $early}]]
-        puts $out [format "  %-14s %6s %9s %9s %9s %9s" group count mean earliest latest "vs mean"]
-        dict for {key value} $result {
-            if {$key eq "all" || [string match u_slice* $key]} continue
-            lassign $value group_mean group_early group_late group_count
-            puts $out [format "  %-14s %6d %9.1f %9.1f %9.1f %+9.1f" "column [join $key { }]" $group_count \
-                $group_mean $group_early $group_late [expr {$group_mean - $mean}]]
-        }
-        puts $out [format "  %-9s %8s %8s %8s %9s %11s" slice "clk pin" latency total "vs mean" "vs its row"]
-        dict for {j sides} $branches {
-            dict for {area branch} $sides {
-                set slice [[dict get $branch slice] getName]
-                set total [dict get $result $slice]
-                set row_mean [lindex [dict get $result [list $j $area]] 0]
-                puts $out [format "  %-9s %8.1f %8.1f %8.1f %+9.1f %+11.1f" $slice \
-                    [expr {$total - [dict get $view_latency $corner]}] [dict get $view_latency $corner] $total \
-                    [expr {$total - $mean}] [expr {$total - $row_mean}]]
-            }
-        }
-    }
-    close $out
-    set channel [open $file]
-    puts [read $channel]
-    close $channel
-}
 report_latency $reports/cts_latency_route.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -6,7 +6,7 @@ file mkdir $reports
 source flow/libraries.tcl
 read_db $build/detail.odb
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M4
+source flow/shama_rtu/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 source flow/route_checks.tcl
@@ -179,55 +179,6 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
 
     est::set_parasitics_src placement
     global_route -start_incremental
-
-    # CLOCK BALANCE
-    # The tree can be balanced again on its extracted route (flow/top_rebalance.tcl) before any repair, since the
-    # repairs judge every path by the clock arrivals; the new chain buffers are then legalized with every other
-    # cell locked. On chain C's route of 16:50 on 2026-12-25 the balance lined the slices up on the final extraction
-    # (clk pins within 41.1 ps of each other at SS, was 258.3 ps), but it left most leaves of the strip in columns 0
-    # and 1 47 to 116 ps later at SS than its estimates said, and the final database (ECO run of 22:56) was worse
-    # than without it: setup -100.6 against -88.8 ps at SS, hold -88.8 against -6.6 ps at SS and -60.6 against
-    # -49.0 ps at FF. It stays off until that difference is understood (runs/top_closure.rst).
-    set balance_clock 0
-    set rebalance_nets {}
-    if {$balance_clock} {
-        source flow/top_rebalance.tcl
-        set clock_before [llength [$block getInsts]]
-        rebalance_clock
-        set added_chain {}
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[dict exists $rebalance_cells [$inst getName]]} {
-                lappend added_chain $inst [$inst getLocation]
-            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        set chain_drag 0
-        foreach {inst location} $added_chain {
-            lassign $location x0 y0
-            lassign [$inst getLocation] x1 y1
-            set chain_drag [expr {max($chain_drag, abs($x1 - $x0) + abs($y1 - $y0))}]
-            $inst setPlacementStatus FIRM
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    est::estimate_parasitic_net [get_nets [$net getName]]
-                }
-            }
-        }
-        note $summary [format "clock balance: %d chain buffers added, %d removed, %d clock nets changed, chain buffers\
-            legalized within %.2f um" [dict size $rebalance_cells] \
-            [expr {$clock_before + [dict size $rebalance_cells] - [llength [$block getInsts]]}] \
-            [dict size $rebalance_nets] [ord::dbu_to_microns $chain_drag]]
-        puts "after the clock balance, extracted but for the changed clock nets"
-        report_corner_slack $summary
-    }
 
     # FROZEN CELLS
     # Cells on the clock nets only and the clock nets are marked do-not-touch. Registers, clock gates and the slices
@@ -458,14 +409,6 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
         }
     }
     set touched [dict merge $touched $cut_on_pin]
-
-    # Clock nets that the balance changed.
-    foreach name [dict keys $rebalance_nets] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            dict set touched $name $net
-        }
-    }
 
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {

@@ -9,7 +9,9 @@
 # M2 to M7, the trunk's first net ran 263 um on M2 and the trunk's centre buffer saw a slew of 862 ps (limit 320).
 # With M4 to M7 the route of that tree (00:24 trial) still had no overflow, the trunk ran on M6, and before repair
 # setup at SS went from -134.5 to -102.8 ps and hold from -86.2 / -84.4 to -51.0 / -51.3 ps (SS / FF).
-set_routing_layers -signal M2-M8 -clock M4-M7
+# The trunk, taps and risers carry the wide rule on M6 and M7 only, so the clock's layers are those two: on M4 and M5
+# the router would take the rule's wires at a track's cost and lay the trunk there.
+set_routing_layers -signal M2-M8 -clock M6-M7
 set_global_routing_layer_adjustment M8 1.0
 
 # The reserve follows the congestion map. On the seeded placement's tree (19:58) two-round routes left 1,049

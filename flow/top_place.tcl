@@ -7,6 +7,7 @@ proc global_placement {args} {
     global seed_cells seed_names
     set seed_names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
     source flow/shama_rtu/place_seed.tcl
+    uplevel #0 source flow/shama_rtu/wire_rc.tcl
     seedless_global_placement {*}$args
     foreach inst $seed_cells {
         $inst setPlacementStatus PLACED

@@ -4,11 +4,11 @@ set reports $build/reports
 file mkdir $reports
 
 source flow/libraries.tcl
-read_db $build/cts.odb
+read_db $build/clock.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M7
+source flow/shama_rtu/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set block [ord::get_db_block]
@@ -20,88 +20,6 @@ set layers {M1 M2 M3 M4 M5 M6 M7 M8}
 
 # LAYERS
 source flow/top_layers.tcl
-
-# FAR SINKS OF THE DELAY CHAINS
-# The tree builder may split a leaf root's registers and put the copy near the far ones: on the 19:58 tree the copy
-# of column 2's gate leaf stood 318 um from its chain stage, and on the 00:24 trial's route its input slew was 473 ps
-# (limit 320). A chain stage's sink that lies more than 150 um from it moves to the nearest chain of its area, on
-# the stage whose output the clock reaches closest to the sink's own arrival at SS on the tree stage's estimates, so
-# that the balance of the tree stage holds. Moving it to the same stage instead (00:41 route) put its registers
-# 115 ps early, and hold before repair went from -51.0 to -163.3 ps at SS.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -max
-proc clock_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set paths [$vertex path_iterator rise max]
-    set found ""
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene] && $scene eq "slow"} {
-            set found [expr {1e12 * [$path arrival]}]
-        }
-    }
-    $paths finish
-    if {$found eq ""} {
-        error "no late arrival of clk at [get_full_name $pin] at SS"
-    }
-    return $found
-}
-proc distance {a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-# Chain stages by area and column: {area {column {stage instance ...}}}.
-set chains {}
-foreach inst [$block getInsts] {
-    if {[regexp {^clock_delay_(\d+)_([a-z]+)_(\d+)$} [$inst getName] -> column area stage]} {
-        dict set chains $area $column $stage $inst
-    }
-}
-set far_limit [ord::microns_to_dbu 150]
-set far {}
-dict for {area columns} $chains {
-    dict for {column stages} $columns {
-        dict for {stage inst} $stages {
-            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-                if {[$iterm isInputSignal] && [distance $inst [$iterm getInst]] > $far_limit} {
-                    lappend far [list $area $column $inst $iterm]
-                }
-            }
-        }
-    }
-}
-foreach item $far {
-    lassign $item area column inst iterm
-    set sink [$iterm getInst]
-    set pin [get_pins [$sink getName]/[[$iterm getMTerm] getName]]
-    set arrival [clock_arrival $pin]
-    set nearest ""
-    dict for {other stages} [dict get $chains $area] {
-        set first [lindex [dict values $stages] 0]
-        if {$nearest eq "" || [distance $first $sink] < [distance [lindex [dict values [dict get $chains $area $nearest]] 0] $sink]} {
-            set nearest $other
-        }
-    }
-    set best ""
-    dict for {stage candidate} [dict get $chains $area $nearest] {
-        set error [expr {abs([clock_arrival [get_pins [$candidate getName]/Y]] - $arrival)}]
-        if {$best eq "" || $error < $best_error} {
-            set best $candidate
-            set best_error $error
-        }
-    }
-    $iterm disconnect
-    $iterm connect [[$best findITerm Y] getNet]
-    puts [format "far sink %s (clk at %.1f ps) moved from %s (%.1f um) to %s (%.1f um, its output at %.1f ps)" \
-        [$sink getName] $arrival [$inst getName] [ord::dbu_to_microns [distance $inst $sink]] [$best getName] \
-        [ord::dbu_to_microns [distance $best $sink]] [clock_arrival [get_pins [$best getName]/Y]]]
-}
-puts "far chain sinks moved: [llength $far]"
-# The moves invalidate the estimates of the nets they touch; estimating again clears them, or the repair below stops
-# on an inconsistent parasitics state (EST-0104).
-estimate_parasitics -placement
 
 # CLOCK NET RULES
 # The tree builder gives the root net of every tree it builds a double-spacing rule, 656 nets at the top, most of
@@ -141,12 +59,26 @@ set overflow [read_overflow $reports/route_congestion.log $layers]
 # TIMING ON THE ROUTED CLOCK
 # The SDC is read again on global-route parasitics, so that the port budgets count from the mean arrival on these
 # routes.
+# The clock nets were routed and extracted in the clock stage, and the global route leaves them as they are. The
+# estimate leaves a net with wires and no global route unannotated, and reading a SPEF drops every estimate, so the
+# estimate is written out and merged with the clock's extraction (flow/clock_spef_merge.py) before it is read. The
+# resizer's own updates of the nets that it changes are still global-route estimates.
+proc route_parasitics {} {
+    global build
+    estimate_parasitics -global_routing -spef_file $build/route_estimate.spef
+    foreach corner {slow fast} {
+        puts [exec python3 flow/clock_spef_merge.py $build/route_estimate_$corner.spef $build/clock.spef \
+            $build/route_timing_$corner.spef]
+        read_spef -corner $corner $build/route_timing_$corner.spef
+    }
+}
+
 proc global_route_timing {} {
     set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
+    route_parasitics
     read_sdc constraints/$::level.sdc
     set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
+    route_parasitics
 }
 global_route_timing
 set summary $reports/route_timing.rpt

@@ -8,7 +8,7 @@ source flow/scan_common.tcl
 read_db $build/place.odb
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M7
+source flow/shama_rtu/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set db [ord::get_db]

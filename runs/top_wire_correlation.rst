@@ -534,21 +534,15 @@ The check has not passed on any input.
 Use in the stages
 -----------------
 
-A stage that wants the table sources it after the platform's figures and leaves out its own
-``set_wire_rc -clock -layer M7``, which would replace the table's clock line with the M7 figure:
-
-::
-
-    source $platform/setRC.tcl
-    source flow/shama_rtu/wire_rc.tcl
-
-Since the table fails the check, the stages stay on the platform's figures for now. The worst slew nets need slew
-margin, or segments that the extraction splits, rather than a layer figure.
+The top's placement, scan, tree, clock, route and ECO stages source the table after the platform's figures, and
+no longer set a clock wire figure of their own (``make wire-correlation`` and ``make wire-estimate-check`` run the
+two scripts on the routed top and the SS extraction of its sign-off run). The table changes the figures little,
+and the check fails with it as without it, for the cause above. The first top built with the table is the one of
+the second clock design (record *Top clock tree, second design*), which has not been extracted whole yet.
 
 Not done
 --------
 
-- No flow stage was changed and none sources the table.
 - Only SS was compared. One extraction serves every corner, so the figures hold at FF and TT, but no delay there
   was compared.
 - No ``-placement`` comparison was run, since every routed net has guides.

@@ -29,8 +29,9 @@ if {$level eq "rtu_slice"} {
     set aspect_target 2.0
     set utilization_range {}
     set edge_groups {
-        {clk scan_clk rst_n gather_rst_n test_mode scan_en scan_in scan_out ing_valid ing_kind ing_dest ing_type ing_data
-         ing_credit ing_active ing_error}
+        {rst_n gather_rst_n test_mode scan_en scan_in scan_out ing_valid ing_kind ing_dest ing_type ing_data ing_credit
+         ing_active ing_error}
+        {clk scan_clk}
         {res_valid res_ready res_dest res_data}
     }
 }

@@ -7,11 +7,15 @@ set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 
 # ORDER
-# Every port is on the south edge, bit 0 first in each bus: the clocks, reset, test ports and the ingress link
-# centred on the west half, the result port on the east half.
+# Every port is on the south edge, bit 0 first in each bus: reset, test ports and the ingress link centred on the
+# west half, the result port on the east half, and the two clocks at the middle, where the tree's root is. The
+# clock ports' BUFx2 driver cannot drive a long feed to a root at the strip's centre.
 set west_groups {
-    clk scan_clk rst_n gather_rst_n test_mode scan_en scan_in scan_out
+    rst_n gather_rst_n test_mode scan_en scan_in scan_out
     ing_valid ing_kind ing_dest ing_type ing_data ing_credit ing_active ing_error
+}
+set middle_groups {
+    clk scan_clk
 }
 set east_groups {
     res_valid res_ready res_dest res_data
@@ -30,7 +34,8 @@ foreach port [get_ports *] {
 # Pins stand six M5 tracks apart.
 set track 0.048
 set pitch [expr {6 * $track}]
-foreach {groups centre} [list $west_groups [expr {$width / 4}] $east_groups [expr {3 * $width / 4}]] {
+foreach {groups centre} [list $west_groups [expr {$width / 4}] $middle_groups [expr {$width / 2}] \
+    $east_groups [expr {3 * $width / 4}]] {
     set ports {}
     foreach group $groups {
         if {![dict exists $found $group]} {

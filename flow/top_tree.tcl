@@ -1,0 +1,282 @@
+# GEOMETRY
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A register belongs to the column whose slices span its x, with the channels split halfway, and to the strip or the
+# middle channel by whether it lies north of the south row.
+proc area_of {y} {
+    return [expr {$y > $::south_top ? "middle" : "strip"}]
+}
+
+proc column_of {x} {
+    global columns
+    for {set j 0} {$j < 3} {incr j} {
+        if {$x < ([dict get $columns $j right] + [dict get $columns [expr {$j + 1}] left]) / 2} {
+            return $j
+        }
+    }
+    return 3
+}
+
+# BUFFERS
+proc clock_buffer {name master x y input} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $::block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# LEAF CLASSES
+proc port_class {class} {
+    return [expr {$class >= 9}]
+}
+
+# Stages of the delay chain that a class starts ahead of the free registers.
+proc gate_depth {class} {
+    return [expr {$class == 9 ? 0 : $class % 10}]
+}
+
+# A leaf root and the clones that the builder may make of it to split its sinks.
+proc leaf_root_cells {name} {
+    global block
+    set cells [list [$block findInst $name]]
+    foreach inst [$block getInsts] {
+        if {[regexp {^clone_\d+_(clock_leaf_.*)$} [$inst getName] -> original] && $original eq $name} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# ARRIVALS
+# Arrival of clk at a pin, late at SS and early at FF, in ps.
+proc clock_arrival {pin corner side} {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise $side]
+    set found ""
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene] && $scene eq $corner} {
+            set found [expr {1e12 * [$path arrival]}]
+        }
+    }
+    $paths finish
+    if {$found eq ""} {
+        error "no $side arrival of clk at [get_full_name $pin] at $corner"
+    }
+    return $found
+}
+
+# Registers by column and area, as lists of clock pins.
+proc register_pins {} {
+    set groups {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+        lassign [pin_centre [$inst findITerm CLK]] x y
+        dict lappend groups [list [column_of $x] [area_of $y]] \
+            [get_pins [$inst getName]/CLK]
+    }
+    return $groups
+}
+
+# Mean, earliest and latest arrival of the registers, for each column and area and for all, and each slice's pin plus
+# its view latency, at one corner.
+proc arrivals {corner side} {
+    global branches view_latency
+    sta::worst_slack_cmd max
+    set result {}
+    set all {}
+    dict for {group pins} [register_pins] {
+        set values [lmap pin $pins {clock_arrival $pin $corner $side}]
+        lappend all {*}$values
+        dict set result $group [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+    }
+    dict set result all [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $all]]
+    dict for {j sides} $branches {
+        dict for {area branch} $sides {
+            set slice [[dict get $branch slice] getName]
+            dict set result $slice [expr {[clock_arrival [get_pins $slice/clk] $corner $side] + \
+                [dict get $view_latency $corner]}]
+        }
+    }
+    return $result
+}
+
+proc leaf_registers {net} {
+    set found {}
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            lappend found {*}[leaf_registers [[$inst findITerm GCLK] getNet]]
+        } elseif {[$master isSequential]} {
+            lappend found [get_pins [$inst getName]/CLK]
+        } elseif {[string match BUF* [$master getName]]} {
+            lappend found {*}[leaf_registers [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+# Mean arrival of each leaf root's registers less its slice's pin plus boundary latency, or for the port registers
+# and port gates less the mean of all registers, in ps, at one corner. That mean moves a little with every pass,
+# since the other leaves move too, so the port leaves get passes of their own once the others are settled.
+proc leaf_errors {corner side} {
+    global leaf_roots branches view_latency
+    sta::worst_slack_cmd max
+    set result {}
+    set targets {}
+    dict for {j sides} $branches {
+        dict for {area branch} $sides {
+            set slice [[dict get $branch slice] getName]
+            dict set targets $slice \
+                [expr {[clock_arrival [get_pins $slice/clk] $corner $side] + [dict get $view_latency $corner]}]
+        }
+    }
+    set mean [lindex [dict get [arrivals $corner $side] all] 0]
+    dict for {key name} $leaf_roots {
+        lassign $key j area class
+        set slice [[dict get $branches $j $area slice] getName]
+        set target [expr {[port_class $class] ? $mean : [dict get $targets $slice]}]
+        set values {}
+        foreach root [leaf_root_cells $name] {
+            foreach pin [leaf_registers [[$root findITerm Y] getNet]] {
+                lappend values [clock_arrival $pin $corner $side]
+            }
+        }
+        if {[llength $values]} {
+            dict set result $key [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target}]
+        }
+    }
+    return $result
+}
+
+proc stage_delay {corner side} {
+    global branches taps leaf_roots
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set stages 0
+    dict for {j sides} $branches {
+        foreach area [dict keys $sides] {
+            set last -1
+            dict for {key tap} $taps {
+                if {[lindex $key 0] == $j && [lindex $key 1] eq $area && $tap > $last} {
+                    set last $tap
+                    set leaf [dict get $leaf_roots $key]
+                }
+            }
+            if {$last < 1} continue
+            set sum [expr {$sum + [clock_arrival [get_pins $leaf/A] $corner $side] - \
+                [clock_arrival [get_pins clock_delay_${j}_${area}_0/A] $corner $side]}]
+            incr stages $last
+        }
+    }
+    return [expr {$sum / $stages}]
+}
+
+# BALANCE
+# Each script gives its own retap, which brings the tree to the taps in $taps and updates the parasitics.
+# A move changes the load of its chain stage, and so the delay of every leaf below it, by more than the average stage
+# delay that the moves are judged by. Where the passes then swing about the balance, the taps with the smallest
+# worst leaf are taken, among those judged: each pass judges the taps that the last one set, and a last judgement
+# follows the last pass. With ports set, only the port leaves move, and only they are judged. A leaf root moves by
+# at most first_limit stages a pass in the first four passes, and by one after.
+proc balance {passes ports {first_limit 2}} {
+    global taps
+    for {set pass 1} {$pass <= $passes + 1} {incr pass} {
+        set stage [expr {([stage_delay slow max] + [stage_delay fast min]) / 2}]
+        set slow_errors [leaf_errors slow max]
+        set fast_errors [leaf_errors fast min]
+        set limit [expr {$pass <= 4 && !$ports ? $first_limit : 1}]
+        set next $taps
+        set moved 0
+        set worst 0.0
+        set lines {}
+        dict for {key slow_late} $slow_errors {
+            set fast_late [dict get $fast_errors $key]
+            set tap [dict get $taps $key]
+            lappend lines [format "  leaf %-14s SS %+7.1f FF %+7.1f ps at tap %2d" [join $key { }] $slow_late $fast_late $tap]
+            if {$ports && ![port_class [lindex $key 2]]} continue
+            set late [expr {($slow_late + $fast_late) / 2}]
+            set worst [expr {max($worst, abs($late))}]
+            set move [expr {max(-$limit, min($limit, round($late / $stage)))}]
+            if {$move != 0 && $tap - $move >= 1} {
+                dict set next $key [expr {$tap - $move}]
+                incr moved
+            }
+        }
+        if {$pass == 1 || $worst < $best_worst} {
+            set best_worst $worst
+            set best_taps $taps
+            set best_pass $pass
+        }
+        if {$pass > $passes} {
+            puts [format "%s judgement after pass %d: %.1f ps a stage, worst leaf %.1f ps from its target on average" \
+                [expr {$ports ? "port" : "leaf"}] $passes $stage $worst]
+            puts [join $lines "\n"]
+            break
+        }
+        puts [format "%s pass %d: %.1f ps a stage, worst leaf %.1f ps from its target on average, %d leaf roots moved" \
+            [expr {$ports ? "port" : "leaf"}] $pass $stage $worst $moved]
+        puts [join $lines "\n"]
+        if {!$moved} break
+        set taps $next
+        retap
+    }
+    if {$taps ne $best_taps} {
+        puts [format "taps judged at pass %d taken back (worst leaf %.1f ps)" $best_pass $best_worst]
+        set taps $best_taps
+        retap
+    }
+}
+
+# LATENCY REPORT
+proc report_latency {file} {
+    global branches view_latency
+    set out [open $file w]
+    foreach {corner side} {slow max fast min} {
+        set result [arrivals $corner $side]
+        lassign [dict get $result all] mean early late count
+        puts $out [format "%s (%s): %d registers, mean %.1f, earliest %.1f, latest %.1f ps, spread %.1f ps" \
+            $corner $side $count $mean $early $late [expr {$late - $early}]]
+        puts $out [format "  %-14s %6s %9s %9s %9s %9s" group count mean earliest latest "vs mean"]
+        dict for {key value} $result {
+            if {$key eq "all" || [string match u_slice* $key]} continue
+            lassign $value group_mean group_early group_late group_count
+            puts $out [format "  %-14s %6d %9.1f %9.1f %9.1f %+9.1f" "column [join $key { }]" $group_count \
+                $group_mean $group_early $group_late [expr {$group_mean - $mean}]]
+        }
+        puts $out [format "  %-9s %8s %8s %8s %9s %11s" slice "clk pin" latency total "vs mean" "vs its row"]
+        dict for {j sides} $branches {
+            dict for {area branch} $sides {
+                set slice [[dict get $branch slice] getName]
+                set total [dict get $result $slice]
+                set row_mean [lindex [dict get $result [list $j $area]] 0]
+                puts $out [format "  %-9s %8.1f %8.1f %8.1f %+9.1f %+11.1f" $slice \
+                    [expr {$total - [dict get $view_latency $corner]}] [dict get $view_latency $corner] $total \
+                    [expr {$total - $mean}] [expr {$total - $row_mean}]]
+            }
+        }
+    }
+    close $out
+    set channel [open $file]
+    puts [read $channel]
+    close $channel
+}
