@@ -266,7 +266,7 @@ The sign-off run of 20:41 ended in ``SIGNOFF FAIL`` with no failing figure, beca
 ``routing`` and ``drc``. Once those rows were removed, and then the ``record`` row, the run of 22:35 with
 ``--record`` ended ``SIGNOFF PASS rtu_slice-eco: 30 passed``, and its figures are in ``runs/signoff.csv``. The
 slice ECO is signed off, and its whole run in the release run of 2026-12-26 ended ``SIGNOFF PASS rtu_slice-eco:
-31 passed``. The top's ECO revision keeps the base top's listed misses; its run is in the record *Release sign-off,
+31 passed``. The top's ECO revision keeps the base top's misses; its run is in the record *Release sign-off,
 2026-12-26*.
 
 Verification

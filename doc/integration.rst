@@ -13,9 +13,9 @@ Release 1.0 is not signed off. The slice is signed off in both revisions (base: 
 ``--record`` of 16:22 on 2026-12-25, on the 05:52 database; ECO: 21:42 on 2026-12-25; both SIGNOFF PASS). The top
 is routed with no overflow and no detailed-route violation, repaired by the ECO stage, and has a final database,
 GDS and views (chain C, final database of 18:05 on 2026-12-25, record *Top closure, 2026-12-25*, section Chain C's ECO stage and final database). Its whole run passes IR
-drop, lvs, drc and routing and stays open on timing, slew and clock skew, which are listed misses in
+drop, lvs, drc and routing and stays open on timing, slew and clock skew, which are open rows of
 ``signoff/pending``. The top's ECO revision keeps the base top's layout and tree, and its own run of 06:15 on
-2026-12-26 is open on the same listed misses (28 checks passed). The open items that matter to integration are
+2026-12-26 is open on the same misses (28 checks passed). The open items that matter to integration are
 at the end of these notes.
 
 Ports and budgets
@@ -327,8 +327,8 @@ Each is a row of ``signoff/pending`` with its figure.
 * The routed top misses setup (-88.8 ps at SS, 147 endpoints), hold (-49.0 ps at FF, -6.6 ps at SS, output hold
   -8.0 ps at FF on ``res_data[211]``), port-register skew (87.2 ps from the mean at SS against 46.85 ps), one
   register clock pin's slew (197.1 ps at TT) and 72 slew limits at SS on the north row's bus nets (chain C,
-  whole run of 18:20 on 2026-12-25). They are listed misses after four attempts at the top's tree
-  (record *Top closure, 2026-12-25*). The cause is in the tree: its delay chains are balanced on global-route estimates
+  whole run of 18:20 on 2026-12-25). They stay open after four attempts at the first tree, which count as one approach
+  (record *Top closure, 2026-12-25*), and the second clock design is under way. The cause is in the tree: its delay chains are balanced on global-route estimates
   that miss the extracted trunk's delay, so the columns' clocks end up to 264 ps apart.
 * Flat timing across the hierarchy misses setup and hold at the top and across the slices' edges (``make
   flat-timing``); inside the slices every session passes.

@@ -596,6 +596,32 @@ misses), the ECO top's run (a fault of the Makefile stopped it before it started
 Both slice runs ended in SIGNOFF PASS. Both top runs were started again at 5884eff at 05:16. Record: *Release
 sign-off, 2026-12-26*.
 
+Top, second clock design
+------------------------
+
+On 2026-12-26 the top was built again with its second clock design, in a checkout of its own at eight threads
+(record *Top clock tree, second design*). Placement, scan and the tree stage ran by make from 13:06 to 13:35, the
+clock stage from 13:52 to 15:34 with its trials, the route stage from 15:34 to 16:06 and the detailed route from
+16:07, the later stages outside make. Setup and hold are on the data nets' global-route estimate with the clock's
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS / TNS at SS (ps)
+     - hold FF / SS (ps)
+     - overflow
+     - hold buffers
+   * - 2026-12-26 13:06 second clock design (work tree of 01a2927 with the flow of 4b148b6)
+     - clock stage: 2,290 clock nets routed alone, 0 violations, taps set in two passes on the extraction (registers
+       866.1 ps after clk at SS, spread 216.9 ps); route stage 0 overflow, 1,665 cells added in two repair rounds
+     - -208.2 / -12,514.7 (before repair); -41.3 / -273.1 (after repair)
+     - -30.2 / -78.4 (before repair); +15.0 / +22.8 (after repair)
+     - 0 on every layer; no guide in a slice's obstruction (0 of 554,723)
+     - not counted
+
 Pictures
 --------
 

@@ -1,0 +1,191 @@
+Top clock tree, second design
+=============================
+
+The first trunk ran minimum-width wire from a root 277 um west of the strip's centre, and its four recorded
+attempts missed setup, hold, port skew and slew (record *Top closure, 2026-12-25*). The second design moves the
+clock ports and the root mux to the middle of the south edge, builds a mirror-symmetric H-tree from there to one
+tap a column, and routes and extracts the clock nets before the signal route (doc/plan.rst, section Clocks). All
+times are UTC on 2026-12-26. The runs were made in a checkout of their own, with its own build folder, at eight
+threads. Placement, scan and the tree stage ran by make (13:06 to 13:35). The clock stage, the route stage and
+the later stages ran as ``LEVEL=shama_rtu BUILD=build/top_backend openroad -threads 8 -exit -no_init SCRIPT``.
+
+Faults met on the way
+---------------------
+
+Each of these stopped a trial, and the fix is in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what happened
+     - fix
+   * - clock nets routed alone on chain C's tree, 13:05
+     - with the 45,607 data nets special, pin access crashed (``double free or corruption``)
+     - data nets special only for the global route, and plain again, without guides, for the detailed route,
+       which then routes only the guided clock nets (2,240 nets, 0 violations after 3 rounds, 21 min at four
+       threads)
+   * - tree stage, 13:11
+     - with the risers 4 um east of the slices' clk pins, the global router took the wide rule off the taps of
+       both west columns to relieve the north row's buses (``GRT-0273``)
+     - risers 30.6 um west of the clk pins, where no slice port lies
+   * - tree stage, 13:23
+     - ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (1053, 37) usage=65043 limit=3400``
+       at once, with the rule on the trunk, a fault of the router's soft rules
+     - the rule is given after the clock's global route, before its detailed route
+   * - tree stage, 13:33
+     - ``STA-0341 incomplete command at end of file``: the stage's script was edited while the stage ran, and the
+       timer reads a script line by line
+     - run again unchanged at 13:35
+   * - clock stage, 13:52
+     - ``[ERROR DRT-0222] Pin clock_delay_2_strip_8/Y is not visited by any guide``: a tap move left the last
+       stage of a chain with no load, a net of one pin
+     - unloaded stages are cut off the chain's end
+   * - clock stage from its first route, 14:11
+     - ``[ERROR DRT-0206] checkConnectivity error`` on 124 clock nets: the extraction in the session had dropped
+       the router's patches
+     - each extraction runs in a session of its own (``flow/extract.tcl``) on the database as written
+
+Two more findings came from tests on chain C's tree routed alone (13:45 to 14:05). After the signal route, the
+estimate leaves every net with wires and no global route unannotated: the first slice's clk pin read 418.7 ps at
+SS, against 704.6 ps on the clock's extraction. And ``read_spef`` drops every estimate: with the clock's SPEF read
+after the estimate, 46,178 drivers were unannotated. So the route stage writes its estimate as a SPEF, merges the
+clock's extraction into it (``flow/clock_spef_merge.py``) and reads the merge: 571 drivers unannotated (ports),
+the slice pin at 705.0 ps.
+
+Trunk and taps on the extraction
+--------------------------------
+
+The clock stage (13:52 to 15:34 with its trials, the last from the stage's first route) routed 2,290 clock nets
+with no overflow and no router violation, and set the taps in two passes on the extraction (from
+``build/top_backend/reports/clock_taps.rpt``, output of each buffer, ps after the ``clk`` port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - SS
+     - FF
+   * - ``clock_root``
+     - 81.2
+     - 35.2
+   * - ``clock_trunk_centre``
+     - 143.1
+     - 70.9
+   * - ``clock_trunk_west_feed``, ``east_feed``
+     - 207.3, 202.1
+     - 108.3, 104.4
+   * - ``clock_trunk_west``, ``east``
+     - 270.3, 267.1
+     - 145.1, 142.8
+   * - ``clock_tap_0`` to ``3``
+     - 351.5, 331.2, 335.0, 330.6
+     - 194.1, 179.6, 182.8, 179.7
+   * - ``clock_foot_0`` to ``3``
+     - 400.2, 383.4, 383.8, 379.7
+     - 219.6, 207.6, 208.4, 205.4
+   * - ``clock_head_0`` to ``3``
+     - 445.0, 426.8, 432.6, 429.4
+     - 251.8, 239.4, 243.6, 241.6
+
+The trunk's stages take 59 to 81 ps at SS, not the 50 ps aimed at. The extraction rules (``rcx_patterns.rules``)
+hold one width per layer, so a 0.544 um wire extracts as a minimum-width one: the riser of column 0, 214.1 um of
+M7 at 0.544 um in the database, extracts as one resistor of 2,678 ohm, 12.5 ohm/um. Sign-off extracts with the
+same rules, so the wide rule buys spacing and nothing else, and a shorter stage needs more repeaters. The head
+buffers, at the top of the risers, see their tap 43 to 50 ps later than the foot buffers at SS, so the north row's
+slices and column registers sit about 45 ps after the south row's.
+
+Registers on the extraction, SS (``clock_latency_first.rpt`` before the passes, ``clock_latency.rpt`` after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree stage's estimate
+     - extraction, before the passes
+     - extraction, after
+   * - mean register arrival
+     - 1,071.6 ps
+     - 839.1 ps
+     - 866.1 ps
+   * - spread of all registers
+     - 349.8 ps
+     - 267.5 ps
+     - 216.9 ps
+   * - slices' clk pins
+     - 722.3 to 972.7 ps
+     - 573.9 to 644.2 ps
+     - 573.9 to 644.2 ps
+   * - worst leaf root from its target, mean of SS and FF
+     - 23.6 ps (port pass)
+     - 89.1 ps
+     - 60.4 ps
+
+The tree stage's estimate carried the minimum-width riser and a provisional M7 figure (18.9 ohm/um, 0.33 fF/um),
+so it put the north row 190 ps after the south row. The passes swing: a move changes the load of its chain stage
+and so every leaf below it, so the second pass's moves left the worst leaf at 64.7 ps and were taken back. At FF the
+leaves sit 35 to 60 ps before their slices' pins plus the view's latency, where SS has them within 30 ps, since
+the top's buffers speed up more from SS to FF than the slice's tree.
+
+Route
+-----
+
+The route stage (15:34 to 16:06) read the clock stage's database, in which the 2,288 clock nets already have wires.
+The global router routed the data nets alone and left the clock nets as they were, with no overflow on any layer,
+no guide above M7 and none in a slice's obstruction (0 of 554,723). Timing reads the merged SPEF: the data nets'
+global-route estimate and the clock's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup WNS / TNS at SS (ps)
+     - hold at SS / FF (ps)
+     - cells added
+   * - before repair
+     - -208.2 / -12,514.7
+     - -78.4 / -30.2
+     - –
+   * - after repair round 1
+     - -0.3 / -0.3
+     - +22.8 / +13.1
+     - 1,566
+   * - after repair round 2 (the stage's result)
+     - -41.3 / -273.1
+     - +22.8 / +15.0
+     - 99
+
+Chain C's route stage ended at -19.6 ps and -4.9 ps at FF on its estimates, which then missed the extraction by
+159 ps. The second round, which the setup miss of 0.3 ps started, left setup worse after its incremental route.
+The worst path runs from the distributor into ``u_column2.dist_data[83]`` in the middle channel, with the launch
+clock 888.5 ps and the capture clock 680.7 ps after the port (derated): its capture register sits behind column 2's
+gated port leaf of the middle channel, which the passes left 90 ps early at SS. One pin is over the slew limit at SS
+on the estimate (``wire22210/A``, 370.9 ps).
+
+The detailed route started at 16:07 on the route stage's database.
+
+Layout of the tree
+------------------
+
+``shama_rtu_clock_tree.png`` is the clock stage's own picture of the clock wiring (``clock_tree.png``), with the
+four risers over the south row and the ports at the south edge, the clock ports at its middle.
+
+.. image:: shama_rtu_clock_tree.png
+
+What was not run or not met
+---------------------------
+
+- The trunk's 50 ps a stage, the 0.85 ns register arrival (866.1 ps at SS on the extraction) and port registers
+  within 46.85 ps of the mean are not met on the clock stage's extraction.
+- TT was not timed in the flow. The unshared clock path of the worst cross-column path and the hold cells among the
+  1,665 cells that the route stage added were not counted, and the new top was not signed off.
+- The clock stage's passes were run from its first route by a copy of the stage's script that starts from that
+  route's database, outside make. The stage run from the tree stage by make has not been run whole.
+- The committed tree stage differs from the one of this trial (13:35) in two ways, and has not been run since:
+  its balance now judges the taps of its last pass too, and it reads the wire table where the trial read a
+  provisional M7 figure.
+
+What the figures point to next: the trunk needs repeaters closer than 111 um, since the wide rule does not shorten
+a stage in this extraction; the north row needs the riser's 45 ps in its own branch, or the south row's branch
+needs it too; and the tap passes should keep each leaf root's best judged tap rather than a whole pass's taps,
+since one leaf's move shifts its neighbours on the chain.

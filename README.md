@@ -11,13 +11,14 @@ per destination. It is built in ASAP7 for 1.067 GHz at the SS corner (0.63 V, 10
 ![routed slice](runs/rtu_slice_final.png)
 
 The routed slice (final database of 05:50 on 2026-12-24, `make slice-gds` at b7216af), cells coloured by unit,
-SRAMs in grey. The routed top (chain C, final database of 18:05 on 2026-12-25) is in `runs/shama_rtu_final.png`.
+SRAMs in grey. The routed top (chain C, final database of 18:05 on 2026-12-25) is in `runs/shama_rtu_final.png`, and
+the clock wiring of the second clock design (clock stage of 2026-12-26) in `runs/shama_rtu_clock_tree.png`.
 
 Release 1.0
 -----------
 
 Release 1.0 is the commit whose message begins "Release 1.0". **The design is not signed off**: the top misses
-setup, hold, port-register skew and slew, which stand as listed misses after their attempts. Its figures come from
+setup, hold, port-register skew and slew, which stay open. Its figures come from
 the release run, `make signoff` of commit 0a34bab in a clean checkout from 03:32 to 05:37 on 2026-12-26, and from
 the two top sign-off runs that followed it at 5884eff from 05:16, after two faults of the Makefile had stopped them
 in the release run (record *Release sign-off, 2026-12-26*).
@@ -35,25 +36,48 @@ Closed:
 
 Open, each a row of `signoff/pending` with its figure:
 
-- `shama_rtu:slack`, `shama_rtu:clocks`, `shama_rtu:electrical`: listed misses. The top's run of 05:16 ended
+- `shama_rtu:slack`, `shama_rtu:clocks`, `shama_rtu:electrical`: open, with chain C's figures as the best so far.
+  The first trunk's four tree attempts count as one approach, and the second clock design is under way (below).
+  The top's run of 05:16 ended
   `SIGNOFF OPEN shama_rtu (not signed off): 26 passed; open: slack, clocks, electrical, record`, and it passes
   drc, lvs, routing, ir, grid, power, levels and every function check.
 - `shama_rtu:record`: no recorded figures for the top, since its run does not pass.
 - `shama_rtu-eco:slack`, `clocks`, `electrical`, `record`: the ECO top keeps the base top's layout and tree, and
-  carries its listed misses. Its run of 06:15 (`make eco-signoff-top` at 5884eff, the first was stopped at 05:44
+  carries its misses. Its run of 06:15 (`make eco-signoff-top` at 5884eff, the first was stopped at 05:44
   when the machine ran out of memory) ended `SIGNOFF OPEN shama_rtu-eco (not signed off): 28 passed; open: slack,
   clocks, electrical, record` at 07:49.
 - `flat_timing`: flat timing across the hierarchy misses at the top and across the slices' edges.
+- `wire_estimate`: the wire table's estimate check misses the extraction by more than 10%.
 
 Timing through an SRAM rests on its typical-only view, so it is an estimate.
+
+After release 1.0
+-----------------
+
+The flow now builds the top with its second clock design (doc/plan.rst, section Clocks): `clk`, `scan_clk` and the
+root mux at the middle of the south edge, an H-tree on M6 to one tap a column, and a clock stage
+(`flow/top_clock.tcl`, `make top-clock`) that routes and extracts the clock nets before the signal route and sets
+the taps on that extraction. A trial of it ran from placement through the route stage on 2026-12-26 (record *Top
+clock tree, second design*). That top has not been detailed-routed whole, extracted or signed off, so the release
+figures above are still chain C's, built by the release commit. Also since the release:
+
+- The hand-off SDCs stand alone, one a level, mode and corner, and `make handoff-sdc-test` reads every one cleanly
+  in a plain OpenSTA session (run of 15:17 on 2026-12-26). The two top mode SDCs gained a budget on the stopped
+  clock port, and sign-off has not been run with them.
+- The wire table of the routed top (`flow/shama_rtu/wire_rc.tcl`) is read by every top stage, but its estimate check
+  fails, because the extraction lumps a long wire's coupling at its far end (record *Top wire RC correlation*).
+- The north row's slew misses were read on the extraction: coupling between the buses, not length or detour, sets
+  them. A fix was tried outside the stages and is not in the flow (record *Top: north row buses over the south
+  row*).
+- The limits carry the die-area goals of the locked limits (44,630 um2 a slice, 447,540 um2 at the top).
 
 Targets
 -------
 
 | target (specification) | measured | run and commit |
 |---|---|---|
-| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice +48.6 ps, ECO slice +50.5 ps; top -88.8 ps in func, distributor to column 3 (264 ps of clock skew against the path), listed miss | release run, 0a34bab; top run of 05:16, 5884eff |
-| hold at FF, 8 ps uncertainty | slice +0.9 ps, ECO slice +5.1 ps; top -49.0 ps at FF, -6.6 ps at SS, output hold -8.0 ps at FF, listed miss | release run, 0a34bab; top run of 05:16, 5884eff |
+| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice +48.6 ps, ECO slice +50.5 ps; top -88.8 ps in func, distributor to column 3 (264 ps of clock skew against the path), open | release run, 0a34bab; top run of 05:16, 5884eff |
+| hold at FF, 8 ps uncertainty | slice +0.9 ps, ECO slice +5.1 ps; top -49.0 ps at FF, -6.6 ps at SS, output hold -8.0 ps at FF, open | release run, 0a34bab; top run of 05:16, 5884eff |
 | a destination every 2048 / MACS cycles | 171 cycles at MACS 12, (171 - 1) x 12 = 2040, goal 2047 | bench `test=workload` in the release run, 0a34bab |
 | one edge per cycle | 100% of cycles accept a packet | bench `test=workload` in the release run, 0a34bab |
 | 27,000 cells a slice, 17,000 at the top (estimates) | slice 47,437 synthesized, 56,624 placed; top 27,699 synthesized; the plan corrects the estimates to 48,500 and 27,000 | release run (synthesized), 0a34bab; 06:29 slice run on 2026-12-24 (placed) |
@@ -99,9 +123,10 @@ Commands
 | `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the slice through placement with its checks and their failure cases, the four-state reset run, and early sign-off of both levels |
 | `make slice`, `make top` | synthesis, floorplan, macros, pins, power grid and placement of each level, with the timing report |
 | `make slice-gds`, `make slice-views` | the slice's scan, clock tree, global and detailed route, final database and GDS; its abstract LEF and Liberty views, one corner a session |
-| `make top-cts`, `make top-route`, `make top-detail`, `make top-eco`, `make top-gds` | the top's scan, clock tree, global route, detailed route, ECO stage on the extracted route, final database and GDS (the final database is made from the ECO stage while `TOP_FINAL_SOURCE = eco`, its default, and straight from the detailed route with `TOP_FINAL_SOURCE=detail`); `make check-guides-broken` shows the route stage's guide check failing on one guide added over a slice |
+| `make top-cts`, `make top-clock`, `make top-route`, `make top-detail`, `make top-eco`, `make top-gds` | the top's scan, clock tree, clock route with the taps set on its extraction, global route, detailed route, ECO stage on the extracted route, final database and GDS (the final database is made from the ECO stage while `TOP_FINAL_SOURCE = eco`, its default, and straight from the detailed route with `TOP_FINAL_SOURCE=detail`); `make check-guides-broken` shows the route stage's guide check failing on one guide added over a slice |
 | `make eco`, `make eco-top-gds`, `make eco-signoff-top` | the ECO revision: patched RTL and bench, synthesis, the window compare built on the routed base slice, GDS, views, cell count, stall reserve, scan shift, ungrouped cases and the slice's sign-off run; the top's ECO database (the base top's layout on the ECO slice's abstract) and GDS, and its sign-off run |
-| `make handoff-slice`, `make handoff-top`, `make eco-handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of each level under `build/handoff`, and of the ECO revision's levels under `build/handoff/eco` |
+| `make handoff-slice`, `make handoff-top`, `make eco-handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and one stand-alone SDC a mode and corner of each level under `build/handoff`, and of the ECO revision's levels under `build/handoff/eco`; `make handoff-sdc-test` and `make eco-handoff-sdc-test` read each SDC in a plain OpenSTA session, and `make handoff-sdc-test-fails` shows that test failing on its cases |
+| `make wire-correlation`, `make wire-estimate-check` | the wire table fitted on the routed top against its sign-off extraction, and the estimates of the trunk stages and the worst slew nets against that extraction |
 | `make signoff` | every level from a clean checkout, the sign-off command on both levels of both revisions, our own checks and the hand-off of both revisions, two steps at a time in the order of their results (`SIGNOFF_JOBS`), each logged in `build/signoff/steps`; the last line counts the steps that failed |
 | `make check-flow` | floorplan, pin, scan, SLVT and stall-reserve checks on both placed levels |
 | `make scan-sim-slice`, `make scan-sim-top`, `make flat-timing`, `make reset-sim`, `make stall-final`, `make check-scan-in-path`, `make eco-trial`, `make ir-split` | our own checks: scan shift simulation of each level, flat timing across the hierarchy, four-state reset run, stall reserve on the routed slice, the proof behind the top's cut scan_in paths, ECO trial placement, IR split |
