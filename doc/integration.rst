@@ -282,7 +282,9 @@ base top at SS, on 2026-12-26:
 
 A false path from the port would not help, since ``check_setup`` accepts only an input delay, a clock, a constant
 or a maximum delay from an input port. The new budget reaches no register, and no mean arrival above moved.
-Sign-off has not been run with the changed mode SDCs.
+With the changed mode SDCs, sign-off's sdc, constrained and exceptions checks pass on chain C's database
+(``signoff run signoff/shama_rtu.toml --only sdc,constrained,exceptions``, 16:11 to 16:31 on 2026-12-26). Its
+whole run has not been repeated with them.
 
 Each file is read in a plain OpenSTA session with the hand-off netlist and Liberty and nothing else sourced
 (``make handoff-sdc-test`` and ``make eco-handoff-sdc-test``). A file fails on a ``source`` line, on any message

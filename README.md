@@ -63,7 +63,8 @@ figures above are still chain C's, built by the release commit. Also since the r
 
 - The hand-off SDCs stand alone, one a level, mode and corner, and `make handoff-sdc-test` reads every one cleanly
   in a plain OpenSTA session (run of 15:17 on 2026-12-26). The two top mode SDCs gained a budget on the stopped
-  clock port, and sign-off has not been run with them.
+  clock port, and sign-off's sdc, constrained and exceptions checks pass with them on chain C's database
+  (`signoff run --only sdc,constrained,exceptions`, 16:11 to 16:31 on 2026-12-26).
 - The wire table of the routed top (`flow/shama_rtu/wire_rc.tcl`) is read by every top stage, but its estimate check
   fails, because the extraction lumps a long wire's coupling at its far end (record *Top wire RC correlation*).
 - The north row's slew misses were read on the extraction: coupling between the buses, not length or detour, sets
