@@ -602,7 +602,7 @@ Top, second clock design
 On 2026-12-26 the top was built again with its second clock design, in a checkout of its own at eight threads
 (record *Top clock tree, second design*). Placement, scan and the tree stage ran by make from 13:06 to 13:35, the
 clock stage from 13:52 to 15:34 with its trials, the route stage from 15:34 to 16:06 and the detailed route from
-16:07, the later stages outside make. Setup and hold are on the data nets' global-route estimate with the clock's
+16:07 (46 violations after its seventh pass at 18:28, not finished then), the later stages outside make. Setup and hold are on the data nets' global-route estimate with the clock's
 extraction.
 
 .. list-table::

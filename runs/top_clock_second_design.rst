@@ -162,7 +162,9 @@ clock 888.5 ps and the capture clock 680.7 ps after the port (derated): its capt
 gated port leaf of the middle channel, which the passes left 90 ps early at SS. One pin is over the slew limit at SS
 on the estimate (``wire22210/A``, 370.9 ps).
 
-The detailed route started at 16:07 on the route stage's database.
+The detailed route started at 16:07 on the route stage's database and was still running when this record was
+written (18:28): 35,740 violations after its first pass (37 min), then 4,027, 2,376, 307, 76 and 46. Its end, the
+extraction of the whole top and timing on it were not reached in this session.
 
 Layout of the tree
 ------------------

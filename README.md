@@ -57,7 +57,8 @@ After release 1.0
 The flow now builds the top with its second clock design (doc/plan.rst, section Clocks): `clk`, `scan_clk` and the
 root mux at the middle of the south edge, an H-tree on M6 to one tap a column, and a clock stage
 (`flow/top_clock.tcl`, `make top-clock`) that routes and extracts the clock nets before the signal route and sets
-the taps on that extraction. A trial of it ran from placement through the route stage on 2026-12-26 (record *Top
+the taps on that extraction. A trial of it ran from placement through the route stage on 2026-12-26, and its detailed route had 46 violations
+left and was still running at 18:28 (record *Top
 clock tree, second design*). That top has not been detailed-routed whole, extracted or signed off, so the release
 figures above are still chain C's, built by the release commit. Also since the release:
 
