@@ -138,6 +138,10 @@ check-flow: check-flow-rtu_slice check-flow-shama_rtu
 # Every check must fail on a broken copy of the placed slice, with each of the findings expected of it.
 FLOW_CASES = tests/cases/flow
 CASES = build/rtu_slice/cases
+# The wide-wire scripts' cases are small databases of the kit's technology alone (tests/cases/flow/wide_wires.py).
+WIDE_CASES = $(CASES)/wide
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+OPENROAD_PYTHON = openroad -python -exit
 
 # $(call expect_failure,NAME,COMMAND,FINDINGS)
 define expect_failure
@@ -176,6 +180,29 @@ test-flow-checks: build/rtu_slice/place.odb
 	    "differs on M7")
 	$(call expect_failure,compare_shapes_empty,$(PYTHON_EXE) scripts/compare_shapes.py $(FLOW_CASES)/shapes_empty.json,\
 	    "no re-encoded net")
+	@TECH_LEF=$(TECH_LEF) OUT=$(WIDE_CASES) $(OPENROAD_PYTHON) $(FLOW_CASES)/wide_wires.py > $(CASES)/wide_wires.log 2>&1 || \
+	    { tail -5 $(CASES)/wide_wires.log; exit 1; }
+	@ODB=$(WIDE_CASES)/wide_clean.odb $(OPENROAD_PYTHON) scripts/check_wide_clearance.py > $(CASES)/wide_clean.log 2>&1 || \
+	    { echo "check_wide_clearance: failed a wide wire with its neighbour 0.2 um away"; exit 1; }
+	$(call expect_failure,wide_short,ODB=$(WIDE_CASES)/wide_short.odb $(OPENROAD_PYTHON) scripts/check_wide_clearance.py,\
+	    "1 shorts")
+	$(call expect_failure,wide_spacing,ODB=$(WIDE_CASES)/wide_spacing.odb $(OPENROAD_PYTHON) \
+	    scripts/check_wide_clearance.py,"1 closer than 0.072 um")
+	$(call expect_failure,wide_clearance_none,ODB=$(WIDE_CASES)/wide_none.odb $(OPENROAD_PYTHON) \
+	    scripts/check_wide_clearance.py,"no wide segment")
+	@MODE=hold ODB=$(WIDE_CASES)/wide_clean.odb OUT_ODB=$(WIDE_CASES)/held.odb $(OPENROAD_PYTHON) scripts/hold_wide_wires.py \
+	    > $(CASES)/wide_hold.log 2>&1 && MODE=release ODB=$(WIDE_CASES)/held.odb OUT_ODB=$(WIDE_CASES)/released.odb \
+	    BEFORE_SHAPES=$(WIDE_CASES)/held.odb.shapes.json $(OPENROAD_PYTHON) scripts/hold_wide_wires.py >> $(CASES)/wide_hold.log 2>&1 \
+	    && $(PYTHON_EXE) scripts/compare_shapes.py $(WIDE_CASES)/released.odb.shapes.json >> $(CASES)/wide_hold.log 2>&1 || \
+	    { echo "hold_wide_wires: the hold and release of a clean wide wire failed"; tail -3 $(CASES)/wide_hold.log; exit 1; }
+	$(call expect_failure,wide_hold_twice,MODE=hold ODB=$(WIDE_CASES)/held.odb OUT_ODB=$(WIDE_CASES)/twice.odb \
+	    $(OPENROAD_PYTHON) scripts/hold_wide_wires.py,"held already")
+	$(call expect_failure,wide_hold_none,MODE=hold ODB=$(WIDE_CASES)/wide_none.odb OUT_ODB=$(WIDE_CASES)/none.odb \
+	    $(OPENROAD_PYTHON) scripts/hold_wide_wires.py,"no net to hold")
+	$(call expect_failure,wide_release_lost,MODE=release ODB=$(WIDE_CASES)/wide_lost.odb OUT_ODB=$(WIDE_CASES)/lost.odb \
+	    $(OPENROAD_PYTHON) scripts/hold_wide_wires.py,"holds 0 of its 1 patches")
+	$(call expect_failure,wide_release_unheld,MODE=release ODB=$(WIDE_CASES)/wide_clean.odb \
+	    OUT_ODB=$(WIDE_CASES)/unheld.odb $(OPENROAD_PYTHON) scripts/hold_wide_wires.py,"no net to release")
 
 # STALL RESERVE ON THE ROUTED SLICE
 stall-final: build/rtu_slice/6_final.odb

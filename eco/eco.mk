@@ -176,7 +176,7 @@ ECO_TOP_STREAM_LEFS = $(STREAM_LEFS) $(CURDIR)/$(ECO_VIEWS)/rtu_slice.lef
 ECO_TOP_LAYOUT = BASE=$(TOP_FINAL) SLICE_LEF=$(ECO_VIEWS)/rtu_slice.lef $(ECO_OPENROAD) eco/top_layout.tcl
 
 $(ECO_TOP)/6_final.odb: $(TOP_FINAL)/6_final.odb $(ECO_VIEWS)/rtu_slice.lef eco/top_layout.tcl scripts/segment_wires.py \
-    scripts/compare_shapes.py
+    scripts/wire_ops.py scripts/compare_shapes.py
 	@echo "shama_rtu-eco: layout"
 	@mkdir -p $(ECO_TOP)/logs
 	@OUT=$(ECO_TOP) $(ECO_TOP_LAYOUT) > $(ECO_TOP)/logs/layout.log 2>&1 || { grep -E "^FAIL" $(ECO_TOP)/logs/layout.log; \

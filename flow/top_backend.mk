@@ -4,7 +4,10 @@
 # whole back end even where the placed top is unchanged.
 TOP_BACKEND = build/top_backend
 # The top's extraction encodes straight runs in pieces first (flow/extract.tcl), so its two scripts are inputs too.
-TOP_EXTRACT_INPUTS = flow/extract.tcl scripts/segment_wires.py scripts/compare_shapes.py
+TOP_EXTRACT_INPUTS = flow/extract.tcl scripts/segment_wires.py scripts/wire_ops.py scripts/compare_shapes.py
+# The stages that route with the trunk in place hold its wide wires and check their clearance (flow/top_hold.tcl).
+TOP_HOLD_INPUTS = flow/top_hold.tcl scripts/hold_wide_wires.py scripts/check_wide_clearance.py scripts/wire_ops.py \
+    scripts/compare_shapes.py
 TOP_BACKEND_INPUTS = flow/libraries.tcl flow/shama_rtu/wire_rc.tcl constraints/shama_rtu.sdc \
     $(SLICE_VIEWS)/rtu_slice.lef $(SLICE_VIEWS)/rtu_slice_SS.lib $(SLICE_VIEWS)/rtu_slice_FF.lib
 
@@ -33,11 +36,11 @@ $(eval $(call top_stage,cts,flow/top_cts.tcl,scan,flow/top_checks.tcl flow/top_t
 # The clock stage routes the clock nets alone, sets the taps again on their extraction and keeps that extraction
 # (clock.spef) for the route stage's timing.
 $(eval $(call top_stage,clock,flow/top_clock.tcl,cts,flow/route_checks.tcl flow/top_checks.tcl flow/top_tree.tcl \
-    flow/top_layers.tcl $(TOP_EXTRACT_INPUTS)))
+    flow/top_layers.tcl $(TOP_EXTRACT_INPUTS) $(TOP_HOLD_INPUTS)))
 $(TOP_BACKEND)/clock.spef: $(TOP_BACKEND)/clock.odb
 $(eval $(call top_stage,route,flow/top_route.tcl,clock,flow/route_checks.tcl flow/top_checks.tcl flow/top_guides.tcl \
     flow/top_layers.tcl flow/slack.tcl flow/clock_spef_merge.py))
-$(eval $(call top_stage,detail,flow/top_detail.tcl,route))
+$(eval $(call top_stage,detail,flow/top_detail.tcl,route,$(TOP_HOLD_INPUTS)))
 
 # The ECO stage times the routed top on its extracted parasitics and repairs what is left by incremental routing.
 # With nothing to repair it passes the database on unchanged.
@@ -51,7 +54,7 @@ $(TOP_BACKEND)/detail.spef: $(TOP_BACKEND)/extract.key | $(TOP_BACKEND)/detail.o
 	    { tail -20 $(TOP_BACKEND)/logs/extract.log; exit 1; }
 
 $(eval $(call top_stage,eco,flow/top_eco.tcl,detail,flow/route_checks.tcl flow/top_guides.tcl flow/top_layers.tcl \
-    flow/slack.tcl flow/top_checks.tcl))
+    flow/slack.tcl flow/top_checks.tcl $(TOP_HOLD_INPUTS)))
 $(TOP_BACKEND)/eco.odb: | $(TOP_BACKEND)/detail.spef
 
 # The guide check of the route stage, seen to fail: one guide added over a slice must be counted.

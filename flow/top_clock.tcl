@@ -218,6 +218,14 @@ balance 1 1
 # The database as last written, with its extraction in clock.spef.
 file rename -force $build/clock_routed.odb $build/clock.odb
 
+# CLEARANCE
+# The passes after the first reroute chain nets beside the routed trunk, which the detailed router reads at the
+# default width (flow/top_hold.tcl), so the stage ends with the flow's own look at the wide wires' clearance.
+source flow/top_hold.tcl
+if {![wide_clearance $build/clock.odb $reports/clock_clearance.rpt $build/logs/clock_clearance.log]} {
+    error "clock wires touch or crowd the wide wires (report $reports/clock_clearance.rpt)"
+}
+
 # REPORTS
 report_latency $reports/clock_latency.rpt
 set out [open $reports/clock_taps.rpt w]

@@ -4,7 +4,13 @@ set reports $build/reports
 file mkdir $reports
 
 source flow/libraries.tcl
-read_db $build/route.odb
+source flow/top_hold.tcl
+
+# HELD TRUNK
+# The route stage's database is read with its wide wires held (flow/top_hold.tcl), so that the router sees the
+# trunk and risers at their full width.
+wide_wires hold $build/route.odb $build/route_held.odb $build/logs/detail_hold.log
+read_db $build/route_held.odb
 
 # DETAILED ROUTE
 # The router follows the guides of the global route, which already keep M1 to M6 off the slices.
@@ -41,4 +47,15 @@ if {![design_is_routed]} {
     error "the design has unrouted nets"
 }
 
-write_db $build/detail.odb
+# RELEASE AND CLEARANCE
+# The patches go again, the wide nets are compared with the route stage's, and no signal shape may touch or crowd
+# a wide segment. A database that fails is kept as detail_shorts.odb for a look, and the stage stops.
+write_db $build/detail_held.odb
+wide_wires release $build/detail_held.odb $build/detail_released.odb $build/logs/detail_hold.log $build/route_held.odb
+if {![wide_clearance $build/detail_released.odb $reports/detail_clearance.rpt $build/logs/detail_clearance.log]} {
+    file rename -force $build/detail_released.odb $build/detail_shorts.odb
+    error "signal wires touch or crowd the wide wires (report $reports/detail_clearance.rpt)"
+}
+file delete $build/route_held.odb $build/detail_held.odb $build/route_held.odb.shapes.json \
+    $build/detail_released.odb.shapes.json
+file rename -force $build/detail_released.odb $build/detail.odb

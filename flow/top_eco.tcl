@@ -4,7 +4,12 @@ set reports $build/reports
 file mkdir $reports
 
 source flow/libraries.tcl
-read_db $build/detail.odb
+source flow/top_hold.tcl
+
+# HELD TRUNK
+# As in the detailed route (flow/top_hold.tcl): the incremental route sees the wide wires at their full width.
+wide_wires hold $build/detail.odb $build/eco_input_held.odb $build/logs/eco_hold.log
+read_db $build/eco_input_held.odb
 source $platform/setRC.tcl
 source flow/shama_rtu/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -475,4 +480,15 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
     global_connect
 }
 
-write_db $build/eco.odb
+# RELEASE AND CLEARANCE
+# As in the detailed route: the patches go, the wide nets are compared with the detailed route's, and the clearance
+# check stops the stage on a short or a spacing fault (database kept as eco_shorts.odb).
+write_db $build/eco_held.odb
+wide_wires release $build/eco_held.odb $build/eco_released.odb $build/logs/eco_hold.log $build/eco_input_held.odb
+if {![wide_clearance $build/eco_released.odb $reports/eco_clearance.rpt $build/logs/eco_clearance.log]} {
+    file rename -force $build/eco_released.odb $build/eco_shorts.odb
+    error "signal wires touch or crowd the wide wires after the ECO (report $reports/eco_clearance.rpt)"
+}
+file delete $build/eco_input_held.odb $build/eco_held.odb $build/eco_input_held.odb.shapes.json \
+    $build/eco_released.odb.shapes.json
+file rename -force $build/eco_released.odb $build/eco.odb

@@ -1,0 +1,52 @@
+# Holding the top's wide wires against a detailed route (scripts/hold_wide_wires.py), and the flow's own check of
+# their clearance (scripts/check_wide_clearance.py), for the stages that route with the trunk in place.
+#
+# The detailed router reads a routed net's wires at the layer's default width, whatever rule they were routed
+# under, so it saw the 0.544 um M6 trunk as a 0.032 um wire and routed signals into it: the trial of 2026-12-26
+# had 216 shorts and 89 spacing faults on M6 along clock_trunk_* in sign-off's routing check, and none in the
+# router's own report. A held database gives every wide segment a patch of its own box, which the router reads at
+# full size; the patches are taken out again before the database is written, so nothing downstream sees them.
+
+# Runs the hold script in MODE (hold or release) on database IN and writes OUT, then checks that no net's shapes
+# changed. On release, HELD names the held database whose shapes file the released nets are compared with, so
+# the check spans the route in between. Each step's output goes to LOG; a failure of either stops the stage.
+proc wide_wires {mode in out log {held ""}} {
+    set ::env(MODE) $mode
+    set ::env(ODB) $in
+    set ::env(OUT_ODB) $out
+    if {$mode eq "hold"} {
+        close [open $log w]
+    }
+    if {$held ne ""} {
+        set ::env(BEFORE_SHAPES) $held.shapes.json
+    } else {
+        unset -nocomplain ::env(BEFORE_SHAPES)
+    }
+    if {[catch {exec openroad -python -exit scripts/hold_wide_wires.py >>& $log} message]} {
+        error "hold wide wires ($mode of $in) failed: [lindex [split [string trim $message] \n] end]"
+    }
+    if {[catch {exec $::env(PYTHON_EXE) scripts/compare_shapes.py $out.shapes.json >>& $log} message]} {
+        error "the shapes of the wide nets changed in the $mode of $in (log $log)"
+    }
+    set channel [open $log]
+    set lines [lsearch -all -inline -regexp [split [read $channel] "\n"] {^(hold wide wires|CHECK compare shapes)}]
+    close $channel
+    puts [join [lrange $lines end-1 end] "\n"]
+}
+
+# Checks database ODB for shapes that touch or crowd its wide segments, and writes REPORT. Returns 1 when the check
+# passes and 0 when it finds a short or a spacing fault; a check that cannot run stops the stage.
+proc wide_clearance {odb report log} {
+    set ::env(ODB) $odb
+    set ::env(REPORT) $report
+    set status [catch {exec openroad -python -exit scripts/check_wide_clearance.py >& $log} message]
+    set channel [open $log]
+    set verdict [lsearch -inline -regexp [split [read $channel] "\n"] {^(CHECK|FAIL) wide clearance}]
+    close $channel
+    unset ::env(REPORT)
+    if {$verdict eq ""} {
+        error "the wide clearance check of $odb gave no verdict (log $log): $message"
+    }
+    puts $verdict
+    return [expr {!$status && [string match "CHECK *" $verdict]}]
+}
