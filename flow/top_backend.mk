@@ -42,8 +42,9 @@ $(eval $(call top_stage,route,flow/top_route.tcl,clock,flow/route_checks.tcl flo
     flow/top_layers.tcl flow/slack.tcl flow/clock_spef_merge.py))
 $(eval $(call top_stage,detail,flow/top_detail.tcl,route,$(TOP_HOLD_INPUTS)))
 
-# The ECO stage times the routed top on its extracted parasitics and repairs what is left by incremental routing.
-# With nothing to repair it passes the database on unchanged.
+# The ECO stage times the routed top on its extracted parasitics, sets the taps a last time on that extraction,
+# splits clock nets over the slew limit, and repairs what is left by incremental routing. With nothing to repair
+# it passes the database on unchanged.
 #
 # The extraction reruns when the detailed route's key or the extraction script's content changes, not their dates.
 $(TOP_BACKEND)/extract.key: $(TOP_BACKEND)/detail.key FORCE
@@ -54,7 +55,7 @@ $(TOP_BACKEND)/detail.spef: $(TOP_BACKEND)/extract.key | $(TOP_BACKEND)/detail.o
 	    { tail -20 $(TOP_BACKEND)/logs/extract.log; exit 1; }
 
 $(eval $(call top_stage,eco,flow/top_eco.tcl,detail,flow/route_checks.tcl flow/top_guides.tcl flow/top_layers.tcl \
-    flow/slack.tcl flow/top_checks.tcl $(TOP_HOLD_INPUTS)))
+    flow/slack.tcl flow/top_checks.tcl flow/top_tree.tcl $(TOP_HOLD_INPUTS)))
 $(TOP_BACKEND)/eco.odb: | $(TOP_BACKEND)/detail.spef
 
 # The guide check of the route stage, seen to fail: one guide added over a slice must be counted.

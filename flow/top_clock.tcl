@@ -25,63 +25,8 @@ foreach {corner tag} {slow SS fast FF} {
 }
 
 # TREE
-# The tree stage's structure is read back from the names it gave its cells.
-set columns {}
-for {set j 0} {$j < 4} {incr j} {
-    set south [$block findInst u_slice$j]
-    set north [$block findInst u_slice[expr {$j + 4}]]
-    set box [$south getBBox]
-    dict set columns $j [dict create south $south north $north \
-        centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]] left [microns [$box xMin]] right [microns [$box xMax]]]
-}
-set south_top [microns [[[dict get $columns 0 south] getBBox] yMax]]
-
-proc output_net {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        error "the tree has no cell $name"
-    }
-    return [[$inst findITerm Y] getNet]
-}
-
-set branches {}
-dict for {j column} $columns {
-    dict set branches $j strip [dict create start [output_net clock_foot_$j] slice [dict get $column south]]
-    dict set branches $j middle [dict create start [output_net clock_head_$j] slice [dict get $column north]]
-}
-
-# Chain nets of each column and area, from the branch buffer's output (tap 0) on.
-proc chain_nets {j area} {
-    set nets [list [dict get $::branches $j $area start]]
-    for {set k 0} {[$::block findInst clock_delay_${j}_${area}_$k] ne "NULL"} {incr k} {
-        lappend nets [output_net clock_delay_${j}_${area}_$k]
-    }
-    return $nets
-}
-
-set leaf_roots {}
-set taps {}
-foreach inst [$block getInsts] {
-    if {![regexp {^clock_leaf_(\d)_(strip|middle)(_ports|_port_gates(\d)|_gates(\d))?$} [$inst getName] -> j area suffix \
-        port_depth depth]} continue
-    if {$suffix eq ""} {
-        set class 0
-    } elseif {$suffix eq "_ports"} {
-        set class 9
-    } elseif {$port_depth ne ""} {
-        set class [expr {10 + $port_depth}]
-    } else {
-        set class $depth
-    }
-    set key [list $j $area $class]
-    dict set leaf_roots $key [$inst getName]
-    set tap [lsearch -exact [chain_nets $j $area] [[$inst findITerm A] getNet]]
-    if {$tap < 0} {
-        error "leaf root [$inst getName] hangs on no stage of its chain"
-    }
-    dict set taps $key $tap
-}
-puts "leaf roots read back: [dict size $leaf_roots]"
+# The tree stage's structure is read back from the names it gave its cells (read_tree, flow/top_tree.tcl).
+read_tree
 
 # WIDE RULE
 # The trunk, from the clock mux to the taps, gets the wide rule only after its global route. With the rule on them,

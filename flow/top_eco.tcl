@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 source flow/route_checks.tcl
 source flow/top_guides.tcl
 source flow/top_checks.tcl
+source flow/top_tree.tcl
 source flow/slack.tcl
 
 # EXTRACTED TIMING
@@ -184,6 +185,164 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
 
     est::set_parasitics_src placement
     global_route -start_incremental
+
+    # FINAL TAP PASS
+    # The clock stage set the taps on the clock nets extracted alone. On the whole extraction of the routed top the
+    # leaves read differently, since the signal wires load the clock wires: on the trial of 2026-12-26 the leaf
+    # roots missed their targets by -126 to +119 ps at SS on the final extraction (chains 42.3 ps a stage), against
+    # 35.7 ps at worst on the clock stage's. So each leaf root is judged once more here, on the detailed route's
+    # extraction, by the mean of its SS and FF miss, and moves by that miss over the chains' average stage, at most
+    # tap_limit stages. The moved chain nets are routed again with the repair's nets, and until then are timed on
+    # placement estimates, as the repair's are. There is no second look before the final extraction, which the
+    # final stage reports. A chain keeps a leaf root on its last stage, so that no stage is left without a load
+    # (the router stops on such a net, DRT-0222).
+    set tap_limit 1
+    read_tree
+    set view_latency {}
+    foreach {corner tag} {slow SS fast FF} {
+        dict set view_latency $corner [lindex [boundary_latency build/rtu_slice/views/rtu_slice_$tag.lib] 0]
+    }
+    set stage [expr {([stage_delay slow max] + [stage_delay fast min]) / 2}]
+    lassign [judge_leaves 0] misses worst lines
+    note $summary [format "tap pass: %.1f ps a stage, worst leaf %.1f ps from its target on average" $stage $worst]
+    note $summary $lines
+    set next $taps
+    dict for {key late} $misses {
+        lassign $key j area
+        set last [expr {[llength [chain_nets $j $area]] - 1}]
+        set move [expr {max(-$tap_limit, min($tap_limit, round($late / $stage)))}]
+        dict set next $key [expr {max(1, min($last, [dict get $taps $key] - $move))}]
+    }
+    dict for {key tap} $taps {
+        lassign $key j area
+        set last [expr {[llength [chain_nets $j $area]] - 1}]
+        if {$tap != $last} continue
+        set kept 0
+        dict for {other other_tap} $next {
+            if {[lrange $other 0 1] eq [list $j $area] && $other_tap == $last} {
+                set kept 1
+            }
+        }
+        if {!$kept} {
+            dict set next $key $tap
+        }
+    }
+    set tap_touched {}
+    set tap_moves 0
+    dict for {key tap} $next {
+        if {$tap == [dict get $taps $key]} continue
+        lassign $key j area
+        set target [lindex [chain_nets $j $area] $tap]
+        foreach root [leaf_root_cells [dict get $leaf_roots $key]] {
+            set input [$root findITerm A]
+            set old [$input getNet]
+            $input disconnect
+            $input connect $target
+            dict set tap_touched [$old getName] $old
+            dict set tap_touched [$target getName] $target
+        }
+        incr tap_moves
+    }
+    set taps $next
+    lassign [judge_leaves 0] misses worst lines
+    note $summary [format "tap pass: %d leaf roots moved, %d chain nets to route again; worst leaf %.1f ps on the\
+        estimates of the moved nets" $tap_moves [dict size $tap_touched] $worst]
+    note $summary $lines
+
+    # CLOCK NETS OVER THE SLEW LIMIT
+    # The stock builder's upper levels behind the clock gates leave some long nets on one buffer: on the trial's final
+    # extraction clknet_1_0_0_u_distributor.next_clk ran from one BUFx16f to 25 loads over 213 um (66 fF of wire),
+    # with 346 ps of slew at SS on its far leaf buffers (limit 320) and 317 ps at TT on the register clock pins that
+    # it drives itself (target 60). A clock net below the tree stage's cells whose slowest load reads more than
+    # split_slew at SS on the detailed route's extraction has its loads split by x into groups of at most
+    # split_span, each behind a buffer of the builder's size at the group's centre. The buffers are legalized at
+    # once, with every other cell locked, and count as clock cells from then on; their nets are routed again.
+    set split_slew 200.0
+    set split_span [ord::microns_to_dbu 60]
+    set split_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+    set split_cells {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match clock_* [[$driver getInst] getName]]} continue
+        set loads {}
+        set xs {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend loads $iterm
+            lappend xs [lindex [[$iterm getInst] getLocation] 0]
+        }
+        if {[llength $loads] < 4 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < $split_span} continue
+        set worst 0.0
+        set sta_net [get_nets -quiet [$net getName]]
+        if {![llength $sta_net]} {
+            error "clock slew: the timer does not find net [$net getName]"
+        }
+        foreach pin [get_pins -of_objects $sta_net] {
+            if {[get_property $pin direction] ne "input"} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $split_slew} continue
+        set sorted [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - \
+            [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set groups [expr {int(ceil(double($span) / $split_span))}]
+        set size [expr {int(ceil(double([llength $sorted]) / $groups))}]
+        for {set g 0} {$g < $groups} {incr g} {
+            set members [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+            if {![llength $members]} continue
+            set sx 0
+            set sy 0
+            foreach iterm $members {
+                lassign [[$iterm getInst] getLocation] x y
+                incr sx $x
+                incr sy $y
+            }
+            set name eco_clock_split_[llength $split_cells]
+            set inst [odb::dbInst_create $block $split_master $name]
+            $inst setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+            $inst setPlacementStatus PLACED
+            set out [odb::dbNet_create $block ${name}_out]
+            $out setSigType CLOCK
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $out
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $out
+            dict set tap_touched [$out getName] $out
+            lappend split_cells $inst
+        }
+        dict set tap_touched [$net getName] $net
+        note $summary [format "clock slew: %s, %d loads over %.1f um, %.1f ps at SS, split into %d groups" \
+            [$net getName] [llength $loads] [ord::dbu_to_microns $span] $worst $groups]
+    }
+    if {[llength $split_cells]} {
+        set wanted_split {}
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {$inst in $split_cells} {
+                dict set wanted_split [$inst getName] [$inst getLocation]
+            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set largest 0
+        foreach inst $split_cells {
+            lassign [dict get $wanted_split [$inst getName]] x0 y0
+            lassign [$inst getLocation] x1 y1
+            set largest [expr {max($largest, abs($x1 - $x0) + abs($y1 - $y0))}]
+        }
+        note $summary [format "clock slew: %d buffers added, legalized by at most %.2f um" [llength $split_cells] \
+            [ord::dbu_to_microns $largest]]
+    } else {
+        note $summary "clock slew: no clock net below the tree stage's cells over $split_slew ps at SS"
+    }
 
     # FROZEN CELLS
     # Cells on the clock nets only and the clock nets are marked do-not-touch. Registers, clock gates and the slices
@@ -413,7 +572,7 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
             }
         }
     }
-    set touched [dict merge $touched $cut_on_pin]
+    set touched [dict merge $touched $cut_on_pin $tap_touched]
 
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
