@@ -49,13 +49,5 @@ if {![design_is_routed]} {
 
 # RELEASE AND CLEARANCE
 # The patches go again, the wide nets are compared with the route stage's, and no signal shape may touch or crowd
-# a wide segment. A database that fails is kept as detail_shorts.odb for a look, and the stage stops.
-write_db $build/detail_held.odb
-wide_wires release $build/detail_held.odb $build/detail_released.odb $build/logs/detail_hold.log $build/route_held.odb
-if {![wide_clearance $build/detail_released.odb $reports/detail_clearance.rpt $build/logs/detail_clearance.log]} {
-    file rename -force $build/detail_released.odb $build/detail_shorts.odb
-    error "signal wires touch or crowd the wide wires (report $reports/detail_clearance.rpt)"
-}
-file delete $build/route_held.odb $build/detail_held.odb $build/route_held.odb.shapes.json \
-    $build/detail_released.odb.shapes.json
-file rename -force $build/detail_released.odb $build/detail.odb
+# a wide segment (flow/top_hold.tcl).
+release_held_stage $build $reports detail $build/route_held.odb

@@ -641,13 +641,5 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
 
 # RELEASE AND CLEARANCE
 # As in the detailed route: the patches go, the wide nets are compared with the detailed route's, and the clearance
-# check stops the stage on a short or a spacing fault (database kept as eco_shorts.odb).
-write_db $build/eco_held.odb
-wide_wires release $build/eco_held.odb $build/eco_released.odb $build/logs/eco_hold.log $build/eco_input_held.odb
-if {![wide_clearance $build/eco_released.odb $reports/eco_clearance.rpt $build/logs/eco_clearance.log]} {
-    file rename -force $build/eco_released.odb $build/eco_shorts.odb
-    error "signal wires touch or crowd the wide wires after the ECO (report $reports/eco_clearance.rpt)"
-}
-file delete $build/eco_input_held.odb $build/eco_held.odb $build/eco_input_held.odb.shapes.json \
-    $build/eco_released.odb.shapes.json
-file rename -force $build/eco_released.odb $build/eco.odb
+# check stops the stage on a short or a spacing fault.
+release_held_stage $build $reports eco $build/eco_input_held.odb

@@ -50,3 +50,19 @@ proc wide_clearance {odb report log} {
     puts $verdict
     return [expr {!$status && [string match "CHECK *" $verdict]}]
 }
+
+# Ends a stage that routed on the held database HELD_INPUT: writes the session's database held, releases it, checks
+# the wide wires' clearance, and only then writes BUILD/STAGE.odb. A database that fails the check is kept as
+# STAGE_shorts.odb for a look, and the stage stops.
+proc release_held_stage {build reports stage held_input} {
+    write_db $build/${stage}_held.odb
+    wide_wires release $build/${stage}_held.odb $build/${stage}_released.odb $build/logs/${stage}_hold.log $held_input
+    if {![wide_clearance $build/${stage}_released.odb $reports/${stage}_clearance.rpt \
+        $build/logs/${stage}_clearance.log]} {
+        file rename -force $build/${stage}_released.odb $build/${stage}_shorts.odb
+        error "signal wires touch or crowd the wide wires after the $stage stage\
+            (report $reports/${stage}_clearance.rpt)"
+    }
+    file delete $held_input $build/${stage}_held.odb $held_input.shapes.json $build/${stage}_released.odb.shapes.json
+    file rename -force $build/${stage}_released.odb $build/$stage.odb
+}

@@ -346,11 +346,8 @@ again on it (``--only lvs,routing``, 23:18 to 23:45). Both still fail, and the c
     fail shorts: 3 shorts: _02491_ to _03735_ to _03798_ to _05180_, clock_tap_3_out to column_data[319] ...
 
 The signal route ran its M6 wires into the trunk's 0.544 um M6 wires, and neither the detailed route nor the ECO
-stage's route reported a violation. The route stage keeps the trunk's rule on the nets, so the router must have
-taken the trunk's existing wires at a narrower width than the database holds; this was not traced further. It also
-explains part of the trunk's slowdown against the clock stage's extraction. The next run must hold the trunk's
-wires against the signal route (for example as special wires, or under routing blockages) and check the routed
-top for shorts before the ECO stage.
+stage's route reported a violation. The cause is traced in the next section. It also explains part of the trunk's
+slowdown against the clock stage's extraction.
 
 The ECO top, laid out on that database at 23:18 and judged at four cores (every check but drc), fails the same lvs
 and routing items and is open on slack, clocks and electrical: setup -129.7 ps at SS, hold -10.7 ps at FF, port
@@ -366,6 +363,53 @@ top has not been judged again with it. The ECO top's run of 23:18 ended::
 The drc run (``--only drc``, 22:40 to 00:17, 912 of 4,560 windows) failed on the same trunk: 139 markers of
 ``M6.AUX.3`` (M6 may not bend) at y = 21.8 um, where the signal wires meet the trunk's M6, for example at
 (245.84, 21.76) um. Every other judged rule passed.
+
+Trunk held against the signal route, 2026-12-27
+-----------------------------------------------
+
+**Cause.** The detailed router reads the wires that a net already has at the layer's default width. It writes a
+wire routed under a non-default rule as a path that carries the rule (the trunk's M6 segments are stored so in
+the route stage's database: ``PATH M6``, ``RULE M6 w=544``), but when it reads a database back it passes over the
+rule and gives each segment the layer's width, 0.032 um on M6. Patches (``RECT``) it reads at their full box. The
+trunk, routed in the clock stage and kept in the route stage, was therefore a 0.032 um wire to the signal route,
+which placed M6 wires within its real 0.544 um. This was read in the router's source as stored in the tool
+library and in the route stage's database, and shown by the experiment below.
+
+**Fix** (``flow/top_hold.tcl``, ``scripts/hold_wide_wires.py``). The detailed route and the ECO stage read their
+database with the wide wires held: each segment wider than its layer's default gets a patch of its own box, as a
+path of its own, recorded on the net (``held_wide_patches``). After the route the patches are taken out again,
+each net's shapes are compared with those the hold found before the route (``scripts/compare_shapes.py``), and the
+stage writes its database only then. Nothing downstream sees the patches. ``scripts/check_wide_clearance.py`` then
+reads every other net's segments, patches and via boxes and every special wire beside each wide segment, and
+stops the clock, detail and ECO stages on a short or on a gap under 0.072 um (the layer's spacing for wires over
+0.032 um in the technology LEF). ``make test-flow-checks`` builds five small databases of the kit's technology
+alone (``tests/cases/flow/wide_wires.py``) and sees the check fail on a short, on a 0.04 um gap and on a database
+with no wide wire, and the hold fail on a held net, on a database with nothing to hold, on a patch that is
+missing and on a release of a database that was never held.
+
+**Experiment** (scratch script, 01:03 to 02:58, four threads each). The trial's route-stage database of 16:06 on
+2026-12-26, with the guides kept only for the 1,947 nets that have a guide in x 277 to 330 um, y 17 to 27 um (the
+west end of ``clock_trunk_centre_out``), detailed-routed for two iterations (``-droute_end_iter 1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - router's markers after two iterations
+     - of them on a trunk net
+     - clearance check: shorts, gaps under 0.072 um
+   * - as the route stage wrote it
+     - 159
+     - 0
+     - 116, 45 (for example ``clock_trunk_centre_out`` and ``net35683`` at 277.004, 21.696 um)
+   * - held
+     - 158
+     - 0
+     - 0, 0
+
+The same check on the trial's final database (segmented, 23:11 on 2026-12-26) reads 480 shorts and 191 gaps under
+0.072 um against the wide segments, where sign-off's routing check counted 216 shorts and 89 spacing faults (it
+counts markers, the check counts pairs of shapes).
 
 Layout of the tree
 ------------------

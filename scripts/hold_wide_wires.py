@@ -22,7 +22,7 @@ import json, os, sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wire_ops import read_ops, shapes_of  # noqa: E402
+from wire_ops import encode, read_ops, shapes_of  # noqa: E402
 
 Decoder = odb.dbWireDecoder
 mode = os.environ.get("MODE", "")
@@ -98,38 +98,12 @@ def split_patches(ops, held):
 PROPERTY = "held_wide_patches"
 
 
-def encode(net, ops):
-    odb.dbWire.destroy(net.getWire())
-    encoder = odb.dbWireEncoder()
-    encoder.begin(odb.dbWire.create(net))
-    ids = {}
-    for op in ops:
-        kind = op[0]
-        if kind == "path":
-            encoder.newPath(op[1], op[2], *op[3:])
-        elif kind == "junction":
-            encoder.newPath(ids[op[1]], op[2], *op[4:])
-        elif kind == "point":
-            point = op[1]
-            ids[op[2]] = encoder.addPoint(*point)
-        elif kind == "via":
-            ids[op[2]] = encoder.addVia(op[1])
-        elif kind == "tech_via":
-            ids[op[2]] = encoder.addTechVia(op[1])
-        elif kind == "rect":
-            encoder.addRect(*op[1])
-        elif kind == "iterm":
-            encoder.addITerm(op[1])
-        elif kind == "bterm":
-            encoder.addBTerm(op[1])
-        elif kind == "patch":
-            layer_name, box = op[1], op[2]
-            layer = block.getTech().findLayer(layer_name)
-            x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
-            encoder.newPath(layer, "ROUTED")
-            encoder.addPoint(x, y)
-            encoder.addRect(box[0] - x, box[1] - y, box[2] - x, box[3] - y)
-    encoder.end()
+def patch_ops(layer_name, box):
+    """A held patch as ops of its own path: a point at the box's centre and the box about it."""
+    layer = block.getTech().findLayer(layer_name)
+    x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+    return [("path", layer, "ROUTED"), ("point", (x, y), None),
+            ("rect", (box[0] - x, box[1] - y, box[2] - x, box[3] - y))]
 
 
 # Every routed net whose wire carries a rule, whether or not the net still has one (the route stage takes the rule
@@ -150,7 +124,9 @@ for net in block.getNets():
         net_ops[net.getName()] = ops
 # On release, the shapes that the hold read before it added the patches, if given, so that the check compares the
 # released nets with what they were before the route between hold and release.
-earlier = json.load(open(os.environ["BEFORE_SHAPES"])) if mode == "release" and os.environ.get("BEFORE_SHAPES") else None
+earlier = None
+if mode == "release" and os.environ.get("BEFORE_SHAPES"):
+    earlier = json.load(open(os.environ["BEFORE_SHAPES"]))
 record, count = {}, 0
 for net in nets:
     ops = net_ops[net.getName()]
@@ -162,7 +138,7 @@ for net in nets:
         segments = wide_segments(net)
         if not segments:
             continue
-        encode(net, ops + [("patch", layer, box) for layer, box in segments])
+        encode(net, ops + [op for layer, box in segments for op in patch_ops(layer, box)])
         odb.dbStringProperty.create(net, PROPERTY, json.dumps([[layer, list(box)] for layer, box in segments]))
         count += len(segments)
     else:

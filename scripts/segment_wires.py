@@ -8,7 +8,7 @@ import json, math, os, sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wire_ops import read_ops, shapes_of  # noqa: E402
+from wire_ops import encode, read_ops, shapes_of  # noqa: E402
 
 db = odb.dbDatabase.create()
 odb.read_db(db, os.environ["ODB"])
@@ -17,44 +17,33 @@ limit = int(round(float(os.environ.get("MAX_UM", "10")) * block.getDbUnitsPerMic
 
 
 def segment(net):
+    """Re-encodes NET with every straight run longer than the limit split by points on it; returns the points added."""
     ops = read_ops(net)
-    odb.dbWire.destroy(net.getWire())
-    encoder = odb.dbWireEncoder()
-    encoder.begin(odb.dbWire.create(net))
-    ids, where = {}, {}
+    split = []
+    where = {}
     last, layer, added = None, None, 0
     for op in ops:
         kind = op[0]
         if kind == "path":
             layer, last = op[1], None
-            encoder.newPath(layer, op[2], *op[3:])
         elif kind == "junction":
-            encoder.newPath(ids[op[1]], op[2], *op[4:])
             last, layer = where[op[1]], op[3]
         elif kind == "point":
-            point = op[1]
-            x, y = point[0], point[1]
+            x, y = op[1][0], op[1][1]
             if last is not None and (x == last[0] or y == last[1]):
                 length = abs(x - last[0]) + abs(y - last[1])
                 pieces = math.ceil(length / limit)
                 for k in range(1, pieces):
-                    encoder.addPoint(last[0] + (x - last[0]) * k // pieces, last[1] + (y - last[1]) * k // pieces)
+                    split.append(("point", (last[0] + (x - last[0]) * k // pieces,
+                                            last[1] + (y - last[1]) * k // pieces), None))
                     added += 1
-            ids[op[2]] = encoder.addPoint(x, y, point[2]) if len(point) == 3 else encoder.addPoint(x, y)
             where[op[2]] = last = (x, y)
         elif kind in ("via", "tech_via"):
-            via = op[1]
-            top, bottom = via.getTopLayer(), via.getBottomLayer()
+            top, bottom = op[1].getTopLayer(), op[1].getBottomLayer()
             layer = bottom if layer.getName() == top.getName() else top
-            ids[op[2]] = encoder.addVia(via) if kind == "via" else encoder.addTechVia(via)
             where[op[2]] = last
-        elif kind == "rect":
-            encoder.addRect(*op[1])
-        elif kind == "iterm":
-            encoder.addITerm(op[1])
-        elif kind == "bterm":
-            encoder.addBTerm(op[1])
-    encoder.end()
+        split.append(op)
+    encode(net, split)
     return added
 
 

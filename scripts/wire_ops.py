@@ -99,3 +99,33 @@ def shapes_of(net):
             shapes.append([shape.getTechLayer().getName()] + box)
         else:
             raise RuntimeError(f"{net.getName()}: the shape at {decoder.getJunctionId()} cannot be read")
+
+
+def encode(net, ops):
+    """Writes NET's wire again from OPS, as read_ops gives them. A point op may carry None for its junction id, for a
+    point that nothing refers to; a rect op is placed from the point before it."""
+    odb.dbWire.destroy(net.getWire())
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire.create(net))
+    ids = {}
+    for op in ops:
+        kind = op[0]
+        if kind == "path":
+            encoder.newPath(op[1], op[2], *op[3:])
+        elif kind == "junction":
+            encoder.newPath(ids[op[1]], op[2], *op[4:])
+        elif kind == "point":
+            ids[op[2]] = encoder.addPoint(*op[1])
+        elif kind == "via":
+            ids[op[2]] = encoder.addVia(op[1])
+        elif kind == "tech_via":
+            ids[op[2]] = encoder.addTechVia(op[1])
+        elif kind == "rect":
+            encoder.addRect(*op[1])
+        elif kind == "iterm":
+            encoder.addITerm(op[1])
+        elif kind == "bterm":
+            encoder.addBTerm(op[1])
+        else:
+            raise RuntimeError(f"{net.getName()}: op {kind} cannot be encoded")
+    encoder.end()
