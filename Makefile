@@ -200,7 +200,7 @@ test-flow-checks: build/rtu_slice/place.odb
 	$(call expect_failure,wide_hold_none,MODE=hold ODB=$(WIDE_CASES)/wide_none.odb OUT_ODB=$(WIDE_CASES)/none.odb \
 	    $(OPENROAD_PYTHON) scripts/hold_wide_wires.py,"no net to hold")
 	$(call expect_failure,wide_release_lost,MODE=release ODB=$(WIDE_CASES)/wide_lost.odb OUT_ODB=$(WIDE_CASES)/lost.odb \
-	    $(OPENROAD_PYTHON) scripts/hold_wide_wires.py,"holds 0 of its 1 patches")
+	    $(OPENROAD_PYTHON) scripts/hold_wide_wires.py,"has lost its wide segments")
 	$(call expect_failure,wide_release_unheld,MODE=release ODB=$(WIDE_CASES)/wide_clean.odb \
 	    OUT_ODB=$(WIDE_CASES)/unheld.odb $(OPENROAD_PYTHON) scripts/hold_wide_wires.py,"no net to release")
 

@@ -81,6 +81,8 @@ $(TOP_BACKEND)/final.key: $(TOP_BACKEND)/$(TOP_FINAL_SOURCE).key FORCE
 
 $(TOP_FINAL)/6_final.odb: $(TOP_BACKEND)/final.key | $(TOP_BACKEND)/$(TOP_FINAL_SOURCE).odb
 	@echo "shama_rtu: final"
+	@grep -q "^CHECK wide clearance" $(TOP_BACKEND)/reports/$(TOP_FINAL_SOURCE)_clearance.rpt || \
+	    { echo "shama_rtu: the $(TOP_FINAL_SOURCE) stage's wide wires are crowded or unchecked"; exit 1; }
 	@LEVEL=shama_rtu BUILD=$(TOP_BACKEND) SOURCE=$(TOP_FINAL_SOURCE) $(OPENROAD) flow/final.tcl > $(TOP_BACKEND)/logs/final.log 2>&1 || \
 	    { tail -20 $(TOP_BACKEND)/logs/final.log; exit 1; }
 	@grep -E "^(slow|fast):" $(TOP_BACKEND)/logs/final.log

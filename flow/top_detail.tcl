@@ -48,6 +48,11 @@ if {![design_is_routed]} {
 }
 
 # RELEASE AND CLEARANCE
-# The patches go again, the wide nets are compared with the route stage's, and no signal shape may touch or crowd
-# a wide segment (flow/top_hold.tcl).
-release_held_stage $build $reports detail $build/route_held.odb
+# The patches go again, the wide nets are compared with the route stage's, and the wide wires' clearance is checked
+# (flow/top_hold.tcl). The router still rewrites a held net where a marker touches it, and leaves its patches out
+# there (clock_trunk_west_out in the detailed route of 2026-12-27: 24 shorts and 4 gaps under 0.072 um, all on that
+# net). So a failing check does not stop this stage: the ECO stage routes the nets that the report names again,
+# and its own check stops it, and a final database made straight from this stage is refused (flow/top_backend.mk).
+if {![release_held_stage $build $reports detail $build/route_held.odb 0]} {
+    puts "the ECO stage routes the nets of $reports/detail_clearance.rpt again"
+}

@@ -249,6 +249,22 @@ if {[worst_slack min] < 0 || [worst_slack max] < 0 || [violators] > 0} {
         estimates of the moved nets" $tap_moves [dict size $tap_touched] $worst]
     note $summary $lines
 
+    # NETS BESIDE THE WIDE WIRES
+    # The nets that the detailed route's clearance check names (flow/top_detail.tcl) lose their wires and are routed
+    # again with the repair's nets, against the held wide wires.
+    set crowding [clearance_nets $reports/detail_clearance.rpt]
+    foreach name $crowding {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "the clearance report names $name, which the database does not hold"
+        }
+        if {[$net isSpecial]} {
+            error "the clearance report names the special net $name, which no route moves"
+        }
+        dict set tap_touched $name $net
+    }
+    note $summary "clearance: [llength $crowding] nets beside the wide wires to route again"
+
     # CLOCK NETS OVER THE SLEW LIMIT
     # The stock builder's upper levels behind the clock gates leave some long nets on one buffer: on the trial's final
     # extraction clknet_1_0_0_u_distributor.next_clk ran from one BUFx16f to 25 loads over 213 um (66 fF of wire),

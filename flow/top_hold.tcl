@@ -52,17 +52,41 @@ proc wide_clearance {odb report log} {
 }
 
 # Ends a stage that routed on the held database HELD_INPUT: writes the session's database held, releases it, checks
-# the wide wires' clearance, and only then writes BUILD/STAGE.odb. A database that fails the check is kept as
-# STAGE_shorts.odb for a look, and the stage stops.
-proc release_held_stage {build reports stage held_input} {
+# the wide wires' clearance into REPORTS/STAGE_clearance.rpt, and writes BUILD/STAGE.odb. With GATE set, a database
+# that fails the check is kept as STAGE_shorts.odb for a look and the stage stops; without it the database is
+# written all the same, for the next stage to route the named nets again, and 0 is returned.
+proc release_held_stage {build reports stage held_input {gate 1}} {
     write_db $build/${stage}_held.odb
     wide_wires release $build/${stage}_held.odb $build/${stage}_released.odb $build/logs/${stage}_hold.log $held_input
-    if {![wide_clearance $build/${stage}_released.odb $reports/${stage}_clearance.rpt \
-        $build/logs/${stage}_clearance.log]} {
+    set clear [wide_clearance $build/${stage}_released.odb $reports/${stage}_clearance.rpt \
+        $build/logs/${stage}_clearance.log]
+    if {!$clear && $gate} {
         file rename -force $build/${stage}_released.odb $build/${stage}_shorts.odb
         error "signal wires touch or crowd the wide wires after the $stage stage\
             (report $reports/${stage}_clearance.rpt)"
     }
     file delete $held_input $build/${stage}_held.odb $held_input.shapes.json $build/${stage}_released.odb.shapes.json
     file rename -force $build/${stage}_released.odb $build/$stage.odb
+    return $clear
+}
+
+# The nets other than the wide ones that a clearance report names, by name.
+proc clearance_nets {report} {
+    if {![file exists $report]} {
+        error "no clearance report $report"
+    }
+    set channel [open $report]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    if {![regexp {^(CHECK|FAIL) wide clearance} [lindex $lines end]]} {
+        error "the clearance report $report has no verdict"
+    }
+    set nets {}
+    foreach line [lrange $lines 0 end-1] {
+        if {![regexp {^(short|spacing) \S+: (\S+) and (\S+) at } $line -> kind wide other]} {
+            error "unreadable line in $report: $line"
+        }
+        dict set nets $other 1
+    }
+    return [dict keys $nets]
 }

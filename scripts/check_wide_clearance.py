@@ -97,7 +97,7 @@ summary = (f"wide clearance: {count} wide segments on {', '.join(sorted(wide))};
            f"closer than {spacing / dbu:.3f} um, {near} within the rule's {rule_spacing / dbu:.3f} um")
 if os.environ.get("REPORT"):
     with open(os.environ["REPORT"], "w") as out:
-        out.write("\n".join(lines + [summary]) + "\n")
+        out.write("\n".join(lines + [("CHECK " if not shorts and not faults else "FAIL ") + summary]) + "\n")
 print("\n".join(lines[:20]))
 print(("CHECK " if not shorts and not faults else "FAIL ") + summary)
 sys.exit(1 if shorts or faults else 0)

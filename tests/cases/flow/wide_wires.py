@@ -4,7 +4,7 @@
 #   wide_clean.odb    other runs 0.2 um from the wide wire's edge
 #   wide_short.odb    other runs through the wide wire, where the router would see it clear of a 0.032 um wire
 #   wide_spacing.odb  other runs 0.04 um from the wide wire's edge, under the layer's 0.072 um
-#   wide_lost.odb     the wide net is marked as held, but its wire has no patch (a release must stop on it)
+#   wide_lost.odb     the net "wide" is marked as held, but its wire is no longer wide (a release must stop on it)
 #   wide_none.odb     no net has a wide wire (a hold must stop on it)
 # Generated at test time; nothing of it is committed but this script.
 # Run: TECH_LEF=kit.lef OUT=folder openroad -python -exit tests/cases/flow/wide_wires.py
@@ -59,7 +59,7 @@ cases = {
     "wide_clean": dict(gap_um=0.2),
     "wide_short": dict(gap_um=-0.3),
     "wide_spacing": dict(gap_um=0.04),
-    "wide_lost": dict(gap_um=0.2, lost=True),
+    "wide_lost": dict(gap_um=0.2, wide=False, lost=True),
     "wide_none": dict(gap_um=0.2, wide=False),
 }
 for name, settings in cases.items():
