@@ -655,6 +655,15 @@ extraction.
      - -17.8 / -4.4 (before repair); +14.8 / +15.3 (after repair)
      - 0 on every layer; no guide in a slice's obstruction (0 of 506,257)
      - 5,658 in the tree stage
+   * - 2026-12-27 00:56 detailed route with the trunk held, then 04:29 ECO stage, work tree of 6cd298e and
+       e1b14c1 on the trial's route-stage database (outside make, the committed stage scripts)
+     - detailed route 0 violations at 04:20 (3 h 24 min); release found ``clock_trunk_west_out`` rewritten by the
+       router, clearance check 24 shorts and 4 gaps on that net (trial final: 480 and 191); ECO stage with a tap
+       pass and three clock nets split, routing at 06:00
+     - -122.4 / -6,281.1 (extracted detailed route); +2.6 (ECO estimates)
+     - -19.6 at SS, -18.5 at FF (extracted); -4.9 at FF (ECO estimates)
+     - 0 on every layer in the ECO's incremental route
+     - –
 
 Pictures
 --------

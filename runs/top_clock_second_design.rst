@@ -411,6 +411,40 @@ The same check on the trial's final database (segmented, 23:11 on 2026-12-26) re
 0.072 um against the wide segments, where sign-off's routing check counted 216 shorts and 89 spacing faults (it
 counts markers, the check counts pairs of shapes).
 
+**Held detailed route** (the trial's route-stage database of 16:06 on 2026-12-26, ``flow/top_detail.tcl`` at
+6cd298e outside make from ``/work/top_a``, eight threads, 00:56 to 04:20 on 2026-12-27, with a four-thread scratch
+run beside it for most of that time). The router ended with 0 violations after 36,334, 4,212, 2,430, 289, 124, 92,
+74, 74, 22, 22 and 22, and no antenna violation. Its release stopped the stage: the router had rewritten
+``clock_trunk_west_out`` in the tiles where a marker touched it (new M2 to M4 stubs at its buffers, x 54 to 167 um)
+and left out that net's six patches, so that the later passes saw that net narrow again. Its wide segments were
+unchanged. The release now accepts such a net, says so, and compares only the layers of the wide segments. It was
+run again on the router's database (04:27): 49 patches taken out, the nine wide nets unchanged on M6 and M7, and
+the clearance check read 24 shorts and 4 gaps under 0.072 um, all of them on ``clock_trunk_west_out`` (9 nets,
+among them ``u_ingress.input_packet[85]``, ``packet_data[90]`` and ``clknet_leaf_12_u_distributor.next_clk``),
+against 480 and 191 on the trial's final database. The detailed route now passes such faults on: the ECO stage
+routes the named nets again against the held trunk and stops on its own check, and a final database straight
+from a crowded detailed route is refused. The flow's extraction of this route (04:29) reads setup -122.4 ps at SS
+and hold -19.6 ps at SS and -18.5 ps at FF (the trial's detailed route: -113.4, -16.7 and -17.0 ps).
+
+On that extraction (``scripts/clock_report.tcl``, 04:33) the taps read 437.4, 383.6, 397.1 and 396.5 ps at SS, and
+the registers 985.8 ps on average with a spread of 283.8 ps; the trial's final database on sign-off's extraction
+read 434.7, 379.4, 393.9, 393.8 and 981.0 ps. So the trunk's slowdown against the clock nets extracted alone comes
+from the signal wires beside it, not from the shorts. ``clock_tap_0``'s stage takes 129.5 ps where
+``clock_tap_1``'s, from the same ``clock_trunk_west``, takes 75.7 ps: column 0's tap carries the slowest branch.
+
+**ECO stage on the held route** (``flow/top_eco.tcl`` at e1b14c1 from 04:29, eight threads): the tap pass judged
+the leaf roots at 89.3 ps from their targets at worst (mean of SS and FF, 30.6 ps a stage) and moved 12 of them,
+52.6 ps at worst on the estimates of the 15 moved chain nets; 9 nets beside ``clock_trunk_west_out`` lose their
+wires; three clock nets were split (``clknet_1_0_0_u_distributor.next_clk`` 345.7 ps at SS into 4 groups,
+``clknet_1_1_0_u_distributor.next_clk`` 212.4 ps into 2, ``clknet_1_0_0_clock_leaf_0_strip_out`` 282.1 ps into 4;
+10 buffers, legalized by at most 8.32 um); repair reached +2.6 ps of setup at SS and -4.9 ps of hold at FF on
+estimates, with 305 cells added, 282 resized and 1,215 nets to route again. Its incremental detailed route had
+11,674 violations after its first pass at 05:37.
+
+Why the router rips up a net without guides, as read in its source as stored in the tool library: a marker that
+touches a net puts the net's figures in that tile up for rip-up (``initRipUpNetsFromMarkers``), guides or not. Keeping the held nets' wires under the FIXED wire
+type would keep the router's queue off them (``canRipup`` refuses a fixed net); that was not tried.
+
 Layout of the tree
 ------------------
 

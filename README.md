@@ -61,8 +61,21 @@ the taps on that extraction. **That top is not signed off.** Its trial (a checko
 copy of the stage's script, later stages outside make) ran to a final database, and its sign-off run of 22:40 on
 2026-12-26 (every check but drc) gave setup -80.6 ps at SS, hold -12.5 ps at FF, port registers 62.8 ps from the
 mean at SS and 47.1 ps at TT (limit 46.85), 21 slew pins, against chain C's -88.8 ps, -49.0 ps, 87.2 / 72.0 ps and 72
-pins (record *Top clock tree, second design*). Its lvs and routing checks fail: the signal route ran into the wide M6 trunk (216 shorts), which the router did not report, so that layout cannot be signed off as it stands.
+pins (record *Top clock tree, second design*). Its lvs and routing checks fail: the signal route ran into the wide
+M6 trunk (216 shorts), which the router did not report, so that layout cannot be signed off as it stands.
 The release figures above are still chain C's, built by the release commit. Also since the release:
+
+- The shorts' cause: the detailed router reads a routed net's wires at the layer's default width, whatever rule
+  they were routed under, and so saw the 0.544 um trunk as a 0.032 um wire. The detailed route and the ECO stage
+  now read the top with each wide segment held by a patch of its own box, taken out again before the database is
+  written (`flow/top_hold.tcl`, `scripts/hold_wide_wires.py`), and the flow's own clearance check
+  (`scripts/check_wide_clearance.py`) looks at every shape beside the wide wires after the clock, detail and ECO
+  stages. In a two-pass trial on one window the held route left 0 shorts where the plain one left 116; the held
+  detailed route of the trial's top left 24 shorts on one trunk net that the router had rewritten, which the ECO
+  stage routes again (record *Top clock tree, second design*, section *Trunk held against the signal route*).
+- The ECO stage sets the taps a last time on the detailed route's extraction (at most one stage a leaf root) and
+  splits clock nets below the tree stage's cells that read over 200 ps of slew at SS, among them the distributor's
+  gated clock (346 ps on one BUFx16f driving 25 loads over 188 um).
 
 - The top's extraction encodes every straight wire run in pieces of at most 10 um before it extracts
   (`flow/extract.tcl`, `scripts/segment_wires.py`), and the final stage keeps that encoding as the top's final
