@@ -23,12 +23,13 @@ accepts pre-routed nets, the worst setup path (0.738 ns of data) keeps about +65
 lockup latches is sound.
 Its findings are DR-21 to DR-27. Their rows name the checks and runs that are to cover them, and the results of
 those are in the run records.
-State on 2026-12-27, 06:00: DR-26 is covered (``make handoff-sdc-test`` passes). DR-21, DR-24 and DR-25 have had
+State on 2026-12-27, 07:00: DR-26 is covered (``make handoff-sdc-test`` passes). DR-21, DR-24 and DR-25 have had
 one sign-off run on the second clock design's trial (record *Top clock tree, second design*), which still misses
 setup, FF hold and port skew at SS and TT, and whose lvs and routing checks failed on shorts to the trunk. Their
 cause is found and held against (section *Trunk held against the signal route* of that record), and DR-25's
 final tap pass on the whole extraction and the split of the distributor's slow gated-clock net are in the ECO
-stage; the held layout had not been signed off at this state. DR-22's check runs and fails (record *Top wire RC
+stage. The held route's ECO stage kept the signal wires off the trunk, but the router rerouted part of the
+trunk's own M6 and the stage refused the layout, so it has no sign-off run. DR-22's check runs and fails (record *Top wire RC
 correlation*); the review's 18.9 ohm/um and 0.33 fF/um were not found. DR-23's slew misses were read; most went
 with the extraction in pieces, and the end-cell fix is not in the flow. DR-27's release run from an empty build has
 not been made for the second design.

@@ -659,7 +659,8 @@ extraction.
        e1b14c1 on the trial's route-stage database (outside make, the committed stage scripts)
      - detailed route 0 violations at 04:20 (3 h 24 min); release found ``clock_trunk_west_out`` rewritten by the
        router, clearance check 24 shorts and 4 gaps on that net (trial final: 480 and 191); ECO stage with a tap
-       pass and three clock nets split, routing at 06:00
+       pass and three clock nets split, 0 router violations and 0 clearance faults at 06:45, stopped by the
+       release's shape check (the router rerouted 45.4 um2 of the trunk's own M6), so no final database
      - -122.4 / -6,281.1 (extracted detailed route); +2.6 (ECO estimates)
      - -19.6 at SS, -18.5 at FF (extracted); -4.9 at FF (ECO estimates)
      - 0 on every layer in the ECO's incremental route

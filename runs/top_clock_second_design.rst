@@ -438,12 +438,27 @@ the leaf roots at 89.3 ps from their targets at worst (mean of SS and FF, 30.6 p
 wires; three clock nets were split (``clknet_1_0_0_u_distributor.next_clk`` 345.7 ps at SS into 4 groups,
 ``clknet_1_1_0_u_distributor.next_clk`` 212.4 ps into 2, ``clknet_1_0_0_clock_leaf_0_strip_out`` 282.1 ps into 4;
 10 buffers, legalized by at most 8.32 um); repair reached +2.6 ps of setup at SS and -4.9 ps of hold at FF on
-estimates, with 305 cells added, 282 resized and 1,215 nets to route again. Its incremental detailed route had
-11,674 violations after its first pass at 05:37.
+estimates, with 305 cells added, 282 resized and 1,215 nets to route again. Its incremental detailed route ended
+with 0 violations at 06:45 (11,674, 670, 353, 79, 15, 6, 5, 0), and the clearance check of the released database
+read 0 shorts and 0 gaps under 0.072 um (none within the rule's 0.144 um either). **The stage still stopped**, on
+the release's shape check: the router had again rewritten ``clock_trunk_west_out``, and this time ripped up six of
+its wide M6 segments, x 167.0 to 276.8 um (from ``clock_trunk_west`` towards ``clock_tap_1``), and routed that
+part again as plain wire, leaving two wide M6 shapes from 165.8 to 192.1 um; 45.4 um2 of the net's M6 differ::
+
+    hold wide wires: clock_trunk_west_out was rewritten by the router, 6 of its 6 patches gone
+    FAIL compare shapes: clock_trunk_west_out differs on M6 by 45373952 dbu2
+
+So no ECO-stage database, final database or sign-off run came of the held route in this session; the database as
+released is kept for a look (``eco_released.odb`` in that work tree). The patches keep the signal wires off the
+trunk, but they do not keep the router off the trunk's own wires. The next attempt must take the wide nets out of
+the router's hands for the signal route: as special nets with their shapes as special wires, which the router
+never routes (it reads special wires at their own width), converted back afterwards; or under the FIXED wire
+type, which the router's own queue refuses to rip up, though the rip-up from markers does not look at it in the
+source as stored.
 
 Why the router rips up a net without guides, as read in its source as stored in the tool library: a marker that
-touches a net puts the net's figures in that tile up for rip-up (``initRipUpNetsFromMarkers``), guides or not. Keeping the held nets' wires under the FIXED wire
-type would keep the router's queue off them (``canRipup`` refuses a fixed net); that was not tried.
+touches a net puts the net's figures in that tile up for rip-up (``initRipUpNetsFromMarkers``), guides or not;
+the router's queue (``canRipup``) refuses a net under the FIXED wire type. Neither way out was tried.
 
 Layout of the tree
 ------------------

@@ -71,8 +71,11 @@ The release figures above are still chain C's, built by the release commit. Also
   written (`flow/top_hold.tcl`, `scripts/hold_wide_wires.py`), and the flow's own clearance check
   (`scripts/check_wide_clearance.py`) looks at every shape beside the wide wires after the clock, detail and ECO
   stages. In a two-pass trial on one window the held route left 0 shorts where the plain one left 116; the held
-  detailed route of the trial's top left 24 shorts on one trunk net that the router had rewritten, which the ECO
-  stage routes again (record *Top clock tree, second design*, section *Trunk held against the signal route*).
+  detailed route of the trial's top left 24 shorts on one trunk net that the router had rewritten, and the ECO
+  stage, which routes those nets again, ended with 0 shorts and gaps. The router still rips up the trunk's own
+  wires where a marker touches them: in the ECO stage it rerouted 45.4 um2 of `clock_trunk_west_out`'s M6, and the
+  release's shape check refused that layout, so the held route has no final database and no sign-off run yet
+  (record *Top clock tree, second design*, section *Trunk held against the signal route*).
 - The ECO stage sets the taps a last time on the detailed route's extraction (at most one stage a leaf root) and
   splits clock nets below the tree stage's cells that read over 200 ps of slew at SS, among them the distributor's
   gated clock (346 ps on one BUFx16f driving 25 loads over 188 um).
