@@ -100,10 +100,10 @@ Clocks
 Reset
 -----
 
-* ``rst_n`` and ``gather_rst_n`` are active low and may be asserted at any time without a clock. Each must
-  stay low for at least eight ``clk`` cycles with ``clk`` running. They are joined and released through a
-  synchronizer inside, and ``ing_active`` rises at the fifth rising edge of ``clk`` after the later of the
-  two rises.
+* ``rst_n`` and ``gather_rst_n`` are active low and may be asserted at any time. Each must stay low for at
+  least eight cycles of a running ``clk``. ``clk`` may be stopped when an input falls or rises. They are
+  joined and released through a synchronizer inside, and ``ing_active`` rises at the fifth rising edge of
+  ``clk`` after the later of the two rises.
 * ``gather_rst_n`` carries the gather engine's reset, since the credit count lives there. Tie it high only
   if the gather engine is never reset without the cluster.
 

@@ -31,6 +31,8 @@ Clocks and modes
 The cluster has one functional clock domain. In mode ``func``, ``test_mode`` and ``scan_en`` are held
 at 0. In mode ``shift``, both are held at 1 and ``scan_clk`` clocks every register.
 
+Outside reset, ``clk`` may stop in any cycle, and the cluster holds its state until it runs again.
+
 ``test_mode`` and ``scan_en`` are static. They may change only while both ``clk`` and ``scan_clk`` are
 stopped, and the next edge of either clock must come at least 10 ns after the change. The root clock mux
 has no synchronizer, and the flow's timing of these two inputs rests on this rule.
@@ -107,7 +109,8 @@ All wide ports are on the south edge, bit 0 at the west end of its group.
    * - ``ing_error``
      - out
      - 1
-     - sticky protocol error, cleared only by reset
+     - sticky protocol error, set by a dropped packet and cleared only by reset. It rises in the cycle
+       in which the dropped packet's credit returns.
    * - ``res_valid``, ``res_ready``
      - out, in
      - 1
@@ -133,7 +136,7 @@ The ingress holds a FIFO of eight packets. The sender keeps the credit count.
 * In the first cycle in which the sender sees ``ing_active`` high, it takes eight credits. It may assert
   ``ing_valid`` in that same cycle, and the packet is accepted.
 * Every cycle with ``ing_valid`` high is one packet accepted and costs one credit. ``ing_valid`` with no
-  credit held is outside the protocol and its outcome is undefined.
+  credit held while ``ing_active`` is high is outside the protocol and its outcome is undefined.
 * ``ing_credit`` is high for one cycle for each packet that leaves the FIFO, at most one per cycle. A
   packet that is dropped returns its credit in the same way as one that is forwarded. A credit returned
   in one cycle may be used from the next cycle on.
@@ -195,7 +198,8 @@ every packet behind it waits too.
      - waits until the slot is free, then as for a free slot (a destination with no edges)
 
 A slot becomes free when its result is taken (``res_valid`` and ``res_ready`` high). A packet waiting on
-the slot proceeds a few cycles later.
+the slot returns its credit four cycles after that handshake, or later while a slice it goes to has no
+room.
 
 A destination with no neighbors is sent as a close alone. Its result is 32 zeros, like that of any
 destination whose sums are all zero, and it takes its place in the result order like any other.
@@ -216,11 +220,13 @@ Configuration
 
 A configuration write waits at the head of the ingress FIFO until every destination closed before it has
 left the result port. It then takes effect in one cycle, in the top and in every slice, before any later
-packet is handled. Destinations that are open but not closed when the write arrives are finished with the
-new configuration. Weights and shifts are therefore loaded between layers, and each layer pays one drain
-of at most 128 destinations.
+packet is handled. Its credit returns three cycles after the handshake of the last destination closed
+before it, or later while its slice has no room. Destinations that are open but not closed when the write
+arrives are finished with the new configuration. Weights and shifts are therefore loaded between layers,
+and each layer pays one drain of at most 128 destinations.
 
-The address is ``ing_dest``. Bits that the table does not use are ignored.
+The address is ``ing_dest``. Bits of ``ing_dest`` and ``ing_data`` that the table does not use are
+ignored.
 
 .. list-table:: Configuration address map
    :header-rows: 1
@@ -299,6 +305,10 @@ all gives 32 zeros.
 ``res_ready`` may be held low for any time. While results are not taken, the cluster fills its internal
 buffers and then stops returning credits on the ingress.
 
+The time from a close to its result is not bounded. With ungrouped input, edges that keep one bank busy
+in every cycle hold back the transform reads of that bank until they stop or a close waits for room in
+the transform queue.
+
 Throughput
 ----------
 
@@ -313,8 +323,9 @@ Reset
 The cluster has two reset inputs, ``rst_n`` for the cluster itself and ``gather_rst_n``, which the gather
 engine holds low while it is in reset. Either one low resets the cluster, and the two act the same. Each is
 asserted asynchronously and released through the cluster's synchronizers. Each must stay low for at least
-eight ``clk`` cycles, and ``clk`` must run while either is low. They may fall and rise in any order and in
-any cycle, together or apart. A reset below means the time in which either input is low.
+eight cycles of a running ``clk``. ``clk`` may be stopped when an input falls or rises. They may fall and
+rise in any order and in any cycle, together or apart. A reset below means the time in which either input
+is low.
 
 A reset, at any time, including in the middle of traffic:
 
@@ -324,6 +335,9 @@ A reset, at any time, including in the middle of traffic:
 * keeps the weight rows, which must be loaded again only after power-up
 * holds ``ing_active``, ``ing_credit`` and ``res_valid`` low until the cluster is out of reset, even if a
   result was being offered when the reset came
+
+A weight write that has not reached its slice when a reset begins may be lost, so its row holds either
+its old or its new value.
 
 No port accepts a transfer while the logic behind it is in reset. ``ing_active``, ``ing_credit``,
 ``ing_error`` and ``res_valid`` fall as soon as either reset input falls, through the synchronizers'
@@ -403,9 +417,12 @@ south edge in this order, west to east. Every port goes straight to or from a re
      - one reducer join-buffer place freed
 
 A slice receives the edges of the types that it owns, every close, and the configuration writes
-addressed to it. Each slice's input FIFO has eight places, and the top's credit counter for it starts at
-eight. Each slice sends a destination's 32 outputs as eight beats, b = 0 to 7 in order, and holds four
-output credits after reset, one for each place of its join buffer in the reducer.
+addressed to it. The top sends an edge or close of a slot no sooner than twelve cycles after the slice's
+last beat of that slot's previous destination, and a weight or shift write no sooner than twelve cycles
+after the last beat of every destination closed before it. Each slice's input FIFO has eight places, and
+the top's credit counter for it starts at eight. Each slice sends a destination's 32 outputs as eight
+beats, b = 0 to 7 in order, and holds four output credits after reset, one for each place of its join
+buffer in the reducer.
 
 Inside a slice, the outcome where requests meet on one resource is:
 

@@ -450,9 +450,8 @@ The models needed these rules, and the specification should state each of them:
 #. ``ing_active`` never rises before the first cycle in which the ingress accepts a packet. If it rises one
    cycle early, the sender's first packet is discarded and its credit is lost for good
    (``link_early_active``). Rising later is safe.
-#. ``ing_active`` may fall up to one cycle after the ingress has entered reset. A packet sent in that
-   cycle is discarded, which is harmless because the sender then drops every credit. ``ing_credit`` is
-   never high in a cycle in which ``ing_active`` is low.
+#. ``ing_active`` falls as soon as either reset input falls, and ``ing_credit`` is never high in a cycle
+   in which ``ing_active`` is low.
 #. An edge is steered by the type map in force when it leaves the ingress FIFO. A destination that is
    open across a type-map write keeps its earlier edges of that type in the old slice and type slot,
    where they are shifted and transformed with that slice's configuration, and its later edges go to the

@@ -132,10 +132,9 @@ With ungrouped input the base revision loses updates. Runs of entries 0, 2 and 0
 ending on consecutive cycles, issue three merges on consecutive cycles. The second merge of entry 0 has
 its read at R+2 of the first one, before the first one's write at R+4, so it adds its run to the old
 sum and the first run of entry 0 is lost. The case ``eco_lost_update`` in ``tests/cases`` is this
-sequence. The ECO revision compares each merge about to issue with the tags in the issue, read, read
-data and add stages and holds it on a hit, exactly as a bank conflict holds it. The write stage needs no
-compare, because a merge that issues while the other is in the write stage reads after that write
-(DR-19).
+sequence. The ECO revision compares each merge about to issue with the tags in the read and read data
+stages and holds it on a hit, exactly as a bank conflict holds it. The write stage needs no compare,
+because a merge that issues while the other is in the write stage reads after that write (DR-19).
 
 Close markers and transform reads
 ---------------------------------
@@ -210,7 +209,8 @@ One-edge destinations
 
 Grouped traffic of one-edge destinations, all of one type slot, is the worst case for the merge
 pipeline (DR-20). We take destinations in slots 0, 1, 2, 3 and on, each an edge and then its close, one
-packet a cycle, into an idle slice at MACS 12. Cycle 0 is the cycle in which the first edge is popped.
+packet a cycle, into an idle slice at any MACS from 12 to 20. Cycle 0 is the cycle in which the first
+edge is popped.
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +237,8 @@ packet a cycle, into an idle slice at MACS 12. Cycle 0 is the cycle in which the
    * - 21
      - close of slot 5 popped
    * - from 22
-     - one destination every ceil(2048 / MACS) cycles (171): each close waits for the transform to
-       take the destination closed four before it
+     - one destination every ceil(2048 / MACS) cycles (171 at MACS 12): each close waits for the
+       transform to take the destination closed four before it
 
 
 So the closes of the first six destinations are popped at cycles 1, 3, 5, 7, 15 and 21, and from the
@@ -326,7 +326,7 @@ arrives still completes, which is harmless because the valid bits are cleared.
    * - the next cycle
      - ``dist_valid`` accepted
    * - ``dist_credit``, ``red_valid``
-     - low from the second cycle of reset until traffic
+     - low from the third cycle with ``rst_n`` low at the port until traffic
 
 
 A four-state run (Icarus) from an all-unknown start found no unknown on ``dist_credit``, ``red_valid``,
