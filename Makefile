@@ -292,7 +292,7 @@ ci-flow: slice check-flow-rtu_slice test-flow-checks
 CI = build/ci
 CI_JOBS ?= 8
 CI_STEPS = function-slice function-top place-slice checks-slice check-tests early-slice synth-top early-top reset-x \
-    signoff-steps
+    signoff-steps mode-sdc
 FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 # $(call signoff_step,ARGUMENTS)
@@ -340,6 +340,10 @@ $(CI)/synth-top.pass: build/shama_rtu/1_synth.v
 $(CI)/early-top.pass: build/shama_rtu/1_synth.v
 	$(call signoff_step,signoff/shama_rtu.toml --early $<)
 
+$(CI)/mode-sdc.pass: build/rtu_slice/1_synth.v build/shama_rtu/1_synth.v
+	@$(MAKE) --no-print-directory mode-sdc-test mode-sdc-test-fails
+	$(pass_step)
+
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI) && date +%s > $(CI)/start
 	@$(MAKE) --no-print-directory --keep-going --jobs $(CI_JOBS) --output-sync=target \
@@ -360,7 +364,8 @@ ci:
 SIGNOFF_OUT = build/signoff
 SIGNOFF_STEPS = slice-gds slice-views signoff-slice top-gds signoff-top eco eco-signoff-top stall-final \
     check-scan-in-path eco-trial scan-sim-final reset-sim flat-timing scan-sim-top check-scan-in-path-top \
-    eco-top-layout-test handoff handoff-sdc-test handoff-sdc-test-fails ir-split eco-handoff eco-handoff-sdc-test
+    eco-top-layout-test handoff handoff-sdc-test handoff-sdc-test-fails mode-sdc-test-final ir-split eco-handoff \
+    eco-handoff-sdc-test
 SIGNOFF_JOBS ?= 3
 # Cores of each sign-off run. The two top runs go side by side at seven cores each (as the runs of 05:16 on
 # 2026-12-26 did, in memory), with the slice's lane beside them; a slice run takes six.
@@ -378,7 +383,7 @@ TOP_LANE = slice-views top-gds signoff-top
 ECO_TOP_LANE = eco-signoff-top eco-handoff eco-handoff-sdc-test
 SLICE_LANE = slice-views signoff-slice eco stall-final check-scan-in-path eco-trial scan-sim-final reset-sim \
     flat-timing scan-sim-top check-scan-in-path-top eco-top-layout-test handoff handoff-sdc-test \
-    handoff-sdc-test-fails ir-split
+    handoff-sdc-test-fails mode-sdc-test-final ir-split
 # $(call lane,STEPS): each step waits for the one before it
 lane = $(if $(word 2,$(1)),$(eval $(STEPS)/$(word 2,$(1)).done: $(STEPS)/$(word 1,$(1)).done)$(call lane,$(wordlist 2,$(words $(1)),$(1))))
 $(STEPS)/slice-views.done: $(STEPS)/slice-gds.done

@@ -94,14 +94,15 @@ $(HANDOFF_READ): flow/handoff.mk
 	    'check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks' \
 	    'puts "SDC READ"' > $@
 
-# read_sdc LEVEL SDC NETLIST "LIBERTY" LOG: prints the first fault and returns 1, or prints "read cleanly"
+# read_sdc LEVEL SDC NETLIST "LIBERTY" LOG [sources [ALLOWED]]: prints the first fault and returns 1, or prints "read
+# cleanly". A source line fails unless the sixth argument allows it, and ALLOWED is a pattern of messages allowed.
 HANDOFF_READ_SDC = read_sdc() { \
-    if grep -qE '^[[:space:]]*source([[:space:]]|$$)' $$2; then \
+    if [ "$${6:-}" != sources ] && grep -qE '^[[:space:]]*source([[:space:]]|$$)' $$2; then \
         echo "$$2: source line: $$(grep -m1 -nE '^[[:space:]]*source([[:space:]]|$$)' $$2)"; return 1; fi; \
     LEVEL=$$1 SDC=$$2 NETLIST=$$3 LIBERTY="$$4" sta -no_splash -exit $(HANDOFF_READ) > $$5 2>&1; \
     if ! grep -q '^SDC READ$$' $$5; then \
         echo "$$2: session did not finish: $$(grep -m1 -E '^Error' $$5 || tail -1 $$5)"; return 1; fi; \
-    message=$$(sed -n '/^READ SDC$$/,/^SDC READ$$/p' $$5 | sed '1d;$$d' | grep -m1 .); \
+    message=$$(sed -n '/^READ SDC$$/,/^SDC READ$$/p' $$5 | sed '1d;$$d' | grep -vE "$${7:-^$$}" | grep -m1 .); \
     if [ -n "$$message" ]; then echo "$$2: $$message"; return 1; fi; \
     message=$$(sed '/^READ SDC$$/,$$d' $$5 | grep -E '^(Warning|Error)' | \
         grep -vE '^Warning 198: .* module (FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_(L|R|SL) not found' | grep -m1 .); \
@@ -151,3 +152,52 @@ handoff-sdc-test-fails: $(HANDOFF_READ)
 	done; \
 	if [ $$failed = 1 ]; then echo "handoff-sdc-test-fails: a case read cleanly or failed for another reason"; exit 1; fi; \
 	echo "handoff-sdc-test-fails: every case fails on its fault"
+
+# MODE SDC TEST
+# Sign-off's mode SDCs are read in the same session, at SS and FF, on each level's synthesized netlist, or on its
+# final netlist with MODE_SDC_STAGE=final. They source the budgets and sign-off's arrival procedures, which give
+# the budgets against an ideal clock here. Each case is a mode SDC with one fault and must fail on it:
+# shift_port_hold_* hold test_mode at its port, which leaves every register behind a clock gate without a clock.
+MODE_SDC_STAGE ?= synth
+MODE_SDC_NETLIST = $(if $(filter final,$(MODE_SDC_STAGE)),6_final,1_synth).v
+# The top's synthesized netlist is read with views of the placed slice where CI builds no final one. Those views
+# have no scan arcs, so the func SDC's cut to the slices' scan inputs names no endpoint there.
+MODE_SDC_ALLOWED = $(if $(filter final,$(MODE_SDC_STAGE)),^$$,^Warning 1551: constraints/shama_rtu_func.sdc line [0-9]+, 'u_slice[0-7]/scan_in\[[0-7]\]' is not a valid endpoint\.$$)
+MODE_SDC_CASES = tests/cases/mode_sdc
+MODE_SDC_CASE_FAULTS = shift_port_hold_rtu_slice:rtu_slice:unconstrained shift_port_hold_shama_rtu:shama_rtu:unconstrained
+
+# mode_read LEVEL CORNER SDC LOG: read_sdc with the level's netlist, the kit's cells and the macro's Liberty
+MODE_SDC_READ = $(HANDOFF_READ_SDC); mode_read() { \
+    if [ $$1 = rtu_slice ]; then macro=$(KIT_LIBERTY)/fakeram7_64x256.lib; else macro=$(SLICE_VIEWS)/rtu_slice_$$2.lib; fi; \
+    case $$2 in SS) kit="$(call kit_liberty,SS)";; FF) kit="$(call kit_liberty,FF)";; esac; \
+    read_sdc $$1 $$3 build/$$1/$(MODE_SDC_NETLIST) "$$kit $$macro" $$4 sources "$(MODE_SDC_ALLOWED)"; }
+
+.PHONY: mode-sdc-test mode-sdc-test-fails mode-sdc-test-final
+mode-sdc-test-final:
+	@$(MAKE) --no-print-directory mode-sdc-test MODE_SDC_STAGE=final
+
+mode-sdc-test: $(HANDOFF_READ)
+	@mkdir -p $(HANDOFF_LOGS)/mode_$(MODE_SDC_STAGE)
+	@$(MODE_SDC_READ); failed=0; \
+	for level in rtu_slice shama_rtu; do \
+	    test -f build/$$level/$(MODE_SDC_NETLIST) || { echo "build/$$level/$(MODE_SDC_NETLIST): missing"; failed=1; continue; }; \
+	    for mode in func shift; do for corner in SS FF; do \
+	        mode_read $$level $$corner constraints/$${level}_$$mode.sdc \
+	            $(HANDOFF_LOGS)/mode_$(MODE_SDC_STAGE)/$${level}_$${mode}_$$corner.log || failed=1; \
+	    done; done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "mode-sdc-test: every mode SDC reads cleanly on the $(MODE_SDC_STAGE) netlists"; else exit 1; fi
+
+mode-sdc-test-fails: $(HANDOFF_READ)
+	@mkdir -p $(HANDOFF_LOGS)/mode_cases
+	@$(MODE_SDC_READ); failed=0; \
+	for fault in $(MODE_SDC_CASE_FAULTS); do \
+	    name=$${fault%%:*}; level=$${fault#*:}; level=$${level%%:*}; word=$${fault##*:}; \
+	    test -f $(MODE_SDC_CASES)/$$name.sdc || { echo "$(MODE_SDC_CASES)/$$name.sdc: missing"; failed=1; continue; }; \
+	    if message=$$(mode_read $$level SS $(MODE_SDC_CASES)/$$name.sdc $(HANDOFF_LOGS)/mode_cases/$$name.log); then \
+	        echo "$$message"; failed=1; continue; fi; \
+	    echo "$$message"; \
+	    case "$$message" in *$$word*) ;; *) echo "$$name: fails, but not on $$word"; failed=1;; esac; \
+	done; \
+	if [ $$failed = 1 ]; then echo "mode-sdc-test-fails: a case read cleanly or failed for another reason"; exit 1; fi; \
+	echo "mode-sdc-test-fails: every case fails on its fault"
