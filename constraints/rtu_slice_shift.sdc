@@ -1,6 +1,7 @@
 # SHIFT MODE
-# Shift holds test_mode and scan_en high for the whole scan load.
-set_case_analysis 1 [get_ports test_mode]
+# Shift holds test_mode and scan_en high for the whole scan load. test_mode reaches only the clock gates' SE pins,
+# and it is left free: with SE held at 1 the kit's gate passes no rising edge, and every register behind a gate
+# would have no clock.
 set_case_analysis 1 [get_ports scan_en]
 
 # CLOCKS
@@ -32,8 +33,8 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# functional ports, which the top holds still during shift
-set_input_delay {*}$outside -max $budget [get_ports {rst_n dist_valid dist_kind[*] dist_slot dist_entry[*] dist_data[*] red_credit}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n dist_valid dist_kind[*] dist_slot dist_entry[*] dist_data[*] red_credit}]
+# functional ports and test_mode, which the top holds still during shift
+set_input_delay {*}$outside -max $budget [get_ports {test_mode rst_n dist_valid dist_kind[*] dist_slot dist_entry[*] dist_data[*] red_credit}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode rst_n dist_valid dist_kind[*] dist_slot dist_entry[*] dist_data[*] red_credit}]
 set_output_delay {*}$outside -max $budget [get_ports {dist_credit red_valid red_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {dist_credit red_valid red_data[*]}]

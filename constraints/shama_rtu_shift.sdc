@@ -1,7 +1,12 @@
 # SHIFT MODE
-# Shift holds test_mode and scan_en high for the whole scan load: scan_clk passes the root mux.
-set_case_analysis 1 [get_ports test_mode]
+# Shift holds test_mode and scan_en high for the whole scan load.
 set_case_analysis 1 [get_ports scan_en]
+
+# test_mode is held on the root mux and the slices' pins, not at its port, since it also drives the SE pins of the
+# top's clock gates: with SE held at 1 the kit's gate passes no rising edge, and every register behind a gate would
+# have no clock. The mux's inputs select scan_clk (A2 comes from test_mode through the inverter).
+set_case_analysis 1 [get_pins {u_clock_mux.u_mux/B2 u_slice*/test_mode}]
+set_case_analysis 0 [get_pins u_clock_mux.u_mux/A2]
 
 # CLOCKS
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -26,9 +31,9 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 6000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# functional ports, held still during shift
-set_input_delay {*}$outside -max 6000 [get_ports {ing_valid ing_kind[*] ing_dest[*] ing_type[*] ing_data[*] res_ready}]
-set_input_delay {*}$outside -min 0 [get_ports {ing_valid ing_kind[*] ing_dest[*] ing_type[*] ing_data[*] res_ready}]
+# functional ports and test_mode, held still during shift
+set_input_delay {*}$outside -max 6000 [get_ports {test_mode ing_valid ing_kind[*] ing_dest[*] ing_type[*] ing_data[*] res_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode ing_valid ing_kind[*] ing_dest[*] ing_type[*] ing_data[*] res_ready}]
 set_output_delay {*}$outside -max 6000 [get_ports {ing_credit ing_active ing_error res_valid res_dest[*] res_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ing_credit ing_active ing_error res_valid res_dest[*] res_data[*]}]
 

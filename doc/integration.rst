@@ -255,18 +255,16 @@ compared port slacks between the two.
 
 In shift every clock gate takes ``test_mode`` on its SE pin, and with SE held at 1 the kit's gate arc (``when :
 "(ENA) + (!ENA * SE)"`` in ``asap7sc7p5t_SEQ``) passes no rising edge in OpenSTA, so a register behind a gate gets
-no clock. The shift SDCs therefore do not hold ``test_mode`` at its port, as the project's shift SDC does.
-``flow/handoff_sdc.tcl`` follows ``test_mode`` through its buffers and inverters and holds its value on every pin
-it reaches other than the gates' SE pins, written in the file as plain pin names:
+no clock. The shift SDCs, sign-off's and the hand-off's alike, therefore hold ``test_mode`` on the other pins it
+reaches and not at its port:
 
 * at the top, the root mux's inputs (``u_clock_mux.u_mux/B2`` at 1 and, behind the inverter,
   ``u_clock_mux.u_mux/A2`` at 0) and the eight slices' ``test_mode`` pins, with the SE pins of 310 gates free
 * at the slice, no pin, since ``test_mode`` reaches only the SE pins of 39 gates
 
 The root mux still selects ``scan_clk`` with its own arc, and every gate passes the clock. ``scan_en`` stays held
-at 1. The free ``test_mode`` port is bounded as a static control, as in the flow's SDCs: an input delay of 0 on
-``scan_clk``, a maximum delay of one ``scan_clk`` period without clock latency, and no hold check, because it
-changes only while both clocks are stopped.
+at 1. The free ``test_mode`` port takes the budget of the other inputs that are held still in shift, so its path to
+the gates keeps its setup and hold checks.
 
 Each mode of the top leaves one clock port unused (``scan_clk`` in ``func``, ``clk`` in ``shift``). It reaches only
 the root mux, whose select the mode holds, so no path from it is timed. The project's mode SDCs
@@ -292,6 +290,16 @@ from ``read_sdc`` or ``check_setup`` (an unmatched object, a port without a dela
 on a session that does not finish. ``make handoff-sdc-test-fails`` reads five faulty copies of a slice SDC, each of
 which must fail on its own fault. One of them (``shift_port_hold``) is the SS shift file with ``test_mode`` held at
 its port again.
+
+Sign-off's mode SDCs are read in the same session by ``make mode-sdc-test``, at SS and FF, on each level's
+synthesized netlist in CI and on its final netlist in ``make signoff`` (``MODE_SDC_STAGE=final``). They may source
+the budgets and sign-off's arrival procedures. The synthesized top is read with the placed slice's views, which have
+no scan arcs, so two groups of messages are allowed there and only there: the func SDC's cut to the slices'
+``scan_in`` pins matches no endpoint, and the four ``scan_out`` ports, driven straight by the slices before the
+top's scan stage, are unconstrained in shift. ``make mode-sdc-test-fails`` reads the two shift SDCs with
+``test_mode`` held at its port, and both must fail on their unconstrained endpoints. On the synthesized netlists
+(13:01 UTC on 2026-12-27) they left 9,779 endpoints unconstrained in the slice and 6,757 at the top, and the
+present SDCs read cleanly.
 
 We ran ``make -k handoff-sdc-test eco-handoff-sdc-test handoff-sdc-test-fails`` from 15:17 to 15:23 UTC on
 2026-12-26, after the rebuild. All 24 files of both revisions read cleanly, and every faulty case failed on its

@@ -174,7 +174,8 @@ Modes:
   named ``scan_clk`` and is defined on the slice's ``clk`` port
 
 The flow's SDCs leave ``test_mode`` and ``scan_en`` free, so the timer passes the clock through every
-clock gate and hold is repaired in both modes (DR-11). Sign-off's mode SDCs hold them by case analysis.
+clock gate and hold is repaired in both modes (DR-11). Sign-off's mode SDCs hold ``scan_en`` at its port and
+``test_mode`` on its loads other than the clock gates' SE pins, so that every gate passes the clock in ``shift``.
 
 Clock gates are instances of ``rtu_clock_gate`` (ICGx1 inside), with ``test_enable`` tied to
 ``test_mode``. They sit on wide registers that load rarely: the combining registers, the slice FIFO

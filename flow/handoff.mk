@@ -161,8 +161,9 @@ handoff-sdc-test-fails: $(HANDOFF_READ)
 MODE_SDC_STAGE ?= synth
 MODE_SDC_NETLIST = $(if $(filter final,$(MODE_SDC_STAGE)),6_final,1_synth).v
 # The top's synthesized netlist is read with views of the placed slice where CI builds no final one. Those views
-# have no scan arcs, so the func SDC's cut to the slices' scan inputs names no endpoint there.
-MODE_SDC_ALLOWED = $(if $(filter final,$(MODE_SDC_STAGE)),^$$,^Warning 1551: constraints/shama_rtu_func.sdc line [0-9]+, 'u_slice[0-7]/scan_in\[[0-7]\]' is not a valid endpoint\.$$)
+# have no scan arcs, so the func SDC's cut to the slices' scan inputs names no endpoint, and the four scan outputs,
+# which come straight from the slices before the top's scan stage, are its only unconstrained endpoints in shift.
+MODE_SDC_ALLOWED = $(if $(filter final,$(MODE_SDC_STAGE)),^$$,^Warning 1551: constraints/shama_rtu_func.sdc line [0-9]+, 'u_slice[0-7]/scan_in\[[0-7]\]' is not a valid endpoint\.$$|^Warning: There are 4 unconstrained endpoints\.$$|^  scan_out\[[0-3]\]$$)
 MODE_SDC_CASES = tests/cases/mode_sdc
 MODE_SDC_CASE_FAULTS = shift_port_hold_rtu_slice:rtu_slice:unconstrained shift_port_hold_shama_rtu:shama_rtu:unconstrained
 
@@ -170,7 +171,8 @@ MODE_SDC_CASE_FAULTS = shift_port_hold_rtu_slice:rtu_slice:unconstrained shift_p
 MODE_SDC_READ = $(HANDOFF_READ_SDC); mode_read() { \
     if [ $$1 = rtu_slice ]; then macro=$(KIT_LIBERTY)/fakeram7_64x256.lib; else macro=$(SLICE_VIEWS)/rtu_slice_$$2.lib; fi; \
     case $$2 in SS) kit="$(call kit_liberty,SS)";; FF) kit="$(call kit_liberty,FF)";; esac; \
-    read_sdc $$1 $$3 build/$$1/$(MODE_SDC_NETLIST) "$$kit $$macro" $$4 sources "$(MODE_SDC_ALLOWED)"; }
+    if [ $$1 = rtu_slice ]; then allowed='^$$'; else allowed="$(MODE_SDC_ALLOWED)"; fi; \
+    read_sdc $$1 $$3 build/$$1/$(MODE_SDC_NETLIST) "$$kit $$macro" $$4 sources "$$allowed"; }
 
 .PHONY: mode-sdc-test mode-sdc-test-fails mode-sdc-test-final
 mode-sdc-test-final:
