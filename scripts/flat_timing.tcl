@@ -235,8 +235,8 @@ stop_if_failed
 
 # SHIFT MODE CLOCK GATES
 # OpenSTA passes no clock through an ICG whose SE is held at 1, so in shift every register behind a clock gate
-# would be left untimed. The case analysis of test_mode and scan_en is moved from the ports to their loads, found
-# through buffers, inverters and the slices' ports, and the gates' SE pins are held at 0 instead. With ENA free
+# would be left untimed. The case analysis of test_mode and scan_en is moved from the ports and the slices' pins to
+# their loads, found through buffers, inverters and the slices' ports, and the gates' SE pins are held at 0 instead. With ENA free
 # the clock then takes the same arcs, and the ENA checks, which SE at 1 turns off in the cell's own conditions,
 # are turned off. A gate whose ENA is also held leaves its registers unclocked, which check_setup reports.
 proc hold_loads {net value} {
@@ -271,6 +271,7 @@ if {$mode eq "shift"} {
     set gates {}
     checked "shift case analysis" {} {
         unset_case_analysis [get_ports {test_mode scan_en}]
+        unset_case_analysis [get_pins {u_slice*/test_mode}]
         foreach port {test_mode scan_en} {
             hold_loads [get_nets $port] 1
         }
