@@ -117,8 +117,11 @@ not been made for the second design.
      - With ``test_mode`` and ``scan_en`` held at 1 in the flow, the timer passes no clock through any
        ICG, so shift-mode hold repair skips the gated registers.
      - minor
-     - The flow's SDC leaves both free; only the sign-off mode SDCs hold them.
-     - the flow SDCs (``constraints/``); sign-off hold slack in ``shift``
+     - The flow's SDC leaves both free. The sign-off shift SDCs hold ``scan_en`` at its port and
+       ``test_mode`` only on the root mux and the slices' pins, so every gate passes ``scan_clk``.
+     - the flow SDCs (``constraints/``); ``make mode-sdc-test`` and its failing cases; hold slack in
+       ``shift`` at SS and FF in the whole sign-off runs of ``rtu_slice`` (13:59 on 2026-12-27) and
+       ``rtu_slice-eco`` (15:38), both with ``--record``; not yet timed at the top (``signoff/pending``)
    * - DR-12
      - Every feature and weight at -128 gives 2^20 per slice and 2^23 in all, one past a 24-bit signed
        range.

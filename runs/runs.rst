@@ -666,6 +666,17 @@ extraction.
      - 0 on every layer in the ECO's incremental route
      - –
 
+Shift through the clock gates
+-----------------------------
+
+On 2026-12-27 the slice was built again from an empty build (12:45 to 13:48 ``make slice-gds`` at b1d2f07, eight
+threads), with the release's figures: setup +48.6 ps at SS, hold +0.9 ps at FF. The whole run of 13:59
+(``signoff run signoff/rtu_slice.toml -j 6 --record`` at 2b28f93, shift SDC with ``test_mode`` free) ended
+``SIGNOFF PASS rtu_slice: 28 passed``, shift hold +16.9 ps at SS and +0.9 ps at FF. The ECO slice was built on it
+(13:59 to 15:37, four threads, 64 of 150 cells), and its whole run of 15:38 with ``--record`` at 04cb4fd ended
+``SIGNOFF PASS rtu_slice-eco: 30 passed``, shift hold +19.4 ps at SS and +5.1 ps at FF. Record: *Shift timing
+through the clock gates, 2026-12-27*.
+
 Pictures
 --------
 

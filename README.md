@@ -31,6 +31,9 @@ Closed:
 - Every own script of the release run passes except flat timing: scan shift of every chain at both levels, the
   four-state reset run, the stall reserve, the ECO trial and cell count, the ungrouped cases, the scan-input proof,
   the IR split and the hand-off of both revisions.
+- The release's slice runs timed `shift` without the registers behind clock gates, since the shift SDC held
+  `test_mode` at its port. With the shift SDCs of 2026-12-27 both slices pass again with those registers timed
+  (below, and record *Shift timing through the clock gates, 2026-12-27*).
 - RTL freeze is declared at commit 33869ac (the revised merge pipeline). After it an RTL change needs a reason from
   a report, a review or a failing test.
 
@@ -90,6 +93,15 @@ The release figures above are still chain C's, built by the release commit. Also
   851.0 ps after `clk` at SS with a spread of 155.6 ps on the clock's extraction. The committed clock stage gives the
   port leaves a pass of their own; that version has not been run.
 - In `make signoff` the ECO top's sign-off run now goes beside the base top's, in a lane of its own.
+- Sign-off's shift SDCs no longer hold `test_mode` at its port, where it also drives every clock gate's SE pin and
+  the kit's gate then passes no clock in OpenSTA. The slice leaves it free, and the top holds it on the root mux's
+  inputs and the slices' pins. `make mode-sdc-test` (CI step `mode-sdc`) reads every mode SDC and fails on an
+  unconstrained endpoint, as the old shift SDCs did (9,779 in the slice, 6,757 at the top). The slice rebuilt from
+  an empty build and its whole run of 13:59 on 2026-12-27 (2b28f93, `--record`) ended `SIGNOFF PASS rtu_slice: 28
+  passed`, shift hold +16.9 ps at SS and +0.9 ps at FF. The ECO slice's run of 15:38 (04cb4fd, `--record`) ended
+  `SIGNOFF PASS rtu_slice-eco: 30 passed`, shift hold +19.4 ps at SS and +5.1 ps at FF. Neither layout changed. The
+  tops have not been timed in `shift` with these SDCs, since no routed top of the present flow exists (record
+  *Shift timing through the clock gates, 2026-12-27*).
 - The hand-off SDCs stand alone, one a level, mode and corner, and `make handoff-sdc-test` reads every one cleanly
   in a plain OpenSTA session (run of 15:17 on 2026-12-26). The two top mode SDCs gained a budget on the stopped
   clock port, and sign-off's sdc, constrained and exceptions checks pass with them.
@@ -104,8 +116,8 @@ Targets
 
 | target (specification) | measured | run and commit |
 |---|---|---|
-| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice +48.6 ps, ECO slice +50.5 ps; top -88.8 ps in func, distributor to column 3 (264 ps of clock skew against the path), open | release run, 0a34bab; top run of 05:16, 5884eff |
-| hold at FF, 8 ps uncertainty | slice +0.9 ps, ECO slice +5.1 ps; top -49.0 ps at FF, -6.6 ps at SS, output hold -8.0 ps at FF, open | release run, 0a34bab; top run of 05:16, 5884eff |
+| clk 1.067 GHz at SS, 28 ps setup uncertainty, 5% OCV | slice +48.6 ps, ECO slice +50.5 ps; top -88.8 ps in func, distributor to column 3 (264 ps of clock skew against the path), open | release run, 0a34bab, and slice runs of 13:59 and 15:38 on 2026-12-27; top run of 05:16 on 2026-12-26, 5884eff |
+| hold at FF, 8 ps uncertainty | slice +0.9 ps, ECO slice +5.1 ps, in func and in shift with every gated register timed; top -49.0 ps at FF, -6.6 ps at SS, output hold -8.0 ps at FF in func, open, and shift not timed with test_mode free at the gates | slice run of 13:59 on 2026-12-27, 2b28f93, and ECO slice run of 15:38, 04cb4fd; top run of 05:16 on 2026-12-26, 5884eff |
 | a destination every 2048 / MACS cycles | 171 cycles at MACS 12, (171 - 1) x 12 = 2040, goal 2047 | bench `test=workload` in the release run, 0a34bab |
 | one edge per cycle | 100% of cycles accept a packet | bench `test=workload` in the release run, 0a34bab |
 | 27,000 cells a slice, 17,000 at the top, 230,000 in the cluster (estimates) | slice 47,437 synthesized, 56,624 placed and routed; top 27,699 synthesized, 50,863 routed; cluster 503,855 placed cells (8 x 56,624 + 50,863), more than twice the estimate, since ASAP7's scan flop has only an inverted output and the revised merge pipeline added run data registers (plan, section Sizes); the plan corrects the estimates to 48,500 and 27,000 | release run (synthesized), 0a34bab; `make slice-gds` at b7216af (05:52 on 2026-12-24); `make check-top-final` on chain C (18:20 on 2026-12-25) |
@@ -148,12 +160,12 @@ Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the slice through placement with its checks and their failure cases, the four-state reset run, and early sign-off of both levels |
+| `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the slice through placement with its checks and their failure cases, the four-state reset run, early sign-off of both levels, and the mode SDC read test with its failing cases |
 | `make slice`, `make top` | synthesis, floorplan, macros, pins, power grid and placement of each level, with the timing report |
 | `make slice-gds`, `make slice-views` | the slice's scan, clock tree, global and detailed route, final database and GDS; its abstract LEF and Liberty views, one corner a session |
 | `make top-cts`, `make top-clock`, `make top-route`, `make top-detail`, `make top-eco`, `make top-gds` | the top's scan, clock tree, clock route with the taps set on its extraction, global route, detailed route, ECO stage on the extracted route, final database and GDS (the final database is made from the ECO stage while `TOP_FINAL_SOURCE = eco`, its default, and straight from the detailed route with `TOP_FINAL_SOURCE=detail`); `make check-guides-broken` shows the route stage's guide check failing on one guide added over a slice |
 | `make eco`, `make eco-top-gds`, `make eco-signoff-top` | the ECO revision: patched RTL and bench, synthesis, the window compare built on the routed base slice, GDS, views, cell count, stall reserve, scan shift, ungrouped cases and the slice's sign-off run; the top's ECO database (the base top's layout on the ECO slice's abstract) and GDS, and its sign-off run |
-| `make handoff-slice`, `make handoff-top`, `make eco-handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and one stand-alone SDC a mode and corner of each level under `build/handoff`, and of the ECO revision's levels under `build/handoff/eco`; `make handoff-sdc-test` and `make eco-handoff-sdc-test` read each SDC in a plain OpenSTA session, and `make handoff-sdc-test-fails` shows that test failing on its cases |
+| `make handoff-slice`, `make handoff-top`, `make eco-handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and one stand-alone SDC a mode and corner of each level under `build/handoff`, and of the ECO revision's levels under `build/handoff/eco`; `make handoff-sdc-test` and `make eco-handoff-sdc-test` read each SDC in a plain OpenSTA session, and `make handoff-sdc-test-fails` shows that test failing on its cases; `make mode-sdc-test` reads sign-off's mode SDCs in the same session on the synthesized netlists (`MODE_SDC_STAGE=final`: the final ones), and `make mode-sdc-test-fails` shows it failing on the old shift SDCs |
 | `make wire-correlation`, `make wire-estimate-check` | the wire table fitted on the routed top against its sign-off extraction, and the estimates of the trunk stages and the worst slew nets against that extraction |
 | `make signoff` | every level from a clean checkout, the sign-off command on both levels of both revisions, our own checks and the hand-off of both revisions, in three lanes (the top, the ECO top beside it, and the slice's steps; `SIGNOFF_JOBS`) in the order of their results, each logged in `build/signoff/steps`; the last line counts the steps that failed |
 | `make check-flow` | floorplan, pin, scan, SLVT and stall-reserve checks on both placed levels |
