@@ -305,7 +305,7 @@ all gives 32 zeros.
 ``res_ready`` may be held low for any time. While results are not taken, the cluster fills its internal
 buffers and then stops returning credits on the ingress.
 
-The time from a close to its result is not bounded. With ungrouped input, edges that keep one bank busy
+The time from a close to its result is not bounded: with ungrouped input, edges that keep one bank busy
 in every cycle hold back the transform reads of that bank until they stop or a close waits for room in
 the transform queue.
 
