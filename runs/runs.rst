@@ -674,8 +674,9 @@ threads), with the release's figures: setup +48.6 ps at SS, hold +0.9 ps at FF. 
 (``signoff run signoff/rtu_slice.toml -j 6 --record`` at 2b28f93, shift SDC with ``test_mode`` free) ended
 ``SIGNOFF PASS rtu_slice: 28 passed``, shift hold +16.9 ps at SS and +0.9 ps at FF. The ECO slice was built on it
 (13:59 to 15:37, four threads, 64 of 150 cells), and its whole run of 15:38 with ``--record`` at 04cb4fd ended
-``SIGNOFF PASS rtu_slice-eco: 30 passed``, shift hold +19.4 ps at SS and +5.1 ps at FF. Record: *Shift timing
-through the clock gates, 2026-12-27*.
+``SIGNOFF PASS rtu_slice-eco: 30 passed``, shift hold +19.4 ps at SS and +5.1 ps at FF. Runs without
+``--record`` from 16:11 at d9c8881 compared the recorded figures and ended ``SIGNOFF PASS rtu_slice: 29 passed``
+and ``SIGNOFF PASS rtu_slice-eco: 31 passed``. Record: *Shift timing through the clock gates, 2026-12-27*.
 
 Pictures
 --------

@@ -86,7 +86,9 @@ The worst shift hold paths are the func ones, scan hops into gated registers amo
 ``scan_clk`` takes the same tree as ``clk`` in the slice, and the flow repaired hold with ``test_mode`` free. No
 shift hold miss appeared in either revision, so no repair stage or ECO was run for it, and neither layout
 changed. ``timed_endpoints`` grew by the 39 SE pins that ``test_mode`` now reaches, and ``exceptions`` lost the
-case analysis at the port. Both runs were made with ``--record``, and ``runs/signoff.csv`` holds their figures.
+case analysis at the port. Both runs were made with ``--record``, and ``runs/signoff.csv`` holds their figures. Whole runs without
+``--record`` from 16:11 at d9c8881 compared them: ``SIGNOFF PASS rtu_slice: 29 passed`` (16:41) and ``SIGNOFF
+PASS rtu_slice-eco: 31 passed`` (16:42), record included.
 
 Not run
 -------

@@ -99,7 +99,9 @@ The release figures above are still chain C's, built by the release commit. Also
   unconstrained endpoint, as the old shift SDCs did (9,779 in the slice, 6,757 at the top). The slice rebuilt from
   an empty build and its whole run of 13:59 on 2026-12-27 (2b28f93, `--record`) ended `SIGNOFF PASS rtu_slice: 28
   passed`, shift hold +16.9 ps at SS and +0.9 ps at FF. The ECO slice's run of 15:38 (04cb4fd, `--record`) ended
-  `SIGNOFF PASS rtu_slice-eco: 30 passed`, shift hold +19.4 ps at SS and +5.1 ps at FF. Neither layout changed. The
+  `SIGNOFF PASS rtu_slice-eco: 30 passed`, shift hold +19.4 ps at SS and +5.1 ps at FF. Neither layout changed.
+  Runs without `--record` from 16:11 at d9c8881 compared those figures: `SIGNOFF PASS rtu_slice: 29 passed` and
+  `SIGNOFF PASS rtu_slice-eco: 31 passed`. The
   tops have not been timed in `shift` with these SDCs, since no routed top of the present flow exists (record
   *Shift timing through the clock gates, 2026-12-27*).
 - The hand-off SDCs stand alone, one a level, mode and corner, and `make handoff-sdc-test` reads every one cleanly
