@@ -41,6 +41,10 @@ Runs
 - 14:05 ``make mode-sdc-test-final`` read the slice's func and shift SDCs cleanly on its final netlist (the top has
   no final netlist, so the target as a whole failed). ``make mode-sdc-test-fails MODE_SDC_STAGE=final`` gave
   ``There are 21825 unconstrained endpoints`` for the old slice shift SDC on the same netlist.
+- 14:42 to 14:48 ``make handoff-slice`` wrote the slice's six hand-off SDCs, in which ``test_mode`` now stands in
+  the still inputs' budget line. At 14:52 ``make handoff-sdc-test`` read all six cleanly (the target failed on the
+  top's missing files), and ``make handoff-sdc-test-fails`` failed on every case, ``shift_port_hold`` with
+  ``There are 21825 unconstrained endpoints``.
 - 13:59 to 15:37 ``make eco-sources eco-synth eco-slice eco-gds`` (four threads) built the ECO slice on that base:
   one flop swapped for a -0.2 ps hold miss at FF, then hold +5.1 ps at FF, as in the release. ``make eco-count
   eco-count-test eco-stall`` gave 63 added, 0 moved, 1 resized (64 of 150) and 770 stall endpoints, worst
